@@ -1,0 +1,29 @@
+// -----------------------------------------------------------------------------
+// s2tlb_sync.v  Two-flop level synchronizer
+// -----------------------------------------------------------------------------
+module s2tlb_sync #(
+    parameter WIDTH       = 1,
+    parameter RESET_VALUE = 1'b0
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire [WIDTH-1:0] async_in,
+    output wire [WIDTH-1:0] sync_out
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage1 <= {WIDTH{RESET_VALUE}};
+            stage2 <= {WIDTH{RESET_VALUE}};
+        end else begin
+            stage1 <= async_in;
+            stage2 <= stage1;
+        end
+    end
+
+    assign sync_out = stage2;
+
+endmodule
