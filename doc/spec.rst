@@ -1,0 +1,731 @@
+=====================================
+s2tlb Stage-Two Translation Cache
+=====================================
+
+-------------
+Specification
+-------------
+
+.. sectnum::
+   :suffix: .
+
+
+Design
+======
+
+The s2tlb block caches stage-two translations and permissions for one I/O
+interconnect. The client stage-one caches send lookups on the west edge and
+receive one verdict for each. Misses go to the stage-two walker on the east
+edge, invalidation commands arrive on the north edge, and the registers are
+reached over a 200 MHz register ring on the south edge. The SoC carries two
+identical instances, which differ only in the ring node number given on the
+ring_node strap.
+
+The block is one flat hardened level in ASAP7, with its SRAM macros placed
+inside it. Its main figures are listed in the following table.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Top module                  s2tlb, parameter WAYS
+Ways                        WAYS = 8 planned, 7 to 10 legal, fixed after trial
+                            synthesis
+Sets                        256
+Capacity                    256 x WAYS entries (2,048 at WAYS = 8)
+Macros                      2 x WAYS fakeram_256x64 (16 at WAYS = 8)
+Standard cells              about 50,000 at WAYS = 8 (estimate)
+Core clock                  clk, 1.125 GHz (888.8 ps)
+Ring clock                  ring_clk, 200 MHz, asynchronous to clk
+Modes                       func, shift
+Throughput                  one lookup per cycle while lookups hit
+Hit latency                 5 cycles planned, at most 7
+Outstanding misses          8 walk trackers
+Requests in the block       at most 16
+==========================  ====================================================
+
+Port names, widths and message layouts are given in the interface
+specification. This document gives the function, the pipeline and the physical
+plan.
+
+
+Function
+========
+
+Lookup
+------
+
+A lookup carries a key (sid, vmid, ipa_page), the stage-one permissions and
+attributes, and a 10-bit tag. The block accepts at most one lookup per cycle
+and returns one verdict for each accepted request, carrying the request's tag.
+The block does not look at the tag, so a client that matches verdicts to
+requests must keep its tags unique among its outstanding requests.
+
+An accepted request holds one of 16 request slots until its verdict leaves on
+vrd. Its first pass reads one set in all ways. A way hits when its valid bit is
+set, neither of its words has an uncorrectable error, and the stored key equals
+the request's key in all 49 bits. A hit is combined with the request's
+stage-one fields (`Combine rules and fault codes`_) and answered. A miss is
+handed to the walk trackers (`Misses and the walker link`_).
+
+Cache organization
+------------------
+
+The cache has WAYS ways of 256 sets. Each way has a tag macro and a data macro,
+both fakeram_256x64 (256 words of 64 bits). All 2 x WAYS macros are read at one
+set address in a slot. The set index is a hash of stream and page, with shorter
+fields zero-extended::
+
+   index = ipa_page[7:0] ^ ipa_page[15:8] ^ ipa_page[23:16] ^ ipa_page[29:24]
+         ^ sid[7:0] ^ sid[10:8]
+
+The valid bits are kept in flip-flops, WAYS bits and one even parity bit per
+set, so that a reset or an invalidation clears entries without macro writes.
+A way's words are judged (hit, ECC status) only when its valid bit is set in
+the same pass, because a word that was never written holds random bits in
+silicon and X in simulation. A key is held in at most one way.
+
+Each macro word is a (64,57) SEC-DED code word with a 57-bit payload. The two
+payloads are laid out as follows.
+
+=========  ======================  ===========================================
+Word       Payload bits            Field
+=========  ======================  ===========================================
+Tag        10:0                    sid
+Tag        18:11                   vmid
+Tag        48:19                   ipa_page
+Tag        50:49                   security, spare, written as 0
+Tag        56:51                   zero
+Data       29:0                    pa_page
+Data       32:30                   s2_perm
+Data       40:33                   s2_attr
+Data       42:41                   fault_kind (0 none, 1 ownership, 2 stream)
+Data       56:43                   zero
+=========  ======================  ===========================================
+
+The code word is built from the payload as shown below. Code word bits 63:1
+are the Hamming positions 1 to 63.
+
+=====================  ======================================================
+Code word bits         Content
+=====================  ======================================================
+0                      overall parity, even over all 64 bits
+1, 2, 4, 8, 16, 32     check bits, chosen so that the syndrome of a clean
+                       word is zero
+all other positions    payload bits 0 to 56 in ascending order (payload bit
+                       0 at position 3, 1 at 5, 2 at 6, 3 at 7, 4 at 9, and
+                       so on up to bit 56 at position 63)
+=====================  ======================================================
+
+On a read, syndrome bit i (i = 0 to 5) is the XOR of the code word positions 1
+to 63 whose position number has bit i set, and p is the XOR of all 64 bits. The
+word is judged by the following table. The 7-bit syndrome that is logged is
+{p, s[5:0]}.
+
+======  ======  ==================================================
+p       s       Status
+======  ======  ==================================================
+0       0       clean
+1       any     single error at position s (bit 0 when s = 0),
+                corrected
+0       not 0   uncorrectable
+======  ======  ==================================================
+
+Replacement
+-----------
+
+A fill writes the tag and data words of one victim way of its set and sets that
+way's valid bit. The victim is the lowest-numbered invalid way. When every way
+of the set is valid, a 16-bit LFSR chooses the victim, and the testbench must
+not predict that choice.
+
+Misses and the walker link
+--------------------------
+
+Eight walk trackers hold the outstanding misses. A tracker's number (0 to 7) is
+the id in mis_data and fil_data. A tracker holds a key and is free, waiting for
+a credit, walking or filled. It takes waiters while it is open and not stale,
+and it closes when a walk-fault fill arrives or when an invalidation marks it
+stale.
+
+A pass that misses checks the trackers by key at E3, seeing the trackers as of
+the previous edge plus any allocation made at E3 by the pass one slot ahead.
+The request then does the first of these that applies:
+
+1. It waits on an open, non-stale tracker that holds its key.
+2. It takes a free tracker, which stores the key, and waits on it.
+3. It waits for a tracker and sends nothing.
+
+When any tracker is released, every request that waits for a tracker gets a
+retry pass (`Retry passes`_). A missed request keeps its request slot while it
+waits.
+
+The walker link is credit based. The block holds 0 to 15 credits. A rising edge
+of clk at which mis_credit and mis_link_up are both high adds one credit, and a
+miss sent takes one. The walker must never grant a credit that would raise the
+count above 15. A tracker that waits for a credit sends its key as one mis_valid
+cycle when a credit is held, at most one miss per cycle, lowest id first.
+
+mis_link_up comes from a flip-flop. It is low while the core is in reset, rises
+four cycles after the core leaves reset, and falls as soon as rst_n is asserted,
+without waiting for a clock edge. The credit count is zero while it is low. The
+walker grants credits only while mis_link_up is high. When mis_link_up falls,
+the walker forgets its grants and cancels every walk it has accepted, including
+walks in progress, and it never sends their fills after the link rises again.
+This rule is needed because the trackers are cleared by the reset, and an old
+fill for a reused id would otherwise answer a new miss with another key's page.
+
+Fills
+-----
+
+A fill is never refused. A rising edge of clk with fil_valid high delivers one
+fill. A fill whose id names a walking tracker is accepted (FILLS counts it) and
+the tracker holds the result. Any other fill, for a tracker that is free, still
+waiting for a credit or already filled, is a stray fill. It is dropped, never
+written, and logged as error kind 5. A fill that arrives while the core is in
+reset is dropped without a log entry.
+
+An accepted fill is handled by the first row of the following table that
+applies to its tracker.
+
+=======================  ====================================================
+Case                     Handling
+=======================  ====================================================
+Tracker stale            Nothing is written or delivered. Every waiter that
+                         has not had its replay gets a retry pass and is
+                         marked requeued. The tracker is released.
+walk_fault not 0         Nothing is written. The tracker closes, and each
+                         waiter gets a replay with fault code walk_fault.
+                         The tracker is released after the last replay.
+Cache disabled           Nothing is written. Each waiter gets a replay with
+                         the result. The tracker is released after the
+                         last replay.
+Otherwise                One fill-write pass writes the victim way and sets
+                         its valid bit, then each waiter gets a replay. A
+                         failed ownership or stream check writes a fault
+                         entry. The tracker is released after the last
+                         replay, once every pass that read the set before
+                         the write has passed E3.
+=======================  ====================================================
+
+A replay pass carries the tracker's result to E4, where it is combined with the
+waiter's own stage-one fields and tag. The release condition of the last row
+lets a lookup that read the set before the write still find the tracker and
+wait on it, so that no key is walked twice or cached in two ways.
+
+Retry passes
+------------
+
+A retry pass is a full array lookup of a waiting request, followed by the
+normal miss check at E3. A request gets a retry pass when a tracker is released
+while it waits for a tracker, and when its tracker is stale. Retry passes keep
+one key from being cached in two ways. A request whose key another request has
+filled in the meantime finds the entry, and one whose key another request has
+allocated in the meantime joins that tracker.
+
+Combine rules and fault codes
+-----------------------------
+
+A hit or a replay combines the stage-two result with the request's own
+stage-one fields. The verdict's permissions are s1_perm AND s2_perm. The
+attribute bits combine as shown in the following table.
+
+=========  =====================================  =========================
+attr bits  Meaning                                Verdict
+=========  =====================================  =========================
+2:0        memory type, 0 (Device-nGnRnE) is      the smaller of the two
+           the strongest and 6 (Normal
+           write-back) the weakest, 7 is
+           reserved and orders as the weakest
+3          inner shareable                        OR
+4          outer shareable                        OR
+5          read-allocate                          AND
+6          write-allocate                         AND
+7          transient                              OR
+=========  =====================================  =========================
+
+The verdict's fault field takes the codes below. When more than one applies,
+the walk fault wins, then ownership, then stream. Whenever the fault code is
+not zero, the verdict's pa_page, perm and attr are zero.
+
+==========  ========================================================  ========
+Code        Cause                                                     Cached
+==========  ========================================================  ========
+0           no fault                                                  yes
+1 to 15     walk fault, the fill's walk_fault value                   no
+16          ownership, granule_owner differs from the key's vmid      yes
+17          stream, stream_owner differs from the key's vmid          yes
+18 to 31    not used                                                  no
+==========  ========================================================  ========
+
+The owner checks compare with the vmid of the tracker's key, which equals the
+vmid of every request that waits on it. A cached fault is a fault entry. Its
+data word holds fault_kind and a pa_page of zero. A later hit on a fault entry
+returns the same fault code with pa_page, perm and attr zero, and it counts as
+a hit and as a fault-entry hit.
+
+Invalidation
+------------
+
+An invalidation command removes every cached translation that it matches. The
+four operations are listed in the following table. Ranges are inclusive, a
+range whose first page is above its last page matches nothing, and fields that
+an operation does not name are ignored.
+
+====  ===================  ==================================================
+op    Name                 A valid way matches when
+====  ===================  ==================================================
+0     all                  always
+1     by VMID and range    stored vmid equals the command's vmid and
+                           first_page <= stored ipa_page <= last_page
+2     by output range      first_page <= stored pa_page <= last_page (a
+                           fault entry holds pa_page 0)
+3     by stream            stored sid equals the command's sid
+====  ===================  ==================================================
+
+The block takes one command at a time, and inv_ready is low from acceptance
+until after inv_done. The sweep reads sets 0 to 255 in order, one sweep-read
+pass each, and reads both macros of every way because op 2 needs the data
+words. The valid bits of matching ways are cleared at E3 of the sweep pass.
+
+At acceptance, every tracker that is not free and whose result the command may
+cover is marked stale and closed. For ops 0 and 2 that is every such tracker,
+for op 1 those whose key has the command's vmid and a page in range, and for
+op 3 those whose key has the command's sid. A stale tracker takes no waiters
+and its result is neither written nor delivered (`Fills`_). When a tracker that
+is already filled is marked stale, its waiters that have not had their replay
+get retry passes at once and are marked requeued. This keeps a walk that
+started before the command from delivering a translation that the command
+removed.
+
+While any requeued request has not left as a verdict, inv_ready stays low, also
+after the current inv_done. Without this hold, a stream of commands could send
+the same requests back again and again, so that they keep their slots and
+trackers until first the misses and then the lookups stop.
+
+inv_done is a one-cycle pulse from a flip-flop. It is raised once the last
+set's sweep pass has passed E3 and every verdict that was in the pipeline or in
+the verdict queue at that edge has left on vrd. It does not wait for the
+walker. inv_ready rises in the cycle after inv_done at the earliest.
+
+With vrd_ready high and no fill write, replay or retry pending, inv_done comes
+within 262 cycles of acceptance when no lookup arrives, and within 518 cycles
+when a lookup is offered every cycle.
+
+The order of a lookup and a sweep is free until inv_done. A verdict that leaves
+before inv_done may carry the old or the new translation, so a lookup accepted
+between command acceptance and inv_done may return either. After inv_done no
+verdict carries a translation that the command removed. An entry written after
+acceptance comes from a walk that started after acceptance, and the sweep may
+or may not remove it.
+
+Error handling
+--------------
+
+Errors are counted in the ECC counters and recorded in the error log, which
+keeps the first event and sets its overflow bit for any later one. The error
+kinds and their handling are listed below.
+
+======  ==================  ==================================================
+Kind    Error               Handling
+======  ==================  ==================================================
+1       correctable ECC     The corrected word is used. The word in the macro
+                            is not rewritten.
+2       uncorrectable ECC   The way does not hit, and the same pass clears its
+                            valid bit, so it is the first victim of the next
+                            fill to the set.
+3       valid parity        The pass sees no valid way in the set, all the
+                            set's valid bits are cleared and its parity is
+                            rewritten. A lookup then misses.
+4       multi-hit           The hitting ways are invalidated and the lookup
+                            is treated as a miss.
+5       stray fill          The fill is dropped (`Fills`_).
+======  ==================  ==================================================
+
+ECC status and valid parity are judged by lookup, retry and sweep-read passes,
+and ECC status only in ways whose valid bit is set. ECC_CORRECTED counts once
+per pass that corrects at least one word, and ECC_UNCORRECTABLE once per pass
+that finds at least one uncorrectable word. Fill-write and replay passes judge
+neither.
+
+The INJECT registers flip chosen code word bits of the next fill write, or the
+stored parity of the next valid-bit update of a fill, so that every error kind
+can be made on purpose. Their fields are given in the interface specification.
+
+Cache disable
+-------------
+
+With cache_enable low (CTRL bit 0), every lookup misses without judging a hit,
+fills are not written, and replays deliver the walk result. Misses still share
+trackers and invalidations still sweep.
+
+
+Pipeline
+========
+
+Stages
+------
+
+A slot is one cycle of the macro array. A pass takes one slot and moves through
+the stages below, counted in rising edges of clk from the acceptance edge E0.
+
+====  =========  ========================================  ==================
+Edge  Stage      Work registered at the edge               Where
+====  =========  ========================================  ==================
+E0    accept     request in the west port flip-flops,      west strip
+                 which load every cycle
+E1    index      set hash, slot arbitration, pass kind;    west strip to
+                 every macro captures the set address      array
+E2    read       macro read, SEC-DED correction,           way channels
+                 valid bits of the set
+E3    compare    tag compare, ECC status, sweep match,     way channels
+                 tracker key check, hit vector
+E4    select     one-hot way select or replay result,      centre-west
+                 combine, fault code, push to the queue
+E5    offer      verdict queue head drives vrd_valid and   west strip
+                 vrd_data
+====  =========  ========================================  ==================
+
+A hit accepted at E0 is offered at E5 when the verdict queue is empty, so the
+hit latency is 5 cycles against the limit of 7.
+
+Slot arbitration
+----------------
+
+Five kinds of pass share the slots: lookup (a request's first pass), fill
+write, replay, retry and sweep read. req_ready comes from a flip-flop and is
+high in cycle n only when a request slot will be free for a request accepted at
+edge n. A high req_ready in cycle n reserves the slot at edge n+1 for that
+request, so an accepted request never loses its slot. A reserved slot that no
+acceptance uses may go to other work. Unreserved slots go to fill writes, then
+replays, then retries, then sweep reads.
+
+The fairness rule keeps a full-rate stream of hits from starving the other
+passes. While a fill write, replay or retry is pending, req_ready is held low
+in one cycle of every two, so the unreserved slot goes to that work. While a
+sweep is active and nothing of higher order is pending, req_ready is also low
+in every second cycle. Lookups therefore keep at least half of the slots, and
+the sweep reads its 256 sets within 512 slots.
+
+Verdict queue
+-------------
+
+The verdict queue holds 16 verdicts in flip-flops behind a head register that
+is placed beside the vrd pins. vrd_valid and vrd_data come straight from the
+head register. Its D input is an AO22 selected by vrd_ready, choosing between
+what the head becomes after a pop and what it holds without one, both computed
+from registered state. vrd_ready otherwise feeds only the pointer and count
+logic. One verdict leaves per cycle while vrd_ready is high. The queue cannot
+overflow, because the block holds at most 16 requests.
+
+
+Registers
+=========
+
+The registers are reached over the register ring. The groups are listed below,
+and the full map with fields and reset values is in the interface
+specification, section Register map.
+
+============  ==============================================================
+Addresses     Content
+============  ==============================================================
+0x00          ID (version and WAYS)
+0x01          CTRL, cache and counter enables
+0x02          STATUS, sweep, link, trackers and credits
+0x04          ERRLOG, the first error and an overflow bit
+0x05 to 0x07  INJECT and its 64-bit mask
+0x10 to 0x18  nine 32-bit event counters
+============  ==============================================================
+
+The ring node runs on ring_clk. An access crosses into the clk domain through a
+four-phase request and acknowledge handshake with two-flop synchronizers each
+way. The address, data and write flag are held in ring-domain flip-flops, which
+change only while the request and the synchronized acknowledge are both low.
+The core side performs the access on a rising synchronized request, raises the
+acknowledge and holds the read data until the request falls.
+
+The ring master may have one unanswered request per node. The node answers any
+other request that arrives meanwhile with a busy error and does not perform it,
+so a second request has a defined outcome and cannot disturb the bridge.
+
+
+Clocks, modes and resets
+========================
+
+Clocks and modes
+----------------
+
+The block has two clocks, listed below with their periods in each mode.
+
+==========  ===========  ===========  =========================================
+Clock       func         shift        Reaches
+==========  ===========  ===========  =========================================
+clk         888.8 ps     10 ns        pipeline, array, trackers, sweep, core
+                                      registers, core half of the bridge
+ring_clk    5 ns         10 ns        ring node, ring half of the bridge
+==========  ===========  ===========  =========================================
+
+The clocks are asynchronous to each other, and every crossing goes through the
+register bridge or a reset synchronizer. The two modes are set by the scan
+pins as follows.
+
+======  ==========  =======  ================================================
+Mode    scan_mode   scan_en  Use
+======  ==========  =======  ================================================
+func    0           0        normal operation
+shift   1           1        scan shift at 100 MHz on both clocks
+======  ==========  =======  ================================================
+
+Clock gates are ICG cells behind the s2tlb_clock_gate wrapper, with their test
+enable on scan_en. They gate wide registers that load rarely: the verdict queue
+entries, tracker results, request slots, groups of valid-bit sets and the
+register block.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, whose flip-flops are the
+only ones with an asynchronous reset. All other flip-flops have a synchronous
+reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+Counting the rising edges of a clock after its reset pin rises, the logic of
+that domain is in reset through the second edge and works from the third (one
+edge later when the pin rises close to an edge).
+
+No port accepts a transfer while the logic behind it is in reset. At a clock
+edge in reset no transfer takes place on any port of that domain, whatever its
+valid and ready levels. The effects of each reset alone are given in the
+following table.
+
+=============  ===============================================================
+Reset          Effect
+=============  ===============================================================
+rst_n alone    Clears the valid bits, trackers, request slots, verdict queue,
+               credits, sweep and every core register (CTRL, ERRLOG, INJECT
+               and the counters take their reset values). mis_link_up falls at
+               once. From the first edge in reset, req_ready, inv_ready,
+               vrd_valid, mis_valid and inv_done are low, and fills and
+               credits are ignored. Requests held in the block and a command
+               in progress are lost and get no verdict or inv_done. The ring
+               node goes on and answers requests for core registers with
+               status 1 (core in reset).
+ring_rst_n     Clears the ring node and the ring half of the bridge.
+alone          ring_out_valid is low and packets that arrive on ring_in are
+               dropped. Lookups, fills, invalidations and the core registers
+               go on unchanged. An access in flight may still be performed in
+               the core, and its response is lost.
+=============  ===============================================================
+
+After a ring reset the ring half of the bridge waits until the synchronized
+acknowledge is low before it sends a new request, because the acknowledge
+synchronizer resets to 1. A ring access that is in progress when rst_n is
+asserted is either performed after the core leaves reset or answered with
+status 1, and a write in that case may take effect once or twice with the same
+value.
+
+
+Scan
+====
+
+Every flip-flop is on a scan chain except the reset synchronizers. In shift
+mode scan_mode selects the raw reset pins in place of the synchronizer outputs,
+so that the tester controls the resets. There are 8 chains, scan_in[i] to
+scan_out[i], each of at most 2,000 flip-flops and planned at 1,300 or fewer to
+leave room for the ECO. The ring-domain flip-flops have chains of their own, and
+no chain mixes clocks. The chains are stitched by the layout flow in placement
+order, so the RTL drives scan_out to 0 and leaves scan_in unread.
+
+The ASAP7 scan flip-flop has only an inverted output, so each flip-flop inverts
+the chain. A chain of odd length delivers the complement of the bits shifted
+in, and one of even length delivers them unchanged.
+
+
+Floorplan and clocking
+======================
+
+Outline and placement
+---------------------
+
+The floorplan follows the data flow from the west edge through the array and
+back. The outline is a rectangle of about 2:1 with its long edges west and
+east, sized for 53% starting utilization and fixed at RTL freeze. Its
+derivation is in `Area`_.
+
+The west strip, about 32 um wide, holds the request and verdict port
+flip-flops in a column within about 20 um of the west edge, the verdict queue,
+the select and combine stage and the request slots. The macro array lies east
+of it as two column pairs that stand back to back. In each pair the tag macros
+are mirrored so that their pins face east and the data macros face west across
+a shared channel of about 14 um. That channel holds each way's decoders, tag
+compare, sweep match and write buffers beside the tag macro, and the hold
+buffers of the macro inputs. Each way of a pair takes one row, so WAYS = 8
+gives four rows. The results of the far pair cross over the near pair on M5 to
+M7, since the macros block M1 to M4.
+
+The bands north and south of the array hold the rest. The walk trackers and
+the fill engine lie next to their east pins, the sweep engine lies under the
+north pins, and the ring node, register block and scan logic lie in the south
+band.
+
+Pins
+----
+
+Each port belongs to one edge, listed with its pin count below. West and east
+pins are on M4 and north and south pins on M5.
+
+======  ===========================================================  =======
+Edge    Ports                                                        Pins
+======  ===========================================================  =======
+West    clk, rst_n, request and verdict                              134
+East    miss, credit, link and fill                                  120
+North   invalidation                                                 99
+South   ring clock, reset, node and packets, scan                    124
+======  ===========================================================  =======
+
+The west edge of about 254 um gives a pitch of about 1.9 um, and the north and
+south edges of about 127 um give about 1 um. Both are far above the M4 and M5
+track pitches of 48 nm.
+
+Clock tree
+----------
+
+The clk tree is built from the west edge pin. Port budgets are counted from the
+mean clock arrival at the block's registers, and the port flip-flops must clock
+within the port skew window of 30 ps around that mean, so they get no early
+branch. The ring_clk tree is small and stays in the south band. Clock gates sit
+beside the registers they drive.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails
+along the cell rows, M5 and M6 straps over the whole core (the M5 straps land
+on the macros' M4 supply stripes) and M8 and M9 straps. The block's supply pins
+are its M9 straps. Each macro is taken at 3 mW, or 48 mW for 16 macros, and
+the static IR drop must stay within 3% of the supply on each rail.
+
+
+Budgets
+=======
+
+Ports
+-----
+
+A port's budget is the share of the clock period left inside the block after
+the outside share. At 888.8 ps the outside shares give the following inside
+budgets.
+
+=========  ==========  ===========  ==========================================
+Edge       Outside     Inside       Inside path
+=========  ==========  ===========  ==========================================
+West       578 ps      311 ps       one buffer to or from a port flip-flop,
+                                    vrd_ready to the head register select
+East       400 ps      489 ps       one buffer to or from a port flip-flop
+North      356 ps      533 ps       one buffer to or from a port flip-flop
+South      2.25 ns     2.75 ns      ring node flip-flops (ring_clk, 5 ns)
+=========  ==========  ===========  ==========================================
+
+The west edge is the tight one, and its 311 ps split as shown below. Outputs
+take about 120 ps at SS for clock-to-output and one buffer, and vrd_ready,
+the one wide load on the edge, takes about 160 ps through its pin, a two-level
+buffer tree, the AO22 and setup, derate included. req_valid drives only the
+acceptance flip-flops.
+
+==================================  ==============  =================
+Item                                Output path     vrd_ready path
+==================================  ==============  =================
+Inside budget                       311 ps          311 ps
+Setup uncertainty                   25 ps           25 ps
+5% derate of the launch clock       15 ps           included below
+Path delay at SS                    120 ps          160 ps
+Port register skew, worst case      30 ps           30 ps
+Margin                              121 ps          96 ps
+==================================  ==============  =================
+
+The east and north outputs keep about 300 ps and 340 ps of margin on the same
+path. The budgets belong to the client caches, which are sized to the hit
+latency, so pipelining cannot absorb a shortfall at the west edge.
+
+Pipeline stages
+---------------
+
+The macro read stage from E1 to E2 starts with the macro's access time of
+218 ps in the kit's typical-only view, taken as 240 ps with a 10% derate. After
+25 ps of uncertainty and about 25 ps of flip-flop setup, about 600 ps remain
+for SEC-DED decode and correction. The index stage from E0 to E1 ends at the
+macros' 50 ps address setup and keeps about 750 ps for the hash, the slot
+multiplexer and the address fanout to every macro.
+
+The hit latency is planned at 5 cycles against the limit of 7. The 2 spare
+cycles are kept for the distance between the array and the west strip, should
+placement need a stage there.
+
+Area
+----
+
+The outline comes from these estimates until trial synthesis, whose figures
+replace them.
+
+=====================================  =====================
+Item                                   Value at WAYS = 8
+=====================================  =====================
+Flip-flops                             about 6,800, of them
+                                       2,304 valid and parity
+                                       bits
+Flip-flop area as scan cells           about 2,500 um2
+Standard-cell area after scan, with    about 6,000 um2
+the macro input hold buffers
+Macro area, 16 x 16.72 x 42.00 um      11,236 um2
+Core area at 53% utilization           about 32,500 um2
+Core, 2:1                              about 127 x 254 um
+=====================================  =====================
+
+The array is four rows of 42 um (168 um) by two pairs of 16.72 + 14 + 16.72 um
+(about 95 um), which leaves the west strip of about 32 um and about 86 um for
+the north and south bands. At WAYS = 10 the array needs five rows (210 um) and
+the same outline would start above 60% utilization, so the outline is sized
+for the WAYS chosen after trial synthesis.
+
+
+SRAM model
+==========
+
+The macro is fakeram_256x64 behind the s2tlb_sram wrapper. The kit's
+simulation model ORs each write into the old word, so a fill, an invalidation
+and a refill of one way would leave a word with double errors, and a word
+written from power-up would stay X. Every simulation of the RTL and the
+netlists therefore uses the project's own model of the macro, kept with the
+RTL. It differs from the kit's model only in the write, which overwrites the
+word. Both models return the old word on a read in a write cycle, drive X on
+the read data after a cycle without chip enable, start with X in every word,
+and fill the whole array with X on an unknown address or write enable.
+
+The kit's Liberty view of the macro is typical only. Timing figures that rest on
+it are estimates, and the 10% derate of `Pipeline stages`_ stands in for the
+slow corner.
+
+
+Targets
+=======
+
+The design must meet the targets below at the SS corner (0.63 V, 100 C) with
+5% OCV, and meet hold also at the FF corner.
+
+==================================  ==========================================
+Target                              Limit
+==================================  ==========================================
+Setup uncertainty                   25 ps
+Hold uncertainty                    8 ps
+Hit verdict                         within 7 cycles of acceptance
+Lookup rate                         one per cycle over an all-hit window
+SLVT cells                          at most 32% of all cells, LVT unrestricted
+Static IR drop                      at most 3% per rail, each macro at 3 mW
+Scan chains                         at most 2,000 flip-flops each
+Uncontended sweep                   at most 512 cycles
+==================================  ==========================================
+
+The testbench measures the lookup rate as lookup_rate_pct, the accepted
+lookups per 100 cycles over an all-hit window of at least 2,000 cycles with a
+request offered every cycle, vrd_ready high and no command. It measures the hit
+latency as hit_latency_max_cycles, the largest count of cycles from the
+acceptance edge to the first edge at which the hit verdict is offered, over all
+hits with vrd_ready high.
