@@ -1,0 +1,424 @@
+=====================================
+s2tlb Stage-Two Translation Cache
+=====================================
+
+-----------------------
+Interface Specification
+-----------------------
+
+.. sectnum::
+   :suffix: .
+
+
+Ports
+=====
+
+The s2tlb block has four edges, and every port belongs to one edge and one
+clock. The budget of a port is the share of its clock period taken outside the
+block, for inputs and outputs alike. The port name prefixes are fixed, because
+the sign-off limits match on them. Every output comes from a flip-flop, except
+mis_link_up on its falling edge (`Credit link`_).
+
+The west edge carries the lookups and verdicts.
+
+=============  =====  =====  ========  ========================================
+Port           Dir    Bits   Clock     Budget
+=============  =====  =====  ========  ========================================
+clk            in     1      clock     1.125 GHz, 888.8 ps
+rst_n          in     1      clk       asserted asynchronously, released
+                                       through a synchronizer
+req_valid      in     1      clk       578 ps
+req_ready      out    1      clk       578 ps
+req_data       in     72     clk       578 ps
+vrd_valid      out    1      clk       578 ps
+vrd_ready      in     1      clk       578 ps
+vrd_data       out    56     clk       578 ps
+=============  =====  =====  ========  ========================================
+
+The east edge carries the walker link.
+
+=============  =====  =====  ========  ========================================
+Port           Dir    Bits   Clock     Budget
+=============  =====  =====  ========  ========================================
+mis_valid      out    1      clk       400 ps
+mis_data       out    52     clk       400 ps
+mis_credit     in     1      clk       400 ps
+mis_link_up    out    1      clk       400 ps
+fil_valid      in     1      clk       400 ps
+fil_data       in     64     clk       400 ps
+=============  =====  =====  ========  ========================================
+
+The north edge carries the invalidation commands.
+
+=============  =====  =====  ========  ========================================
+Port           Dir    Bits   Clock     Budget
+=============  =====  =====  ========  ========================================
+inv_valid      in     1      clk       356 ps
+inv_ready      out    1      clk       356 ps
+inv_data       in     96     clk       356 ps
+inv_done       out    1      clk       356 ps
+=============  =====  =====  ========  ========================================
+
+The south edge carries the register ring and the scan ports.
+
+==============  =====  =====  ========  =======================================
+Port            Dir    Bits   Clock     Budget
+==============  =====  =====  ========  =======================================
+ring_clk        in     1      clock     200 MHz, asynchronous to clk
+ring_rst_n      in     1      ring_clk  2.25 ns, asserted asynchronously
+ring_node       in     6      ring_clk  static strap, 2.25 ns
+ring_in_valid   in     1      ring_clk  2.25 ns
+ring_in_data    in     48     ring_clk  2.25 ns
+ring_out_valid  out    1      ring_clk  2.25 ns
+ring_out_data   out    48     ring_clk  2.25 ns
+scan_mode       in     1      none      static, 0 in func and 1 in shift
+scan_en         in     1      none      0 in func and 1 in shift
+scan_in         in     8      clk or    shift mode only, chain i on bit i
+                              ring_clk
+scan_out        out    8      clk or    shift mode only, chain i on bit i
+                              ring_clk
+==============  =====  =====  ========  =======================================
+
+
+Message fields
+==============
+
+Fields are listed from bit 0 up. Permission fields hold read in bit 0, write in
+bit 1 and execute in bit 2. The attribute bits and fault codes are defined in
+the specification, section Combine rules and fault codes.
+
+A lookup request (req_data) has the following fields.
+
+=========  =========  =========================================================
+Bits       Field      Content
+=========  =========  =========================================================
+10:0       sid        stream ID
+18:11      vmid       VMID
+48:19      ipa_page   input page of a 42-bit intermediate physical address
+                      with 4 KB pages
+51:49      s1_perm    stage-one permissions
+59:52      s1_attr    stage-one attributes
+69:60      tag        returned in the verdict
+71:70      reserved   not read (the requester's security state after the ECO)
+=========  =========  =========================================================
+
+A verdict (vrd_data) has the following fields.
+
+=========  =========  =========================================================
+Bits       Field      Content
+=========  =========  =========================================================
+29:0       pa_page    output page, 0 when fault is not 0
+32:30      perm       combined permissions, 0 when fault is not 0
+40:33      attr       combined attributes, 0 when fault is not 0
+45:41      fault      fault code
+55:46      tag        the request's tag
+=========  =========  =========================================================
+
+A miss (mis_data) has the following fields.
+
+=========  =========  =========================================================
+Bits       Field      Content
+=========  =========  =========================================================
+2:0        id         tracker number, returned in the fill
+13:3       sid        stream ID of the key
+21:14      vmid       VMID of the key
+51:22      ipa_page   input page of the key
+=========  =========  =========================================================
+
+A fill (fil_data) has the following fields.
+
+==========  ==============  ===================================================
+Bits        Field           Content
+==========  ==============  ===================================================
+2:0         id              the miss's id
+6:3         walk_fault      0, or the walk fault code 1 to 15
+36:7        pa_page         output page
+39:37       s2_perm         stage-two permissions
+47:40       s2_attr         stage-two attributes
+55:48       granule_owner   VMID that owns the output granule
+63:56       stream_owner    VMID that owns the stream
+==========  ==============  ===================================================
+
+An invalidation command (inv_data) has the following fields. The operations
+are defined in the specification, section Invalidation.
+
+=========  ===========  =======================================================
+Bits       Field        Content
+=========  ===========  =======================================================
+1:0        op           0 all, 1 by VMID and input range, 2 by output range,
+                        3 by stream
+9:2        vmid         VMID for op 1
+20:10      sid          stream ID for op 3
+50:21      first_page   first page of the range for ops 1 and 2
+80:51      last_page    last page of the range, inclusive
+95:81      reserved     ignored
+=========  ===========  =======================================================
+
+A ring packet (ring_in_data and ring_out_data) has the following fields.
+
+=========  ======  ============================================================
+Bits       Field   Content
+=========  ======  ============================================================
+1:0        kind    0 read request, 1 write request, 2 response OK,
+                   3 response error
+7:2        node    target node of a request, answering node of a response
+15:8       addr    register word address
+47:16      data    write data, read data, written value or status code
+=========  ======  ============================================================
+
+
+Handshakes
+==========
+
+Valid and ready
+---------------
+
+The request, verdict and command ports use valid and ready. A transfer takes
+place at a rising edge of clk at which both are high. The ready outputs come
+from flip-flops and do not depend on the valid inputs in the same cycle.
+
+The block does not require a request or a command to be held while its ready
+is low, so a source may change or withdraw it before it is taken. Once the
+block raises vrd_valid, it keeps vrd_valid high and vrd_data unchanged until
+the verdict is taken. The client may hold vrd_ready low for any time, and every
+verdict waits in the block until it is taken.
+
+req_ready is low while all 16 request slots are held, and in the cycles that
+the fairness rule gives to other work (the specification, section Slot
+arbitration). With vrd_ready high, no command and no miss, req_ready stays high
+and one lookup is taken every cycle.
+
+inv_ready is low from the edge after a command is accepted until the cycle
+after its inv_done, and longer while a request sent back by a stale tracker
+has not been answered. inv_done is high for one cycle for each accepted
+command, in the order of acceptance.
+
+Credit link
+-----------
+
+The walker link has no ready. A miss is one cycle of mis_valid with mis_data,
+sent only while the block holds a credit, at most one per cycle. The walker
+returns one credit as one cycle of mis_credit. A fill is one cycle of fil_valid
+with fil_data, and the block never refuses it. Credits, fills and the role of
+mis_link_up are specified in the specification, sections Misses and the
+walker link, and Fills.
+
+mis_link_up comes from a flip-flop while it rises. It falls as soon as rst_n is
+asserted, through the asynchronous assertion of the reset synchronizer, without
+waiting for a clock edge.
+
+
+Ring protocol
+=============
+
+The ring carries one 48-bit packet per ring_clk cycle, qualified by
+ring_in_valid on the way in and by ring_out_valid on the way out. A valid
+packet that is not a request for this node is passed on unchanged with one
+cycle of delay. That covers a request whose node field differs from ring_node
+and every response (kind 2 or 3).
+
+A request for this node is consumed. Its response goes out in a later free
+slot, which is a cycle whose output is not taken by a passed packet. The
+response carries node = ring_node, the request's addr, and in its data field
+the read data (a read), the written value (a write) or a status code (an
+error). The time from request to response depends on the clock crossing and on
+free slots and is not specified.
+
+An error response has kind 3 and one of the status codes below in its data
+field. A request that gets an error response is not performed.
+
+======  ========================  =============================================
+Code    Name                      Cause
+======  ========================  =============================================
+1       core in reset             The ring side sees the core in reset.
+2       busy                      A request arrives while an earlier request
+                                  to this node is unanswered.
+3       no such register          The address is not in the register map.
+======  ========================  =============================================
+
+The ring master may have one unanswered request per node. A busy answer is
+sent at once, in the slot of the request itself one cycle later, so it never
+waits for a free slot. A write to a read-only register (ID or STATUS) is
+ignored and answered OK with the written value.
+
+
+Register map
+============
+
+Addresses are 8-bit word addresses, and every register is 32 bits wide. The
+registers are listed in the following table. ID is constant, and rst_n returns
+every other register to its reset value. ring_rst_n does not change them.
+
+======  ===================  ======  ============  ==============================
+Addr    Name                 Access  Reset         Content
+======  ===================  ======  ============  ==============================
+0x00    ID                   RO      0x5332_01WW   "S2" (0x5332), version 1,
+                                                   WW = WAYS
+0x01    CTRL                 RW      0x0000_0003   bit 0 cache_enable, bit 1
+                                                   counter_enable
+0x02    STATUS               RO      live          state of the core, below
+0x04    ERRLOG               RW      0             error log, below
+0x05    INJECT               RW      0             error injection, below
+0x06    INJECT_MASK_LO       RW      0             code word bits 31:0 to flip
+0x07    INJECT_MASK_HI       RW      0             code word bits 63:32 to flip
+0x10    LOOKUPS              RW      0             accepted requests
+0x11    HITS                 RW      0             verdicts from an array hit,
+                                                   fault entries included
+0x12    MISSES               RW      0             accepted requests that missed
+                                                   on their first pass
+0x13    FILLS                RW      0             fills accepted for a walking
+                                                   tracker
+0x14    WALK_FAULTS          RW      0             accepted fills with
+                                                   walk_fault not 0
+0x15    FAULT_HITS           RW      0             hits on fault entries
+0x16    INVALIDATIONS        RW      0             commands completed (inv_done)
+0x17    ECC_CORRECTED        RW      0             passes with a corrected word
+0x18    ECC_UNCORRECTABLE    RW      0             passes with an uncorrectable
+                                                   word
+======  ===================  ======  ============  ==============================
+
+Every other address answers with status 3. Unused bits read as 0.
+
+The counters count only while counter_enable is 1, wrap at 2^32, and take the
+written value on a write. HITS also counts retry passes that hit, so HITS plus
+MISSES can exceed LOOKUPS.
+
+STATUS shows the state of the core when the access is performed, with the
+fields below.
+
+=======  ===================  ================================================
+Bits     Field                Content
+=======  ===================  ================================================
+0        sweep_active         a command is being swept
+1        link_up              the level of mis_link_up
+11:4     trackers_busy        bit 4 + n set while tracker n is not free
+16:12    credits              credits held, 0 to 15
+=======  ===================  ================================================
+
+ERRLOG holds the first error event, with the fields below. A later event while
+valid is set only sets overflow. Any write clears the whole register. The error
+kinds are defined in the specification, section Error handling.
+
+=======  ===========  ========================================================
+Bits     Field        Content
+=======  ===========  ========================================================
+0        valid        an event is logged
+3:1      kind         1 correctable, 2 uncorrectable, 3 valid parity,
+                      4 multi-hit, 5 stray fill
+4        overflow     a later event was not logged
+12:5     set          set of the event (kinds 1 to 4)
+16:13    way          way of the event (kinds 1, 2 and 4)
+17       macro        0 tag, 1 data (kinds 1 and 2)
+24:18    syndrome     {p, s[5:0]} of the word (kinds 1 and 2)
+27:25    fill_id      id of the stray fill (kind 5)
+=======  ===========  ========================================================
+
+Fields that a kind does not use hold no defined value. When one pass finds
+more than one error, the event logged is one of them.
+
+INJECT arms error injection, with the fields below. Each bit clears when it is
+used. The flipped code word bits are those set in INJECT_MASK_HI and
+INJECT_MASK_LO.
+
+=======  ===========  ========================================================
+Bits     Field        Content
+=======  ===========  ========================================================
+0        tag          flip the mask bits in the tag word of the next fill
+                      write
+1        data         flip the mask bits in the data word of the next fill
+                      write
+2        valid        flip the stored parity bit at the valid-bit update of
+                      the next fill write
+=======  ===========  ========================================================
+
+
+Requests that meet
+==================
+
+Requests can meet on one key, set or resource. The outcome of each case, or
+the fact that its order is free, is given below. The rules behind them are in
+the specification, sections Misses and the walker link, Fills, Retry passes
+and Invalidation.
+
+Hit against a fill of the same key
+   A lookup whose pass reads the set before the fill write misses, finds the
+   tracker of the key and waits on it. A lookup that reads after the write
+   hits. Either way its verdict carries the fill's result, the key is walked
+   once and written once.
+
+Two misses of one key
+   The second waits on the tracker of the first, so one miss is sent and both
+   requests are answered from one fill. When both wait for a tracker, the
+   retry passes that follow a release put them on one tracker. A key whose
+   tracker is closed by a walk fault, or stale, is walked again by a later
+   miss.
+
+Lookup and fill of other keys in one set
+   A lookup of a key that a fill evicts may hit the old entry or miss. The
+   order is free.
+
+Lookup against a sweep of its set
+   The order is free until inv_done. A verdict that leaves before inv_done may
+   carry the old or the new translation, and no verdict after inv_done carries
+   a translation that the command removed.
+
+Fill against an invalidation
+   A fill for a tracker that was not free when the command was accepted and
+   that the command may cover is neither written nor delivered. Its waiters are
+   looked up again and walked again, and they are answered with a translation
+   from a walk that started after acceptance. This holds also when the fill
+   arrives in the cycle of acceptance.
+
+Verdict order across tags
+   Verdicts of requests that hit on their first pass leave in the order of
+   acceptance. No other order holds. A verdict from a replay or a retry may
+   leave before or after any other, including a later request of the same key.
+
+Command against requeued requests
+   A command is not taken while a request sent back by a stale tracker of an
+   earlier command has not been answered.
+
+Fill or credit during a core reset
+   It is ignored. The walker sends neither while mis_link_up is low.
+
+Ring access during a core reset
+   A request that the ring side sees during the core reset is answered with
+   status 1. An access already crossing into the core when rst_n is asserted is
+   either performed after the core leaves reset or answered with status 1, and
+   such a write may take effect once or twice with the same value.
+
+Second ring request to the node
+   A request that arrives while an earlier one to this node is unanswered gets
+   status 2 (busy) and is not performed. The earlier one is answered normally.
+
+Ring reset during an access
+   The response is lost. The access may still be performed in the core. After
+   the reset the node accepts a new request, and its bridge waits for the old
+   acknowledge to fall before it sends it on.
+
+Register writes against traffic
+   A write to CTRL, a counter or ERRLOG takes effect at one edge. Events at the
+   same time may count or log before or after it, so the order is free.
+
+
+Integration rules
+=================
+
+These rules bind the blocks around the s2tlb block.
+
+1. The clients and the command source are reset with rst_n, because requests
+   held in the block and a command in progress are lost in a core reset.
+2. The walker follows mis_link_up, as the specification requires in section
+   Misses and the walker link. After a core reset it sends no fill for a walk
+   accepted before the reset.
+3. A command is sent only after the walker's tables hold the change, so that
+   a walk that starts after acceptance returns the new translation.
+4. A stream of commands is held back while requests sent back by a stale
+   tracker are walked again. The command source must not expect inv_ready
+   within a fixed time, since that time includes the walker's latency.
+5. The ring master keeps at most one unanswered request per node, resets every
+   node of the ring together, forgets its unanswered requests on a ring reset,
+   and sends no packet before the third rising edge of ring_clk after
+   ring_rst_n rises.
+6. ring_node is tied to a value that is unique on the ring.
+7. scan_mode and scan_en are held at 0 in func mode.
