@@ -1,0 +1,193 @@
+=====================================
+s2tlb Stage-Two Translation Cache
+=====================================
+
+-------------
+Design Review
+-------------
+
+.. sectnum::
+   :suffix: .
+
+
+Result
+======
+
+The s2tlb block is a stage-two translation and permission cache with 2 x WAYS
+SRAM macros in one flat ASAP7 level. Its plan was reviewed before design work
+by reviewers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. Rows R1 to R10
+are their findings. Rows S1 to S5 were found by a second reading of the plan
+against the same rules. The plan was fixed wherever a fix is given, and the
+specification states each fix as a rule of the design.
+
+Bench runs are named by their test, as in "bench run test=ecc". The findings
+and their coverage are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A request accepted at edge n loses the array slot at edge n+1 to a
+       fill write or sweep read that arrived in the same cycle. The port
+       flip-flops load the next request, so the lost one never gets a verdict
+       and its request slot is never freed. After 16 such losses req_ready
+       stays low.
+     - high
+     - Raising req_ready reserves the next slot for the request it may
+       accept. Fill writes, replays, retries and sweep reads take only
+       unreserved slots, and a reserved slot counts as a lookup slot in the
+       sweep's alternation.
+     - bench run test=review and test=random, which check one verdict per
+       accepted tag
+   * - R2
+     - The verdict head register has no load select from vrd_ready, so it
+       advances only one cycle after a pop is registered. Verdicts leave every
+       other cycle, the lookup rate settles near 50% and hits wait about 35
+       cycles against the limit of 7.
+     - high
+     - vrd_ready selects the head register's next value through a two-level
+       buffer tree and an AO22 (about 160 ps of the 311 ps inside budget),
+       and the next entry is held ready behind the head.
+     - bench run test=workload and test=backpressure, plus the SS timing
+       report of the vrd_ready paths after placement
+   * - R3
+     - Two lookups of one key miss while all trackers are busy. When trackers
+       free, each takes one, so the key is walked twice and written into two
+       ways. After a remap between the walks, later hits merge two data words
+       into a page that neither mapping names.
+     - high
+     - When a tracker is released, every request that waits for one gets a
+       retry pass, and the tracker check sees an allocation made by the pass
+       one slot ahead, so both requests end on one tracker. More than one hit
+       in a set is an error that invalidates the hitting ways, is logged and
+       makes the lookup miss.
+     - bench run test=misses, whose walker holds fills until nine keys are
+       outstanding while the ninth is requested again, and test=review
+   * - R4
+     - With a walk outstanding at command acceptance, inv_done waits for the
+       walker, about 600 cycles in the worked case, past the 512-cycle sweep
+       limit. Delivering the stale result after inv_done instead would let a
+       removed translation leave after completion.
+     - medium
+     - Trackers that the command may cover become stale. They take no
+       waiters, their results are neither written nor delivered, and their
+       waiters are walked again. inv_done follows the last swept set and the
+       drain of the verdicts in flight at that point, and does not wait for
+       the walker.
+     - bench run test=invalidate, with a 600-cycle walker and a lookup of the
+       stale key in the cycle after inv_done
+   * - R5
+     - Reset and invalidation clear only the valid bits, so words that were
+       never written are decoded on every lookup. The ECC counters climb, the
+       log overflows on the first lookup, and in simulation the counters go
+       to X.
+     - medium
+     - ECC status, counting, logging and the choice of the first victim are
+       qualified by the valid bit read in the same pass, in sweeps too.
+     - bench run test=ecc from arbitrary memory contents, and the four-state
+       reset simulation with uninitialized macros
+   * - R6
+     - The port flip-flops' whole clock insertion, about 200 ps, was counted
+       against the west output budget, and an early clock branch was proposed
+       for them.
+     - none, rejected
+     - Port budgets count from the mean clock arrival at the registers, and
+       sign-off holds port registers within 30 ps of that mean, which an early
+       branch would break. The 5% derate of the launch clock (about 15 ps) is
+       now counted in the budget.
+     - post-CTS timing of the west ports and sign-off's port skew check
+   * - R7
+     - The planned 5,000 um2 of standard cells cannot hold 6,800 scan
+       flip-flops (about 2,500 um2) and over 40,000 other cells. The
+       124 x 248 um outline would start at about 56% utilization.
+     - medium
+     - The plan takes about 6,000 um2 and a core of about 127 x 254 um with a
+       west strip of about 32 um. The real area comes from trial synthesis
+       after scan, with the hold buffers of the macro inputs.
+     - trial synthesis area report by cell class, and the CI floorplan check
+       of 53% utilization
+   * - R8
+     - A core reset alone, with the walker running, ignores the credits and
+       fills returned during the reset, so credits are lost for good. A fill
+       from before the reset for a reused id writes another key's page into
+       the cache and into a verdict.
+     - high
+     - mis_link_up rises after reset and falls at rst_n. The walker grants
+       credits only while it is high and forgets its grants when it falls. A
+       fill for a tracker that is not walking is dropped and logged. The
+       clients and the command source are reset with rst_n.
+     - bench run test=reset_core, with rst_n held 30 cycles in mid-traffic
+       and a miss in the first cycle after reset
+   * - R9
+     - A tracker whose walk faulted keeps taking the retries of a faulting
+       client while its replays are pending, so it is never released. Later
+       remaps are never seen, and eight faulting streams can hold every
+       tracker.
+     - high
+     - A tracker closes when a walk-fault fill arrives, so a retry takes a
+       new tracker. Stale trackers take no waiters from command acceptance on.
+     - bench run test=faults, with a retrying client, walk faults for one
+       key, a remap and an op 1 command
+   * - R10
+     - The kit's model of fakeram_256x64 ORs each write into the old word and
+       starts at X. A fill, invalidation and refill of one way leaves a double
+       error, so the entry never hits and the counter climbs. From reset the
+       first hit is X.
+     - high
+     - Every RTL and netlist simulation uses the project's overwriting model
+       of the macro, which the sign-off configuration names. The
+       specification states how it differs from the kit's model.
+     - a directed case in bench run test=ecc, plus a recorded run against the
+       kit's model that fails
+   * - S1
+     - A lookup offered every cycle takes every slot, because each raised
+       req_ready reserves the next one. Fill writes and replays never get a
+       slot, so a request that missed is never answered.
+     - high
+     - The fairness rule holds req_ready low in one cycle of every two while
+       a fill write, replay or retry is pending, and likewise while a sweep
+       is active.
+     - bench run test=review, with full-rate hits while misses are
+       outstanding, and test=random
+   * - S2
+     - After a core reset, the walker still returns a fill for a walk that it
+       accepted before the reset. A new miss has reused the id, so that fill
+       answers it with another key's result.
+     - high
+     - When mis_link_up falls, the walker cancels every walk it has accepted,
+       including walks in progress, and never sends their fills after the
+       link rises again.
+     - bench run test=reset_core, whose walker model obeys the rule and whose
+       assertion flags a fill for an id with no miss sent since the link rose
+   * - S3
+     - Requests sent back by a stale tracker go straight to the miss path.
+       One can take a new tracker for a key that another request has filled
+       in the meantime, so the key is cached in two ways.
+     - high
+     - Requests sent back by a stale tracker get a retry pass, a normal array
+       lookup followed by the tracker check.
+     - bench run test=invalidate and test=review
+   * - S4
+     - Back-to-back invalidations keep marking the trackers of re-walked
+       requests stale. Those requests keep their slots and trackers, so first
+       all misses and then all lookups stop.
+     - medium
+     - Once a request has been sent back by a stale tracker, inv_ready stays
+       low after the current inv_done until that request has been answered.
+     - bench run test=invalidate, with commands offered back to back
+   * - S5
+     - A second ring request to the node during a register access has no
+       defined outcome. It may overwrite the address and data that the bridge
+       holds, or be lost.
+     - medium
+     - The ring master may have one unanswered request per node. The node
+       answers any other at once with a busy error and does not perform it.
+     - bench run test=ring
