@@ -17,7 +17,8 @@ The s2tlb block has four edges, and every port belongs to one edge and one
 clock. The budget of a port is the share of its clock period taken outside the
 block, for inputs and outputs alike. The port name prefixes are fixed, because
 the sign-off limits match on them. Every output comes from a flip-flop, except
-mis_link_up on its falling edge (`Credit link`_).
+the fall of mis_link_up, which follows the assertion of rst_n without waiting
+for a clock edge.
 
 The west edge carries the lookups and verdicts.
 
@@ -188,10 +189,10 @@ the fairness rule gives to other work (the specification, section Slot
 arbitration). With vrd_ready high, no command and no miss, req_ready stays high
 and one lookup is taken every cycle.
 
-inv_ready is low from the edge after a command is accepted until the cycle
-after its inv_done, and longer while a request sent back by a stale tracker
-has not been answered. inv_done is high for one cycle for each accepted
-command, in the order of acceptance.
+inv_ready is low from the cycle after a command is accepted until the cycle
+after its inv_done, and longer under the requeue hold (the specification,
+section Invalidation). inv_done is high for one cycle for each accepted
+command.
 
 Credit link
 -----------
@@ -202,10 +203,6 @@ returns one credit as one cycle of mis_credit. A fill is one cycle of fil_valid
 with fil_data, and the block never refuses it. Credits, fills and the role of
 mis_link_up are specified in the specification, sections Misses and the
 walker link, and Fills.
-
-mis_link_up comes from a flip-flop while it rises. It falls as soon as rst_n is
-asserted, through the asynchronous assertion of the reset synchronizer, without
-waiting for a clock edge.
 
 
 Ring protocol
@@ -236,8 +233,7 @@ Code    Name                      Cause
 3       no such register          The address is not in the register map.
 ======  ========================  =============================================
 
-The ring master may have one unanswered request per node. A busy answer is
-sent at once, in the slot of the request itself one cycle later, so it never
+A busy answer is sent at once, in the slot of the request itself one cycle later, so it never
 waits for a free slot. A write to a read-only register (ID or STATUS) is
 ignored and answered OK with the written value.
 
@@ -358,9 +354,9 @@ Lookup and fill of other keys in one set
    order is free.
 
 Lookup against a sweep of its set
-   The order is free until inv_done. A verdict that leaves before inv_done may
-   carry the old or the new translation, and no verdict after inv_done carries
-   a translation that the command removed.
+   The order is free until inv_done, and after it no verdict carries a
+   translation that the command removed (the specification, section
+   Invalidation).
 
 Fill against an invalidation
    A fill for a tracker that was not free when the command was accepted and
@@ -416,8 +412,8 @@ These rules bind the blocks around the s2tlb block.
 4. A stream of commands is held back while requests sent back by a stale
    tracker are walked again. The command source must not expect inv_ready
    within a fixed time, since that time includes the walker's latency.
-5. The ring master keeps at most one unanswered request per node, resets every
-   node of the ring together, forgets its unanswered requests on a ring reset,
+5. The ring master keeps to one unanswered request per node (the
+   specification, section Registers), resets every node of the ring together, forgets its unanswered requests on a ring reset,
    and sends no packet before the third rising edge of ring_clk after
    ring_rst_n rises.
 6. ring_node is tied to a value that is unique on the ring.

@@ -178,8 +178,8 @@ Fills
 -----
 
 A fill is never refused. A rising edge of clk with fil_valid high delivers one
-fill. A fill whose id names a walking tracker is accepted (FILLS counts it) and
-the tracker holds the result. Any other fill, for a tracker that is free, still
+fill. A fill whose id names a walking tracker is accepted, and the tracker
+holds the result. Any other fill, for a tracker that is free, still
 waiting for a credit or already filled, is a stray fill. It is dropped, never
 written, and logged as error kind 5. A fill that arrives while the core is in
 reset is dropped without a log entry.
@@ -282,8 +282,7 @@ op    Name                 A valid way matches when
 3     by stream            stored sid equals the command's sid
 ====  ===================  ==================================================
 
-The block takes one command at a time, and inv_ready is low from acceptance
-until after inv_done. The sweep reads sets 0 to 255 in order, one sweep-read
+The block takes one command at a time. The sweep reads sets 0 to 255 in order, one sweep-read
 pass each, and reads both macros of every way because op 2 needs the data
 words. The valid bits of matching ways are cleared at E3 of the sweep pass.
 
@@ -305,7 +304,7 @@ trackers until first the misses and then the lookups stop.
 inv_done is a one-cycle pulse from a flip-flop. It is raised once the last
 set's sweep pass has passed E3 and every verdict that was in the pipeline or in
 the verdict queue at that edge has left on vrd. It does not wait for the
-walker. inv_ready rises in the cycle after inv_done at the earliest.
+walker.
 
 With vrd_ready high and no fill write, replay or retry pending, inv_done comes
 within 262 cycles of acceptance when no lookup arrives, and within 518 cycles
@@ -373,8 +372,8 @@ Edge  Stage      Work registered at the edge               Where
 ====  =========  ========================================  ==================
 E0    accept     request in the west port flip-flops,      west strip
                  which load every cycle
-E1    index      set hash, slot arbitration, pass kind;    west strip to
-                 every macro captures the set address      array
+E1    index      set hash, slot arbitration and pass       west strip to
+                 kind, set address into every macro        array
 E2    read       macro read, SEC-DED correction,           way channels
                  valid bits of the set
 E3    compare    tag compare, ECC status, sweep match,     way channels
