@@ -161,7 +161,7 @@ waits.
 
 The walker link is credit based. The block holds 0 to 15 credits. A rising edge
 of clk at which mis_credit and mis_link_up are both high adds one credit, and a
-miss sent takes one. The walker must never grant a credit that would raise the
+miss sent takes one. The walker must not grant a credit that would raise the
 count above 15. A tracker that waits for a credit sends its key as one mis_valid
 cycle when a credit is held, at most one miss per cycle, lowest id first.
 
@@ -266,7 +266,7 @@ a hit and as a fault-entry hit.
 Invalidation
 ------------
 
-An invalidation command removes every cached translation that it matches. The
+An invalidation command removes the cached translations that it matches. The
 four operations are listed in the following table. Ranges are inclusive, a
 range whose first page is above its last page matches nothing, and fields that
 an operation does not name are ignored.
@@ -353,7 +353,7 @@ can be made on purpose. Their fields are given in the interface specification.
 Cache disable
 -------------
 
-With cache_enable low (CTRL bit 0), every lookup misses without judging a hit,
+With cache_enable low (CTRL bit 0), all lookups miss without judging a hit,
 fills are not written, and replays deliver the walk result. Misses still share
 trackers and invalidations still sweep.
 
@@ -394,7 +394,7 @@ Five kinds of pass share the slots: lookup (a request's first pass), fill
 write, replay, retry and sweep read. req_ready comes from a flip-flop and is
 high in cycle n only when a request slot will be free for a request accepted at
 edge n. A high req_ready in cycle n reserves the slot at edge n+1 for that
-request, so an accepted request never loses its slot. A reserved slot that no
+request, so an accepted request cannot lose its slot. A reserved slot that no
 acceptance uses may go to other work. Unreserved slots go to fill writes, then
 replays, then retries, then sweep reads.
 
@@ -463,7 +463,7 @@ clk         888.8 ps     10 ns        pipeline, array, trackers, sweep, core
 ring_clk    5 ns         10 ns        ring node, ring half of the bridge
 ==========  ===========  ===========  =========================================
 
-The clocks are asynchronous to each other, and every crossing goes through the
+The clocks are asynchronous to each other, and all crossings go through the
 register bridge or a reset synchronizer. The two modes are set by the scan
 pins as follows.
 
@@ -499,7 +499,7 @@ following table.
 Reset          Effect
 =============  ===============================================================
 rst_n alone    Clears the valid bits, trackers, request slots, verdict queue,
-               credits, sweep and every core register (CTRL, ERRLOG, INJECT
+               credits, sweep and the core registers (CTRL, ERRLOG, INJECT
                and the counters take their reset values). mis_link_up falls at
                once. From the first edge in reset, req_ready, inv_ready,
                vrd_valid, mis_valid and inv_done are low, and fills and
@@ -692,7 +692,7 @@ The macro is fakeram_256x64 behind the s2tlb_sram wrapper. The kit's
 simulation model ORs each write into the old word, so a fill, an invalidation
 and a refill of one way would leave a word with double errors, and a word
 written from power-up would stay X. Every simulation of the RTL and the
-netlists therefore uses the project's own model of the macro, kept with the
+netlists therefore uses a model of the macro written for the project, kept with the
 RTL. It differs from the kit's model only in the write, which overwrites the
 word. Both models return the old word on a read in a write cycle, drive X on
 the read data after a cycle without chip enable, start with X in every word,
