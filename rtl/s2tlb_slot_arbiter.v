@@ -1,0 +1,196 @@
+// -----------------------------------------------------------------------------
+// s2tlb_slot_arbiter.v  Macro slot arbitration and pass pipeline
+// -----------------------------------------------------------------------------
+module s2tlb_slot_arbiter #(
+    parameter WAYS = 8
+) (
+    input  wire            clk,
+    input  wire            rst_n,
+
+    // lookup, reserved by req_ready
+    input  wire            lookup_valid,
+    input  wire [3:0]      lookup_slot,
+    input  wire [7:0]      lookup_set,
+    input  wire [69:0]     lookup_request,
+
+    // fill write
+    input  wire            write_request,
+    input  wire [7:0]      write_set,
+    input  wire [WAYS-1:0] write_victim,
+    input  wire            write_inject,
+    output wire            grant_write,
+
+    // replay and retry
+    input  wire [15:0]     replay_candidates,
+    input  wire [15:0]     retry_candidates,
+    input  wire [69:0]     slot_request,
+    input  wire [2:0]      slot_tracker,
+    output wire            grant_replay,
+    output wire            grant_retry,
+    output wire [3:0]      grant_slot,
+
+    // sweep read
+    input  wire            sweep_request,
+    input  wire [7:0]      sweep_set,
+    input  wire            sweep_last,
+    output wire            grant_sweep,
+
+    // macros
+    output wire [7:0]      macro_address,
+    output wire [WAYS-1:0] tag_enable,
+    output wire [WAYS-1:0] tag_write,
+    output wire [WAYS-1:0] data_enable,
+    output wire [WAYS-1:0] data_write,
+
+    // passes at E1
+    output reg  [2:0]      e1_kind,
+    output reg  [7:0]      e1_set,
+    output reg  [WAYS-1:0] e1_way,
+    output reg             e1_inject,
+
+    // passes at E2
+    output reg  [2:0]      e2_kind,
+    output reg  [7:0]      e2_set,
+    output wire [48:0]     e2_key,
+    output reg  [2:0]      e2_tracker,
+    output reg             e2_last,
+
+    // passes at E3
+    output reg  [2:0]      e3_kind,
+    output reg  [3:0]      e3_slot,
+    output reg  [7:0]      e3_set,
+    output reg  [69:0]     e3_request
+);
+
+    localparam KIND_IDLE   = 3'd0;
+    localparam KIND_LOOKUP = 3'd1;
+    localparam KIND_RETRY  = 3'd2;
+    localparam KIND_REPLAY = 3'd3;
+    localparam KIND_SWEEP  = 3'd4;
+    localparam KIND_WRITE  = 3'd5;
+
+    // -------------------------------------------------------------------------
+    // Grant
+    // -------------------------------------------------------------------------
+
+    wire replay_any = |replay_candidates;
+    wire retry_any  = |retry_candidates;
+
+    assign grant_write  = !lookup_valid && write_request;
+    assign grant_replay = !lookup_valid && !write_request && replay_any;
+    assign grant_retry  = !lookup_valid && !write_request && !replay_any && retry_any;
+    assign grant_sweep  = !lookup_valid && !write_request && !replay_any && !retry_any && sweep_request;
+
+    reg [3:0] replay_slot;
+    reg [3:0] retry_slot;
+    integer   pick;
+
+    always @* begin
+        replay_slot = 4'd0;
+        retry_slot  = 4'd0;
+        for (pick = 15; pick >= 0; pick = pick - 1) begin
+            if (replay_candidates[pick])
+                replay_slot = pick[3:0];
+            if (retry_candidates[pick])
+                retry_slot = pick[3:0];
+        end
+    end
+
+    assign grant_slot = replay_any ? replay_slot : retry_slot;
+
+    // -------------------------------------------------------------------------
+    // Macro address and enables
+    // -------------------------------------------------------------------------
+
+    wire [7:0] retry_set;
+
+    s2tlb_set_hash u_retry_hash (
+        .sid       (slot_request[10:0]),
+        .ipa_page  (slot_request[48:19]),
+        .set_index (retry_set)
+    );
+
+    wire read_slot = lookup_valid | grant_retry | grant_sweep;
+
+    assign macro_address = ({8{lookup_valid}} & lookup_set)
+                         | ({8{grant_write}}  & write_set)
+                         | ({8{grant_retry}}  & retry_set)
+                         | ({8{grant_sweep}}  & sweep_set);
+
+    wire [WAYS-1:0] write_ways = {WAYS{grant_write}} & write_victim;
+
+    assign tag_enable  = {WAYS{read_slot}} | write_ways;
+    assign data_enable = {WAYS{read_slot}} | write_ways;
+    assign tag_write   = write_ways;
+    assign data_write  = write_ways;
+
+    // -------------------------------------------------------------------------
+    // Pass pipeline
+    // -------------------------------------------------------------------------
+
+    reg  [2:0]  kind_next;
+
+    always @* begin
+        if (lookup_valid)
+            kind_next = KIND_LOOKUP;
+        else if (grant_write)
+            kind_next = KIND_WRITE;
+        else if (grant_replay)
+            kind_next = KIND_REPLAY;
+        else if (grant_retry)
+            kind_next = KIND_RETRY;
+        else if (grant_sweep)
+            kind_next = KIND_SWEEP;
+        else
+            kind_next = KIND_IDLE;
+    end
+
+    reg  [3:0]  e1_slot;
+    reg  [69:0] e1_request;
+    reg  [2:0]  e1_tracker;
+    reg         e1_last;
+    reg  [3:0]  e2_slot;
+    reg  [69:0] e2_request;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            e1_kind <= KIND_IDLE;
+            e2_kind <= KIND_IDLE;
+            e3_kind <= KIND_IDLE;
+        end else begin
+            e1_kind <= kind_next;
+            e2_kind <= e1_kind;
+            e3_kind <= e2_kind;
+        end
+    end
+
+    // E1
+    always @(posedge clk) begin
+        e1_set     <= macro_address;
+        e1_slot    <= lookup_valid ? lookup_slot : grant_slot;
+        e1_request <= lookup_valid ? lookup_request : slot_request;
+        e1_tracker <= slot_tracker;
+        e1_last    <= sweep_last;
+        e1_way     <= write_victim;
+        e1_inject  <= write_inject;
+    end
+
+    // E2
+    always @(posedge clk) begin
+        e2_set     <= e1_set;
+        e2_slot    <= e1_slot;
+        e2_request <= e1_request;
+        e2_tracker <= e1_tracker;
+        e2_last    <= e1_last;
+    end
+
+    assign e2_key = e2_request[48:0];
+
+    // E3
+    always @(posedge clk) begin
+        e3_set     <= e2_set;
+        e3_slot    <= e2_slot;
+        e3_request <= e2_request;
+    end
+
+endmodule
