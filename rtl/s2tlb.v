@@ -94,8 +94,12 @@ module s2tlb #(
     wire             grant_retry;
     wire             grant_sweep;
     wire [3:0]       grant_slot;
-    wire [69:0]      slot_request;
-    wire [2:0]       slot_tracker;
+    wire [3:0]       replay_slot;
+    wire [3:0]       retry_slot;
+    wire [69:0]      replay_request;
+    wire [2:0]       replay_tracker;
+    wire [69:0]      retry_request;
+    wire [7:0]       retry_set;
     wire             requeued_any;
 
     // macros
@@ -114,11 +118,11 @@ module s2tlb #(
     wire [7:0]       e2_set;
     wire [48:0]      e2_key;
     wire [2:0]       e2_tracker;
-    wire             e2_last;
     wire [2:0]       e3_kind;
     wire [3:0]       e3_slot;
     wire [7:0]       e3_set;
     wire [69:0]      e3_request;
+    wire             e3_last;
 
     // valid bits
     wire [WAYS-1:0]  valid_e2;
@@ -245,8 +249,12 @@ module s2tlb #(
         .grant_replay      (grant_replay),
         .grant_retry       (grant_retry),
         .grant_slot        (grant_slot),
-        .slot_request      (slot_request),
-        .slot_tracker      (slot_tracker),
+        .replay_slot       (replay_slot),
+        .retry_slot        (retry_slot),
+        .replay_request    (replay_request),
+        .replay_tracker    (replay_tracker),
+        .retry_request     (retry_request),
+        .retry_set         (retry_set),
         .write_request     (write_request),
         .sweep_request     (sweep_request),
         .tracker_filled    (tracker_filled),
@@ -282,8 +290,12 @@ module s2tlb #(
         .grant_write       (grant_write),
         .replay_candidates (replay_candidates),
         .retry_candidates  (retry_candidates),
-        .slot_request      (slot_request),
-        .slot_tracker      (slot_tracker),
+        .replay_slot       (replay_slot),
+        .retry_slot        (retry_slot),
+        .replay_request    (replay_request),
+        .replay_tracker    (replay_tracker),
+        .retry_request     (retry_request),
+        .retry_set         (retry_set),
         .grant_replay      (grant_replay),
         .grant_retry       (grant_retry),
         .grant_slot        (grant_slot),
@@ -304,11 +316,11 @@ module s2tlb #(
         .e2_set            (e2_set),
         .e2_key            (e2_key),
         .e2_tracker        (e2_tracker),
-        .e2_last           (e2_last),
         .e3_kind           (e3_kind),
         .e3_slot           (e3_slot),
         .e3_set            (e3_set),
-        .e3_request        (e3_request)
+        .e3_request        (e3_request),
+        .e3_last           (e3_last)
     );
 
     // -------------------------------------------------------------------------
@@ -551,8 +563,8 @@ module s2tlb #(
         .grant_sweep        (grant_sweep),
         .e1_kind            (e1_kind),
         .e2_kind            (e2_kind),
-        .e2_last            (e2_last),
         .e3_kind            (e3_kind),
+        .e3_last            (e3_last),
         .push_valid         (push_valid),
         .occupancy          (occupancy),
         .requeued_any       (requeued_any),

@@ -23,8 +23,12 @@ module s2tlb_front (
     input  wire          grant_replay,
     input  wire          grant_retry,
     input  wire [3:0]    grant_slot,
-    output wire [69:0]   slot_request,
-    output wire [2:0]    slot_tracker,
+    input  wire [3:0]    replay_slot,
+    input  wire [3:0]    retry_slot,
+    output wire [69:0]   replay_request,
+    output wire [2:0]    replay_tracker,
+    output wire [69:0]   retry_request,
+    output wire [7:0]    retry_set,
 
     // work that waits for an unreserved slot
     input  wire          write_request,
@@ -96,6 +100,7 @@ module s2tlb_front (
     wire [15:0]    slot_free;
     wire [15:0]    slot_requeued;
     wire [16*70-1:0] request_bus;
+    wire [16*8-1:0]  set_bus;
     wire [16*3-1:0]  tracker_bus;
     wire [16*3-1:0]  state_bus;
 
@@ -120,6 +125,7 @@ module s2tlb_front (
             reg  [2:0]  tracker;
             reg         requeued;
             reg  [69:0] request;
+            reg  [7:0]  request_set;
             wire        request_clk;
 
             wire allocate = accept_q && (free_index == s);
@@ -137,7 +143,8 @@ module s2tlb_front (
             );
 
             always @(posedge request_clk) begin
-                request <= request_q;
+                request     <= request_q;
+                request_set <= lookup_set;
             end
 
             always @(posedge clk) begin
@@ -181,13 +188,18 @@ module s2tlb_front (
             assign replay_candidates[s] = (state == SLOT_WAIT_FILL) && tracker_filled[tracker] && !tracker_dropped[tracker];
             assign retry_candidates[s]  = (state == SLOT_RETRY);
             assign request_bus[70*s +: 70] = request;
+            assign set_bus[8*s +: 8]       = request_set;
             assign tracker_bus[3*s +: 3]   = tracker;
             assign state_bus[3*s +: 3]     = state;
         end
     endgenerate
 
-    assign slot_request = request_bus[70*grant_slot +: 70];
-    assign slot_tracker = tracker_bus[3*grant_slot +: 3];
+    // The arbiter picks the slots one cycle ahead, so these reads start from
+    // flip-flops.
+    assign replay_request = request_bus[70*replay_slot +: 70];
+    assign replay_tracker = tracker_bus[3*replay_slot +: 3];
+    assign retry_request  = request_bus[70*retry_slot +: 70];
+    assign retry_set      = set_bus[8*retry_slot +: 8];
     assign requeued_any = |slot_requeued;
 
     // slots bound to a tracker

@@ -35,10 +35,10 @@ module s2tlb_select #(
     output wire              outcome_push,
     output wire              outcome_miss,
 
-    // multi-hit clear, applied at E4
-    output wire              multi_clear_valid,
-    output wire [7:0]        multi_clear_set,
-    output wire [WAYS-1:0]   multi_clear_mask,
+    // multi-hit clear, registered at E4
+    output reg               multi_clear_valid,
+    output reg  [7:0]        multi_clear_set,
+    output reg  [WAYS-1:0]   multi_clear_mask,
 
     // verdict at E4
     output reg               push_valid,
@@ -118,9 +118,17 @@ module s2tlb_select #(
     assign outcome_push  = single_hit | is_replay;
     assign outcome_miss  = is_search & ~single_hit;
 
-    assign multi_clear_valid = multi;
-    assign multi_clear_set   = e3_set;
-    assign multi_clear_mask  = hit;
+    always @(posedge clk) begin
+        if (!rst_n)
+            multi_clear_valid <= 1'b0;
+        else
+            multi_clear_valid <= multi;
+    end
+
+    always @(posedge clk) begin
+        multi_clear_set  <= e3_set;
+        multi_clear_mask <= hit;
+    end
 
     // -------------------------------------------------------------------------
     // Way select and combine

@@ -23,8 +23,12 @@ module s2tlb_slot_arbiter #(
     // replay and retry
     input  wire [15:0]     replay_candidates,
     input  wire [15:0]     retry_candidates,
-    input  wire [69:0]     slot_request,
-    input  wire [2:0]      slot_tracker,
+    output reg  [3:0]      replay_slot,
+    output reg  [3:0]      retry_slot,
+    input  wire [69:0]     replay_request,
+    input  wire [2:0]      replay_tracker,
+    input  wire [69:0]     retry_request,
+    input  wire [7:0]      retry_set,
     output wire            grant_replay,
     output wire            grant_retry,
     output wire [3:0]      grant_slot,
@@ -53,13 +57,13 @@ module s2tlb_slot_arbiter #(
     output reg  [7:0]      e2_set,
     output wire [48:0]     e2_key,
     output reg  [2:0]      e2_tracker,
-    output reg             e2_last,
 
     // passes at E3
     output reg  [2:0]      e3_kind,
     output reg  [3:0]      e3_slot,
     output reg  [7:0]      e3_set,
-    output reg  [69:0]     e3_request
+    output reg  [69:0]     e3_request,
+    output reg             e3_last
 );
 
     localparam KIND_IDLE   = 3'd0;
@@ -73,42 +77,50 @@ module s2tlb_slot_arbiter #(
     // Grant
     // -------------------------------------------------------------------------
 
-    wire replay_any = |replay_candidates;
-    wire retry_any  = |retry_candidates;
+    // Replay and retry slots are picked one cycle ahead, leaving out the slot
+    // granted in this cycle. A pick that is no longer a candidate is skipped
+    // for one cycle.
+    wire replay_any = replay_candidates[replay_slot];
+    wire retry_any  = retry_candidates[retry_slot];
 
     assign grant_write  = !lookup_valid && write_request;
     assign grant_replay = !lookup_valid && !write_request && replay_any;
     assign grant_retry  = !lookup_valid && !write_request && !replay_any && retry_any;
     assign grant_sweep  = !lookup_valid && !write_request && !replay_any && !retry_any && sweep_request;
+    assign grant_slot   = grant_replay ? replay_slot : retry_slot;
 
-    reg [3:0] replay_slot;
-    reg [3:0] retry_slot;
-    integer   pick;
+    wire [15:0] granted        = (16'd1 << grant_slot) & {16{grant_replay | grant_retry}};
+    wire [15:0] replay_waiting = replay_candidates & ~granted;
+    wire [15:0] retry_waiting  = retry_candidates & ~granted;
+
+    reg  [3:0] replay_next;
+    reg  [3:0] retry_next;
+    integer    pick;
 
     always @* begin
-        replay_slot = 4'd0;
-        retry_slot  = 4'd0;
+        replay_next = 4'd0;
+        retry_next  = 4'd0;
         for (pick = 15; pick >= 0; pick = pick - 1) begin
-            if (replay_candidates[pick])
-                replay_slot = pick[3:0];
-            if (retry_candidates[pick])
-                retry_slot = pick[3:0];
+            if (replay_waiting[pick])
+                replay_next = pick[3:0];
+            if (retry_waiting[pick])
+                retry_next = pick[3:0];
         end
     end
 
-    assign grant_slot = replay_any ? replay_slot : retry_slot;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            replay_slot <= 4'd0;
+            retry_slot  <= 4'd0;
+        end else begin
+            replay_slot <= replay_next;
+            retry_slot  <= retry_next;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Macro address and enables
     // -------------------------------------------------------------------------
-
-    wire [7:0] retry_set;
-
-    s2tlb_set_hash u_retry_hash (
-        .sid       (slot_request[10:0]),
-        .ipa_page  (slot_request[48:19]),
-        .set_index (retry_set)
-    );
 
     wire read_slot = lookup_valid | grant_retry | grant_sweep;
 
@@ -151,6 +163,7 @@ module s2tlb_slot_arbiter #(
     reg         e1_last;
     reg  [3:0]  e2_slot;
     reg  [69:0] e2_request;
+    reg         e2_last;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -168,8 +181,8 @@ module s2tlb_slot_arbiter #(
     always @(posedge clk) begin
         e1_set     <= macro_address;
         e1_slot    <= lookup_valid ? lookup_slot : grant_slot;
-        e1_request <= lookup_valid ? lookup_request : slot_request;
-        e1_tracker <= slot_tracker;
+        e1_request <= lookup_valid ? lookup_request : (grant_replay ? replay_request : retry_request);
+        e1_tracker <= replay_tracker;
         e1_last    <= sweep_last;
         e1_way     <= write_victim;
         e1_inject  <= write_inject;
@@ -191,6 +204,7 @@ module s2tlb_slot_arbiter #(
         e3_set     <= e2_set;
         e3_slot    <= e2_slot;
         e3_request <= e2_request;
+        e3_last    <= e2_last;
     end
 
 endmodule

@@ -34,8 +34,8 @@ module s2tlb_sweep (
     // drain
     input  wire [2:0]       e1_kind,
     input  wire [2:0]       e2_kind,
-    input  wire             e2_last,
     input  wire [2:0]       e3_kind,
+    input  wire             e3_last,
     input  wire             push_valid,
     input  wire [4:0]       occupancy,
     input  wire             requeued_any,
@@ -145,13 +145,14 @@ module s2tlb_sweep (
     // Drain before inv_done
     // -------------------------------------------------------------------------
 
-    // The last sweep pass clears its set at E3. Every verdict that is in the
+    // The last sweep pass clears its set at E4. Every verdict that is in the
     // pipeline or the queue at that edge must leave before inv_done. Passes
     // are marked as they stand at that edge, and verdicts pushed later are
     // counted, so the marked ones are gone once the queue holds no more than
     // the later ones.
     wire e1_answer = (e1_kind == KIND_LOOKUP) || (e1_kind == KIND_RETRY) || (e1_kind == KIND_REPLAY);
-    wire e3_answer = (e3_kind == KIND_LOOKUP) || (e3_kind == KIND_RETRY) || (e3_kind == KIND_REPLAY);
+    wire e2_answer = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_REPLAY);
+    wire last_pass = (state == STATE_LAST) && (e3_kind == KIND_SWEEP) && e3_last;
 
     reg        marked_e2;
     reg        marked_e3;
@@ -159,14 +160,14 @@ module s2tlb_sweep (
     reg  [4:0] later_count;
     reg        done_q;
 
-    wire drain_done = !e1_answer && !e3_answer && !push_valid && (occupancy == 5'd0);
+    wire drain_done = !e1_answer && !e2_answer && !push_valid && (occupancy == 5'd0);
     wire drained    = !marked_e2 && !marked_e3 && !marked_e4 && (occupancy <= later_count);
 
     always @(posedge clk) begin
         if (state == STATE_LAST) begin
             marked_e2   <= e1_answer;
-            marked_e3   <= 1'b0;
-            marked_e4   <= e3_answer;
+            marked_e3   <= e2_answer;
+            marked_e4   <= 1'b0;
             later_count <= 5'd0;
         end else begin
             marked_e2   <= 1'b0;
@@ -184,7 +185,7 @@ module s2tlb_sweep (
             case (state)
                 STATE_IDLE:  if (accept_q) state <= STATE_READ;
                 STATE_READ:  if (grant_sweep && set_count == 8'd255) state <= STATE_LAST;
-                STATE_LAST:  if (e2_kind == KIND_SWEEP && e2_last) state <= drain_done ? STATE_IDLE : STATE_DRAIN;
+                STATE_LAST:  if (last_pass) state <= drain_done ? STATE_IDLE : STATE_DRAIN;
                 default:     if (drained) state <= STATE_IDLE;
             endcase
         end
@@ -194,7 +195,7 @@ module s2tlb_sweep (
         if (!rst_n)
             done_q <= 1'b0;
         else
-            done_q <= ((state == STATE_LAST) && (e2_kind == KIND_SWEEP) && e2_last && drain_done)
+            done_q <= (last_pass && drain_done)
                    || ((state == STATE_DRAIN) && drained);
     end
 

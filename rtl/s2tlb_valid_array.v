@@ -23,14 +23,14 @@ module s2tlb_valid_array #(
     input  wire [WAYS-1:0] fill_way,
     input  wire            fill_flip,
 
-    // pass at E2, cleared at E3
+    // pass at E2, registered at E3 and cleared at E4
     input  wire            pass_read_e2,
     input  wire            pass_sweep_e2,
     input  wire [7:0]      pass_set_e2,
     input  wire [WAYS-1:0] uncorrectable_e2,
     input  wire [WAYS-1:0] sweep_match,
 
-    // multi-hit at E3, cleared at E4
+    // multi-hit registered at E4, cleared at E5
     input  wire            multi_clear_valid,
     input  wire [7:0]      multi_clear_set,
     input  wire [WAYS-1:0] multi_clear_mask
@@ -48,7 +48,23 @@ module s2tlb_valid_array #(
                               | uncorrectable_e2
                               | ({WAYS{pass_sweep_e2}} & sweep_match);
 
-    wire pass_clear_valid = pass_read_e2 & (|pass_mask);
+    // Registered at E3, so that the sweep compare and the set update are in
+    // different cycles.
+    reg             pass_clear_valid;
+    reg  [7:0]      pass_clear_set;
+    reg  [WAYS-1:0] pass_clear_mask;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            pass_clear_valid <= 1'b0;
+        else
+            pass_clear_valid <= pass_read_e2 & (|pass_mask);
+    end
+
+    always @(posedge clk) begin
+        pass_clear_set  <= pass_set_e2;
+        pass_clear_mask <= pass_mask;
+    end
 
     // -------------------------------------------------------------------------
     // Storage, 16 groups of 16 sets
@@ -63,7 +79,7 @@ module s2tlb_valid_array #(
             wire group_clk;
             wire group_enable = !rst_n
                               || (fill_valid && (fill_set[7:4] == g))
-                              || (pass_clear_valid && (pass_set_e2[7:4] == g))
+                              || (pass_clear_valid && (pass_clear_set[7:4] == g))
                               || (multi_clear_valid && (multi_clear_set[7:4] == g));
 
             s2tlb_clock_gate u_gate (
@@ -78,11 +94,11 @@ module s2tlb_valid_array #(
                 reg             parity;
 
                 wire fill_here  = fill_valid && (fill_set == 16 * g + i);
-                wire pass_here  = pass_clear_valid && (pass_set_e2 == 16 * g + i);
+                wire pass_here  = pass_clear_valid && (pass_clear_set == 16 * g + i);
                 wire multi_here = multi_clear_valid && (multi_clear_set == 16 * g + i);
 
                 wire [WAYS-1:0] valid_next = (valid
-                                              & ~({WAYS{pass_here}} & pass_mask)
+                                              & ~({WAYS{pass_here}} & pass_clear_mask)
                                               & ~({WAYS{multi_here}} & multi_clear_mask))
                                            | ({WAYS{fill_here}} & fill_way);
 
