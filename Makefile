@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------------------
+# Makefile  Build, check and sign-off of the s2tlb block
+# ------------------------------------------------------------------------------
+# Every result is built below build/ from committed files. A stage reruns when
+# the content of its inputs changes, not their dates (see content_stamp).
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+WAYS    ?= 8
+THREADS ?= 8
+
+BUILD  := build
+STAMPS := $(BUILD)/stamps
+
+SDC_FUNC  := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF   := signoff/s2tlb.toml
+
+# ------------------------------------------------------------------------------
+# Sources, taken from design.json so that make and sign-off read one list
+# ------------------------------------------------------------------------------
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+
+RTL         := $(call design_field,d["files"])
+MACRO_MODEL := rtl/model/fakeram_256x64.v
+BENCH_TOP   := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,d["bench"]["files"])
+
+ifeq ($(strip $(RTL)),)
+$(error design.json gives no RTL files)
+endif
+
+# ------------------------------------------------------------------------------
+# Stage results, shared by the rules in tools/
+# ------------------------------------------------------------------------------
+SYNTH_DIR      := $(BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/s2tlb.v
+SYNTH_STAGES   := $(SYNTH_DIR)/stages
+SYNTH_STAMP    := $(STAMPS)/synth.hash
+
+PNR_DIR        := $(BUILD)/pnr
+FLOORPLAN_DEF  := $(PNR_DIR)/floorplan.def
+PLACED_DEF     := $(PNR_DIR)/placed.def
+PLACED_NETLIST := $(PNR_DIR)/placed.v
+CTS_DEF        := $(PNR_DIR)/cts.def
+ROUTED_DEF     := $(PNR_DIR)/routed.def
+FINAL_DEF      := $(PNR_DIR)/final.def
+FINAL_GDS      := $(PNR_DIR)/final.gds
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# $(call content_stamp,NAME,FILES,TEXT) defines $(STAMPS)/NAME.hash, which lists
+# the sha256 of FILES and then TEXT. The file is rewritten only when that list
+# changes, so a rule that depends on it reruns on content alone. A missing input
+# fails the stamp.
+define content_stamp
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "stamp $(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Tool rules
+# ------------------------------------------------------------------------------
+include $(sort $(wildcard tools/*.mk))
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+# A stage whose rules are not included yet has no rule for its result, so make
+# stops there.
+.PHONY: all synth floorplan place cts route finish model bench eqcheck signoff ci clean
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(FLOORPLAN_DEF)
+
+place: $(PLACED_DEF)
+
+cts: $(CTS_DEF)
+
+route: $(ROUTED_DEF)
+
+finish: $(FINAL_DEF) $(FINAL_GDS)
+
+model:
+	$(MAKE) -C model
+
+bench: bench-rtl
+
+eqcheck: eqcheck-placed
+
+signoff: finish
+	signoff run -j $(THREADS) $(SIGNOFF)
+
+ci:
+	bash .ci/run
+
+CLEAN_DIRS += $(STAMPS) $(BUILD)/signoff
+
+clean:
+	rm -rf $(CLEAN_DIRS)

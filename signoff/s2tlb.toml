@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------------------
+# s2tlb.toml  Sign-off configuration of the s2tlb block
+# ------------------------------------------------------------------------------
+include = "signoff/s2tlb.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/s2tlb.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Port budgets in shift keep each edge's functional share of the period.
+[[timing.port]]
+name       = ["req_*", "vrd_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name       = ["mis_*", "fil_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["inv_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["ring_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The kit's model ORs each write into the old word, so the overwriting model
+# stands in for the macro in every simulation.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/model/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in and the chains stitched during layout; the RTL ties scan_out low and leaves scan_in unread"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[70]", "req_data[71]"]
+reason = "reserved request bits, unread until the security-state ECO"
+
+[[allow]]
+what   = "unread_input"
+names  = ["inv_data[81]", "inv_data[82]", "inv_data[83]", "inv_data[84]", "inv_data[85]",
+          "inv_data[86]", "inv_data[87]", "inv_data[88]", "inv_data[89]", "inv_data[90]",
+          "inv_data[91]", "inv_data[92]", "inv_data[93]", "inv_data[94]", "inv_data[95]"]
+reason = "reserved command bits, ignored by the specification"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode hands the raw reset pins to the logic, and the tester moves them only while the clocks stand still"
+
+[[crossing]]
+scheme = "static"
+from   = ["ring_node"]
+reason = "the ring node number is a strap that is fixed before either reset is released"
