@@ -74,10 +74,10 @@ ring_out_valid  out    1      ring_clk  2.25 ns
 ring_out_data   out    48     ring_clk  2.25 ns
 scan_mode       in     1      none      static, 0 in func and 1 in shift
 scan_en         in     1      none      0 in func and 1 in shift
-scan_in         in     8      clk or    shift mode only, chain i on bit i
-                              ring_clk
-scan_out        out    8      clk or    shift mode only, chain i on bit i
-                              ring_clk
+scan_in         in     8      clk,      shift mode only, chain i on bit i,
+                              ring_clk  bits 6:0 on clk and bit 7 on ring_clk
+scan_out        out    8      clk,      shift mode only, chain i on bit i,
+                              ring_clk  bits 6:0 on clk and bit 7 on ring_clk
 ==============  =====  =====  ========  =======================================
 
 

@@ -529,8 +529,8 @@ Every flip-flop is on a scan chain except the reset synchronizers. In shift
 mode scan_mode selects the raw reset pins in place of the synchronizer outputs,
 so that the tester controls the resets. There are 8 chains, scan_in[i] to
 scan_out[i], each of at most 2,000 flip-flops and planned at 1,300 or fewer to
-leave room for the ECO. The ring-domain flip-flops have chains of their own, and
-no chain mixes clocks. The chains are stitched by the layout flow in placement
+leave room for the ECO. Chains 0 to 6 hold the clk domain and chain 7 holds the
+ring domain, so no chain mixes clocks. The chains are stitched by the layout flow in placement
 order, so the RTL drives scan_out to 0 and leaves scan_in unread.
 
 The ASAP7 scan flip-flop has only an inverted output, so each flip-flop inverts
