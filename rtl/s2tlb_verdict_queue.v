@@ -72,16 +72,26 @@ module s2tlb_verdict_queue #(
     wire        fill_valid   = !stored_empty || push_valid;
     wire [55:0] fill_data    = stored_empty ? push_data : stored_head;
 
-    // Both candidates come from registered state, so vrd_ready only selects
-    // between them at the head's D input.
-    wire        head_valid_popped = rst_n && fill_valid;
-    wire        head_valid_kept   = rst_n && (head_valid || fill_valid);
-    wire [55:0] head_data_popped  = !rst_n ? 56'd0 : (fill_valid ? fill_data : head_data);
-    wire [55:0] head_data_kept    = !rst_n ? 56'd0 : ((head_valid || !fill_valid) ? head_data : fill_data);
+    // Everything but the final select comes from registered state, so the
+    // late vrd_ready passes one gate and then fans out to the head. The data
+    // bits have no reset to keep that gate off their D inputs, and vrd_data
+    // holds the last verdict while vrd_valid is low.
+    wire load_if_popped = fill_valid;
+    wire load_if_kept   = fill_valid && !head_valid;
+    wire head_load      = vrd_ready ? load_if_popped : load_if_kept;
 
     always @(posedge clk) begin
-        head_valid <= vrd_ready ? head_valid_popped : head_valid_kept;
-        head_data  <= vrd_ready ? head_data_popped : head_data_kept;
+        if (!rst_n)
+            head_valid <= 1'b0;
+        else if (head_load)
+            head_valid <= 1'b1;
+        else if (vrd_ready)
+            head_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (head_load)
+            head_data <= fill_data;
     end
 
     assign vrd_valid = head_valid;
@@ -92,9 +102,19 @@ module s2tlb_verdict_queue #(
     // Pointers and count
     // ========================================================================
 
-    wire head_free   = !head_valid || vrd_ready;
-    wire take_stored = head_free && !stored_empty;
-    wire push_stored = push_valid && !(head_free && stored_empty);
+    // Each next state is worked out for both values of vrd_ready, so that
+    // vrd_ready only picks one at the flops.
+    wire       take_if_popped  = !stored_empty;
+    wire       take_if_kept    = !stored_empty && !head_valid;
+    wire       store_if_popped = push_valid && !stored_empty;
+    wire       store_if_kept   = push_valid && !(stored_empty && !head_valid);
+    wire       take_stored     = vrd_ready ? take_if_popped : take_if_kept;
+    wire       push_stored     = vrd_ready ? store_if_popped : store_if_kept;
+    wire [3:0] count_if_popped;
+    wire [3:0] count_if_kept;
+
+    assign count_if_popped = stored_count + {3'd0, store_if_popped} - {3'd0, take_if_popped};
+    assign count_if_kept   = stored_count + {3'd0, store_if_kept} - {3'd0, take_if_kept};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -106,7 +126,7 @@ module s2tlb_verdict_queue #(
                 write_select <= {write_select[STORE-2:0], write_select[STORE-1]};
             if (take_stored)
                 read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
-            stored_count <= stored_count + {3'd0, push_stored} - {3'd0, take_stored};
+            stored_count <= vrd_ready ? count_if_popped : count_if_kept;
         end
     end
 
