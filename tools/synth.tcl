@@ -15,11 +15,11 @@ set_thread_count $threads
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# LVT carries the design: the west edge leaves 311 ps inside the block at SS.
-# RVT stands beside it for slack-rich logic and for the RTL's ICGx1 wrapper.
-# SLVT is kept out, so that its share of the cells (at most 32%) is spent only
-# by timing repair in layout. The macro comes last, because the first library
-# sets the units (ps, fF).
+# LVT and RVT are both offered. Synthesis takes LVT where a path needs the speed
+# (the west edge leaves 311 ps inside the block at SS) and RVT, which leaks less,
+# elsewhere, and the RTL's ICGx1 wrapper is RVT. SLVT is kept out, so that its
+# share of the cells (at most 32%) is spent only by timing repair in layout. The
+# macro comes last, because the first library sets the units (ps, fF).
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -37,12 +37,15 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # because layout swaps every flop for SDFH or SDFL. Latches and scan flops are
 # barred too. DFFASRHQNx1 stays for the reset synchronizers, which are off the
 # chains, and clock gates come only from the RTL's wrapper, since no gating is
-# inferred.
+# inferred. The full adder is barred because synthesis takes it for the
+# three-input XORs of the set hash, where its weak inverted sum output is the
+# slowest form.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQx4_*
     DHLx* DLLx*
     SDF*
+    FAx1_*
 }
 
 # ------------------------------------------------------------------------------
