@@ -111,10 +111,13 @@ module s2tlb #(
 
     // pass pipeline
     wire [2:0]       e1_kind;
+    wire             e1_write;
     wire [7:0]       e1_set;
     wire [WAYS-1:0]  e1_way;
     wire             e1_inject;
     wire [2:0]       e2_kind;
+    wire             e2_read;
+    wire             e2_sweep;
     wire [7:0]       e2_set;
     wire [48:0]      e2_key;
     wire [2:0]       e2_tracker;
@@ -309,10 +312,13 @@ module s2tlb #(
         .data_enable       (data_enable),
         .data_write        (data_write),
         .e1_kind           (e1_kind),
+        .e1_write          (e1_write),
         .e1_set            (e1_set),
         .e1_way            (e1_way),
         .e1_inject         (e1_inject),
         .e2_kind           (e2_kind),
+        .e2_read           (e2_read),
+        .e2_sweep          (e2_sweep),
         .e2_set            (e2_set),
         .e2_key            (e2_key),
         .e2_tracker        (e2_tracker),
@@ -326,10 +332,6 @@ module s2tlb #(
     // -------------------------------------------------------------------------
     // Array
     // -------------------------------------------------------------------------
-
-    wire e2_read  = (e2_kind == 3'd1) || (e2_kind == 3'd2) || (e2_kind == 3'd4);
-    wire e2_sweep = (e2_kind == 3'd4);
-    wire e1_write = (e1_kind == 3'd5);
 
     s2tlb_valid_array #(
         .WAYS (WAYS)

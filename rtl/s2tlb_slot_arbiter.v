@@ -48,12 +48,15 @@ module s2tlb_slot_arbiter #(
 
     // passes at E1
     output reg  [2:0]      e1_kind,
+    output wire            e1_write,
     output reg  [7:0]      e1_set,
     output reg  [WAYS-1:0] e1_way,
     output reg             e1_inject,
 
     // passes at E2
     output reg  [2:0]      e2_kind,
+    output wire            e2_read,
+    output wire            e2_sweep,
     output reg  [7:0]      e2_set,
     output wire [48:0]     e2_key,
     output reg  [2:0]      e2_tracker,
@@ -197,7 +200,10 @@ module s2tlb_slot_arbiter #(
         e2_last    <= e1_last;
     end
 
-    assign e2_key = e2_request[48:0];
+    assign e1_write = (e1_kind == KIND_WRITE);
+    assign e2_read  = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_SWEEP);
+    assign e2_sweep = (e2_kind == KIND_SWEEP);
+    assign e2_key   = e2_request[48:0];
 
     // E3
     always @(posedge clk) begin
