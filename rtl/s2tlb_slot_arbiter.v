@@ -80,9 +80,9 @@ module s2tlb_slot_arbiter #(
     // Grant
     // -------------------------------------------------------------------------
 
-    // Replay and retry slots are picked one cycle ahead, leaving out the slot
-    // granted in this cycle. A pick that is no longer a candidate is skipped
-    // for one cycle.
+    // Replay and retry slots are picked one cycle ahead. The next pick leaves
+    // out the current one when that is granted in this cycle, and the late
+    // grant only chooses between the two picks.
     wire replay_any = replay_candidates[replay_slot];
     wire retry_any  = retry_candidates[retry_slot];
 
@@ -92,24 +92,34 @@ module s2tlb_slot_arbiter #(
     assign grant_sweep  = !lookup_valid && !write_request && !replay_any && !retry_any && sweep_request;
     assign grant_slot   = grant_replay ? replay_slot : retry_slot;
 
-    wire [15:0] granted        = (16'd1 << grant_slot) & {16{grant_replay | grant_retry}};
-    wire [15:0] replay_waiting = replay_candidates & ~granted;
-    wire [15:0] retry_waiting  = retry_candidates & ~granted;
+    wire [15:0] replay_others = replay_candidates & ~(16'd1 << replay_slot);
+    wire [15:0] retry_others  = retry_candidates & ~(16'd1 << retry_slot);
 
-    reg  [3:0] replay_next;
-    reg  [3:0] retry_next;
+    reg  [3:0] replay_first;
+    reg  [3:0] replay_second;
+    reg  [3:0] retry_first;
+    reg  [3:0] retry_second;
     integer    pick;
 
     always @* begin
-        replay_next = 4'd0;
-        retry_next  = 4'd0;
+        replay_first  = 4'd0;
+        replay_second = 4'd0;
+        retry_first   = 4'd0;
+        retry_second  = 4'd0;
         for (pick = 15; pick >= 0; pick = pick - 1) begin
-            if (replay_waiting[pick])
-                replay_next = pick[3:0];
-            if (retry_waiting[pick])
-                retry_next = pick[3:0];
+            if (replay_candidates[pick])
+                replay_first = pick[3:0];
+            if (replay_others[pick])
+                replay_second = pick[3:0];
+            if (retry_candidates[pick])
+                retry_first = pick[3:0];
+            if (retry_others[pick])
+                retry_second = pick[3:0];
         end
     end
+
+    wire [3:0] replay_next = grant_replay ? replay_second : replay_first;
+    wire [3:0] retry_next  = grant_retry ? retry_second : retry_first;
 
     always @(posedge clk) begin
         if (!rst_n) begin
