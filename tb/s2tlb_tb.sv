@@ -1,0 +1,2240 @@
+// -----------------------------------------------------------------------------
+// s2tlb_tb.sv  Self-checking top-level testbench of the s2tlb block
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module s2tlb_tb;
+
+    import s2tlb_ref_pkg::*;
+
+    // =========================================================================
+    // Ports and the design
+    // =========================================================================
+    localparam logic [5:0] RING_NODE = 6'd21;
+
+    logic        clk;
+    logic        rst_n;
+    logic        req_valid;
+    wire         req_ready;
+    logic [71:0] req_data;
+    wire         vrd_valid;
+    logic        vrd_ready;
+    wire  [55:0] vrd_data;
+    wire         mis_valid;
+    wire  [51:0] mis_data;
+    logic        mis_credit;
+    wire         mis_link_up;
+    logic        fil_valid;
+    logic [63:0] fil_data;
+    logic        inv_valid;
+    wire         inv_ready;
+    logic [95:0] inv_data;
+    wire         inv_done;
+    logic        ring_clk;
+    logic        ring_rst_n;
+    logic        ring_in_valid;
+    logic [47:0] ring_in_data;
+    wire         ring_out_valid;
+    wire  [47:0] ring_out_data;
+    wire  [7:0]  scan_out;
+
+    s2tlb dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .req_valid      (req_valid),
+        .req_ready      (req_ready),
+        .req_data       (req_data),
+        .vrd_valid      (vrd_valid),
+        .vrd_ready      (vrd_ready),
+        .vrd_data       (vrd_data),
+        .mis_valid      (mis_valid),
+        .mis_data       (mis_data),
+        .mis_credit     (mis_credit),
+        .mis_link_up    (mis_link_up),
+        .fil_valid      (fil_valid),
+        .fil_data       (fil_data),
+        .inv_valid      (inv_valid),
+        .inv_ready      (inv_ready),
+        .inv_data       (inv_data),
+        .inv_done       (inv_done),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_node      (RING_NODE),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_mode      (1'b0),
+        .scan_en        (1'b0),
+        .scan_in        (8'd0),
+        .scan_out       (scan_out)
+    );
+
+    // =========================================================================
+    // Run state
+    // =========================================================================
+    s2tlb_ref model;
+
+    string   test_name;
+    int      seed;
+    real     period_ns;
+    real     ring_period_ns;
+    bit      running;
+    longint  cycle;
+    longint  ring_cycle;
+    longint  run_limit;
+    int      errors;
+    int      ways;
+
+    function automatic void fail(string text);
+        errors++;
+        $display("BENCH FAIL cycle %0d: %s", cycle, text);
+        if (errors >= 5) begin
+            $display("BENCH FAIL %0d errors, run %s stopped", errors, test_name);
+            $finish;
+        end
+    endfunction
+
+    function automatic void note(string text);
+        $display("[%0d] %s", cycle, text);
+    endfunction
+
+    bit verbose;
+
+    function automatic void trace(string text);
+        if (verbose)
+            $display("[%0d] %s", cycle, text);
+    endfunction
+
+    function automatic int unsigned random_range(int unsigned low, int unsigned high);
+        if (high <= low)
+            return low;
+        return low + ($urandom % (high - low + 1));
+    endfunction
+
+    function automatic bit chance(int percent);
+        return ($urandom % 100) < percent;
+    endfunction
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+    always @(posedge clk)
+        if (running)
+            cycle <= cycle + 1;
+
+    always @(posedge ring_clk)
+        if (running)
+            ring_cycle <= ring_cycle + 1;
+
+    // =========================================================================
+    // Core reset
+    // =========================================================================
+    bit      core_reset_hold;
+    int      core_reset_edges;     // clk edges seen with rst_n low
+    longint  core_release_stamp;
+    bit      core_reset_acted;     // the first reset has reached the outputs
+    bit      link_seen;
+
+    always @(posedge clk)
+        if (running) begin
+            if (!rst_n)
+                core_reset_edges <= core_reset_edges + 1;
+            else
+                core_reset_edges <= 0;
+            if (!rst_n && core_reset_edges >= 1)
+                core_reset_acted <= 1'b1;
+        end
+
+    // Command source state, read by the client for the sweep share
+    command_t command_queue[$];
+    bit       command_pending;
+    command_t command_current;
+    bit       command_open;
+    longint   command_accept_stamp;
+    longint   commands_done;
+    int       command_bound;          // cycles from acceptance to inv_done, 0 unchecked
+    bit       command_ready_all;      // vrd_ready stayed high since acceptance
+    bit       done_last;
+    longint   sweep_offered;
+    longint   sweep_accepted;
+    int       command_withdraw_percent;
+
+    // =========================================================================
+    // Client: requests
+    // =========================================================================
+    s2tlb_request outstanding[int];
+    bit           tag_busy[1024];
+    request_t     directed_requests[$];
+    longint       directed_serials[$];
+    key_t         pool[$];
+    int           client_rate;          // percent of cycles that offer a pooled request
+    int           client_hot_percent;   // share of requests to the first hot_keys of the pool
+    int           client_hot_keys;
+    bit           request_pending;
+    request_t     request_current;
+    longint       request_serial;
+    longint       serial_counter;
+    longint       accepted_count;
+    longint       request_timeout;
+    verdict_t     verdict_of_serial[longint];
+    longint       verdict_cycle_of_serial[longint];
+    longint       accept_cycle_of_serial[longint];
+    key_t         after_done_keys[$];
+    int           client_withdraw_percent;   // pooled requests withdrawn or changed while req_ready is low
+    bit           request_directed;
+    bit           junk_in_reset;              // offer junk requests and commands while rst_n is low
+    longint       last_hit_accept;
+
+    // Window figures
+    bit           window_open;
+    bit           window_serial[longint];
+    longint       window_accepted;
+    longint       window_cycles;
+    int           window_latency_max;
+    longint       window_verdicts;
+
+    function automatic request_t random_request(key_t key);
+        request_t request;
+        request.sid      = key_sid(key);
+        request.vmid     = key_vmid(key);
+        request.ipa_page = key_page(key);
+        request.s1_perm  = $urandom;
+        request.s1_attr  = $urandom;
+        request.tag      = '0;
+        request.reserved = $urandom;
+        return request;
+    endfunction
+
+    function automatic int free_tag();
+        int start;
+        start = $urandom % 1024;
+        for (int step = 0; step < 1024; step++) begin
+            int tag;
+            tag = (start + step) % 1024;
+            if (!tag_busy[tag])
+                return tag;
+        end
+        return -1;
+    endfunction
+
+    function automatic key_t pool_pick();
+        if (client_hot_keys > 0 && chance(client_hot_percent))
+            return pool[$urandom % ((client_hot_keys < pool.size()) ? client_hot_keys : pool.size())];
+        return pool[$urandom % pool.size()];
+    endfunction
+
+    // Queues a request for a key; the serial names its verdict
+    function automatic longint issue(key_t key);
+        request_t request;
+        request = random_request(key);
+        serial_counter++;
+        directed_requests.push_back(request);
+        directed_serials.push_back(serial_counter);
+        return serial_counter;
+    endfunction
+
+    function automatic longint issue_first(key_t key);
+        request_t request;
+        request = random_request(key);
+        serial_counter++;
+        directed_requests.push_front(request);
+        directed_serials.push_front(serial_counter);
+        return serial_counter;
+    endfunction
+
+    function automatic void client_step(longint stamp, bit resetting);
+        if (resetting) begin
+            if (request_pending)
+                tag_busy[request_current.tag] = 1'b0;
+            request_pending = 1'b0;
+        end
+
+        // the block does not require a request to be held
+        if (request_pending && !request_directed && req_ready !== 1'b1 && chance(client_withdraw_percent)) begin
+            tag_busy[request_current.tag] = 1'b0;
+            request_pending = 1'b0;
+        end
+
+        if (!request_pending && !resetting && rst_n) begin
+            int tag;
+            tag = free_tag();
+            if (tag >= 0 && directed_requests.size() > 0) begin
+                request_current     = directed_requests.pop_front();
+                request_serial      = directed_serials.pop_front();
+                request_current.tag = tag;
+                request_pending     = 1'b1;
+                request_directed    = 1'b1;
+            end else if (tag >= 0 && pool.size() > 0 && chance(client_rate)) begin
+                serial_counter++;
+                request_current     = random_request(pool_pick());
+                request_serial      = serial_counter;
+                request_current.tag = tag;
+                request_pending     = 1'b1;
+                request_directed    = 1'b0;
+            end
+            if (request_pending)
+                tag_busy[tag] = 1'b1;
+        end
+
+        req_valid = request_pending || (!rst_n && junk_in_reset && chance(50));
+        req_data  = request_pending ? request_current : {$urandom, $urandom, $urandom};
+
+        // share of lookups during a sweep
+        if (command_open && request_pending) begin
+            sweep_offered++;
+            if (req_ready === 1'b1)
+                sweep_accepted++;
+        end
+
+        if (request_pending && req_ready === 1'b1 && !resetting) begin
+            s2tlb_request record;
+            record = new(request_current, stamp, request_serial);
+            record.cache_enabled = model.cache_enabled;
+            outstanding[request_current.tag] = record;
+            model.request_accepted(record);
+            accept_cycle_of_serial[request_serial] = stamp;
+            accepted_count++;
+            trace($sformatf("accept tag %0d key %h", request_current.tag, record.key));
+            if (window_open) begin
+                window_accepted++;
+                window_serial[request_serial] = 1'b1;
+            end
+            request_pending = 1'b0;
+            if (outstanding.size() > REQUEST_SLOTS)
+                fail($sformatf("%0d requests accepted and unanswered, more than the %0d request slots",
+                               outstanding.size(), REQUEST_SLOTS));
+        end
+    endfunction
+
+    // =========================================================================
+    // Verdict sink
+    // =========================================================================
+    // vrd_ready modes: 0 always high, 1 random, 2 single-cycle drops,
+    // 3 held low, 4 long drops
+    int       sink_mode;
+    int       sink_percent;
+    bit       sink_ready_all_window;
+    bit       verdict_held;
+    verdict_t verdict_last;
+    longint   verdict_count;
+
+    function automatic bit sink_choice();
+        case (sink_mode)
+            0:       return 1'b1;
+            1:       return chance(sink_percent);
+            2:       return (cycle % 5) != 3;
+            3:       return 1'b0;
+            default: return (cycle % 97) >= 40;
+        endcase
+    endfunction
+
+    function automatic void sink_step(longint stamp, bit resetting);
+        bit       valid_now;
+        verdict_t verdict;
+
+        valid_now = (vrd_valid === 1'b1);
+        verdict   = vrd_data;
+
+        if (core_reset_acted && $isunknown(vrd_valid))
+            fail("vrd_valid is unknown");
+        if (valid_now && $isunknown(vrd_data))
+            fail($sformatf("vrd_data %h is unknown while vrd_valid", vrd_data));
+
+        if (verdict_held && rst_n && core_reset_edges == 0) begin
+            if (!valid_now)
+                fail("vrd_valid fell before vrd_ready took the verdict");
+            else if (verdict !== verdict_last)
+                fail($sformatf("vrd_data changed from %h to %h before vrd_ready", verdict_last, verdict));
+        end
+
+        vrd_ready = resetting ? 1'b0 : sink_choice();
+        if (!vrd_ready)
+            sink_ready_all_window = 1'b0;
+
+        if (valid_now && !resetting && rst_n) begin
+            int tag;
+            tag = verdict.tag;
+            if (!outstanding.exists(tag)) begin
+                if (!verdict_held)
+                    fail($sformatf("verdict %h for tag %0d, which has no accepted request", verdict, tag));
+            end else begin
+                s2tlb_request record;
+                record = outstanding[tag];
+                if (record.offered < 0)
+                    record.offered = cycle;
+                if (vrd_ready) begin
+                    string problem;
+                    problem = model.verdict_left(record, verdict, stamp);
+                    if (problem != "")
+                        fail(problem);
+                    if (model.last_surely_hit) begin
+                        if (record.accepted < last_hit_accept)
+                            fail($sformatf("first-pass hit of tag %0d accepted at %0d left after one accepted at %0d",
+                                           tag, record.accepted, last_hit_accept));
+                        else
+                            last_hit_accept = record.accepted;
+                    end
+                    trace($sformatf("verdict tag %0d %h", tag, verdict));
+                    verdict_of_serial[record.serial]       = verdict;
+                    verdict_cycle_of_serial[record.serial] = stamp;
+                    if (window_serial.exists(record.serial)) begin
+                        int latency;
+                        latency = record.offered - record.accepted;
+                        if (latency > window_latency_max)
+                            window_latency_max = latency;
+                        window_verdicts++;
+                    end
+                    outstanding.delete(tag);
+                    tag_busy[tag] = 1'b0;
+                    verdict_count++;
+                end
+            end
+        end
+
+        verdict_held = valid_now && !vrd_ready && !resetting;
+        verdict_last = verdict;
+    endfunction
+
+    // =========================================================================
+    // Walker model
+    // =========================================================================
+    class s2tlb_walk_job;
+        s2tlb_walk walk;
+        fill_t     result;
+        longint    due;
+    endclass
+
+    s2tlb_walk_job walker_jobs[$];
+    s2tlb_walk_job walker_cancelled[$];
+    int      walker_capacity;
+    int      walker_latency_low;
+    int      walker_latency_high;
+    bit      walker_hold;
+    bit      walker_misbehave;       // keeps sending fills and credits while rst_n is low
+    int      walker_fill_percent;
+    int      dut_credits;            // granted since the link rose, less misses received
+    longint  misses_received;
+    longint  fills_sent;
+    bit      link_up;
+    bit      stray_fill_request;
+    int      stray_fill_id;
+    bit      open_since_rise[8];     // independent record for the fill checker
+
+    function automatic bit id_open(int id);
+        foreach (walker_jobs[index])
+            if (walker_jobs[index].walk.id == id)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic void walker_receive(miss_t miss, longint stamp);
+        s2tlb_walk_job job;
+        s2tlb_walk     walk;
+        string         problem;
+        key_t          key;
+
+        misses_received++;
+        key = make_key(miss.sid, miss.vmid, miss.ipa_page);
+        if (!link_up)
+            fail($sformatf("miss for id %0d sent while mis_link_up is low", miss.id));
+        if (dut_credits <= 0)
+            fail($sformatf("miss for id %0d key %h sent without a credit", miss.id, key));
+        else
+            dut_credits--;
+        if (id_open(miss.id))
+            fail($sformatf("miss reuses id %0d, whose walk is still open", miss.id));
+
+        problem = model.miss_sent(key, miss.id, stamp, walk);
+        if (problem != "")
+            fail(problem);
+
+        job        = new();
+        job.walk   = walk;
+        job.result = model.walk_result(key);
+        job.result.id = miss.id;
+        job.due    = stamp + random_range(walker_latency_low, walker_latency_high);
+        walker_jobs.push_back(job);
+        trace($sformatf("miss id %0d key %h due %0d", miss.id, key, job.due));
+        open_since_rise[miss.id] = 1'b1;
+    endfunction
+
+    function automatic void walker_step(longint stamp, bit resetting);
+        bit link_now;
+
+        mis_credit = 1'b0;
+        fil_valid  = 1'b0;
+        fil_data   = {$urandom, $urandom};
+
+        link_now = (mis_link_up === 1'b1);
+        if (core_reset_acted && $isunknown(mis_link_up))
+            fail("mis_link_up is unknown");
+
+        // link fall: every walk is forgotten
+        if (link_up && !link_now) begin
+            foreach (walker_jobs[index])
+                walker_cancelled.push_back(walker_jobs[index]);
+            walker_jobs.delete();
+            dut_credits = 0;
+            for (int id = 0; id < 8; id++)
+                open_since_rise[id] = 1'b0;
+        end
+        if (!link_up && link_now) begin
+            link_seen       = 1'b1;
+            if (cycle - core_release_stamp < 5 || cycle - core_release_stamp > 8)
+                fail($sformatf("mis_link_up rose %0d edges after rst_n release, expected four cycles after the core leaves reset",
+                               cycle - core_release_stamp));
+            for (int id = 0; id < 8; id++)
+                open_since_rise[id] = 1'b0;
+        end
+        link_up = link_now;
+
+        // misses
+        if (core_reset_acted && $isunknown(mis_valid))
+            fail("mis_valid is unknown");
+        if (mis_valid === 1'b1 && !resetting && rst_n) begin
+            if ($isunknown(mis_data))
+                fail($sformatf("mis_data %h is unknown while mis_valid", mis_data));
+            else
+                walker_receive(mis_data, stamp);
+        end
+
+        // a misbehaving walker while rst_n is low
+        if (!rst_n && walker_misbehave) begin
+            mis_credit = chance(50);
+            if (walker_cancelled.size() > 0 && chance(40)) begin
+                s2tlb_walk_job job;
+                job       = walker_cancelled[$urandom % walker_cancelled.size()];
+                fil_valid = 1'b1;
+                fil_data  = job.result;
+            end
+            return;
+        end
+
+        if (!link_now || resetting)
+            return;
+
+        // credits
+        if (dut_credits + walker_jobs.size() < walker_capacity && dut_credits < CREDITS_MAX) begin
+            mis_credit = 1'b1;
+            dut_credits++;
+        end
+
+        // a fill for an id that has no walk
+        if (stray_fill_request && !id_open(stray_fill_id)) begin
+            fill_t stray;
+            stray              = model.walk_result(pool.size() > 0 ? pool[0] : '0);
+            stray.id           = stray_fill_id;
+            fil_valid          = 1'b1;
+            fil_data           = stray;
+            stray_fill_request = 1'b0;
+            return;
+        end
+
+        // fills, out of order
+        if (!walker_hold && walker_jobs.size() > 0 && chance(walker_fill_percent)) begin
+            int ready_jobs[$];
+            foreach (walker_jobs[index])
+                if (walker_jobs[index].due <= stamp)
+                    ready_jobs.push_back(index);
+            if (ready_jobs.size() > 0) begin
+                int            pick;
+                s2tlb_walk_job job;
+                pick = ready_jobs[$urandom % ready_jobs.size()];
+                job  = walker_jobs[pick];
+                walker_jobs.delete(pick);
+                if (!open_since_rise[job.result.id])
+                    fail($sformatf("walker fill for id %0d, which has no walk since the link rose", job.result.id));
+                open_since_rise[job.result.id] = 1'b0;
+                fil_valid = 1'b1;
+                fil_data  = job.result;
+                fills_sent++;
+                model.fill_arrived(job.walk, job.result, stamp);
+                trace($sformatf("fill id %0d key %h result %h", job.result.id, job.walk.key, job.result));
+            end
+        end
+    endfunction
+
+    // =========================================================================
+    // Command source
+    // =========================================================================
+
+    function automatic void command_step(longint stamp, bit resetting);
+        if (core_reset_acted && ($isunknown(inv_ready) || $isunknown(inv_done)))
+            fail("inv_ready or inv_done is unknown");
+        if (command_open && inv_ready === 1'b1)
+            fail("inv_ready high while a command is in progress");
+
+        // completion
+        if (inv_done === 1'b1 && rst_n && core_reset_edges == 0) begin
+            if (done_last)
+                fail("inv_done high for more than one cycle");
+            else if (!command_open)
+                fail("inv_done with no command accepted");
+            else begin
+                longint latency;
+                latency = cycle - command_accept_stamp;
+                if (command_bound > 0 && command_ready_all && latency > command_bound)
+                    fail($sformatf("inv_done %0d cycles after acceptance, more than %0d",
+                                   latency, command_bound));
+                void'(model.command_done(stamp));
+                trace($sformatf("inv_done %0d cycles after acceptance", latency));
+                command_open       = 1'b0;
+                commands_done++;
+                while (after_done_keys.size() > 0)
+                    void'(issue_first(after_done_keys.pop_back()));
+            end
+        end
+        done_last = (inv_done === 1'b1);
+
+        if (command_open && !sink_ready_all_window)
+            command_ready_all = 1'b0;
+
+        if (resetting) begin
+            command_pending = 1'b0;
+            command_open    = 1'b0;
+        end
+
+        // the block does not require a command to be held
+        if (command_pending && inv_ready !== 1'b1 && chance(command_withdraw_percent))
+            command_pending = 1'b0;
+
+        if (!command_pending && !resetting && rst_n && command_queue.size() > 0) begin
+            command_current = command_queue.pop_front();
+            command_pending = 1'b1;
+        end
+
+        inv_valid = command_pending || (!rst_n && junk_in_reset && chance(50));
+        inv_data  = command_pending ? command_current : {$urandom, $urandom, $urandom};
+
+        if (command_pending && inv_ready === 1'b1 && !resetting) begin
+            model.command_accepted(command_current, stamp);
+            trace($sformatf("command %h accepted", command_current));
+            command_open         = 1'b1;
+            command_accept_stamp = stamp;
+            command_pending      = 1'b0;
+            command_ready_all    = 1'b1;
+            sink_ready_all_window = 1'b1;
+        end
+    endfunction
+
+    // =========================================================================
+    // Core-side checks
+    // =========================================================================
+    longint request_timeout_reported;
+
+    // The logic is in reset from the first edge with rst_n low through the
+    // second edge after it rises.
+    function automatic void reset_output_checks();
+        if (rst_n && !(cycle > core_release_stamp - 1 && cycle <= core_release_stamp + 1 && core_reset_acted))
+            return;
+        if (!rst_n && core_reset_edges < 1)
+            return;
+        if (req_ready !== 1'b0)
+            fail("req_ready is not low while rst_n is low");
+        if (inv_ready !== 1'b0)
+            fail("inv_ready is not low while rst_n is low");
+        if (vrd_valid !== 1'b0)
+            fail("vrd_valid is not low while rst_n is low");
+        if (mis_valid !== 1'b0)
+            fail("mis_valid is not low while rst_n is low");
+        if (inv_done !== 1'b0)
+            fail("inv_done is not low while rst_n is low");
+        if (mis_link_up !== 1'b0)
+            fail("mis_link_up is not low while rst_n is low");
+    endfunction
+
+    // mis_link_up falls without waiting for a clock edge
+    always @(negedge rst_n)
+        if (running && core_reset_acted) begin
+            #(period_ns / 8.0);
+            if (mis_link_up !== 1'b0)
+                fail("mis_link_up did not fall at the assertion of rst_n");
+        end
+
+    function automatic void liveness_checks();
+        if (core_reset_acted && $isunknown(req_ready))
+            fail("req_ready is unknown");
+        foreach (outstanding[tag])
+            if (cycle - outstanding[tag].accepted > request_timeout
+                && outstanding[tag].serial != request_timeout_reported) begin
+                request_timeout_reported = outstanding[tag].serial;
+                fail($sformatf("tag %0d key %h accepted at %0d has no verdict after %0d cycles",
+                               tag, outstanding[tag].key, outstanding[tag].accepted, request_timeout));
+            end
+        if (rst_n && link_seen == 1'b0 && core_release_stamp > 0 && cycle == core_release_stamp + 16)
+            fail("mis_link_up did not rise within 16 cycles of rst_n release");
+    endfunction
+
+    // =========================================================================
+    // Core cycle
+    // =========================================================================
+    // Inputs change at the falling edge and outputs are sampled there, so every
+    // transfer decided here takes place at the next rising edge (its stamp).
+    always @(negedge clk) begin
+        if (running) begin
+            longint stamp;
+            bit     resetting;
+            stamp = cycle + 1;
+
+            if (core_reset_hold && rst_n) begin
+                rst_n = 1'b0;
+                core_reset_started(stamp);
+            end else if (!core_reset_hold && !rst_n) begin
+                rst_n              = 1'b1;
+                core_release_stamp = stamp;
+                link_seen          = 1'b0;
+            end
+            resetting = !rst_n;
+
+            reset_output_checks();
+            sink_step(stamp, resetting);
+            walker_step(stamp, resetting);
+            command_step(stamp, resetting);
+            client_step(stamp, resetting);
+            liveness_checks();
+
+            if (window_open)
+                window_cycles++;
+            if (cycle > run_limit) begin
+                fail($sformatf("watchdog: run %s passed %0d cycles", test_name, run_limit));
+                $finish;
+            end
+        end
+    end
+
+    function automatic void core_reset_started(longint stamp);
+        foreach (outstanding[tag])
+            tag_busy[tag] = 1'b0;
+        outstanding.delete();
+        model.core_reset(stamp);
+        command_open = 1'b0;
+        note("rst_n asserted");
+    endfunction
+
+    // =========================================================================
+    // Ring master
+    // =========================================================================
+    class s2tlb_ring_op;
+        packet_t request;
+        packet_t reply;
+        bit      answered;
+        bit      lost;
+        bit      probe;
+        longint  sent;
+    endclass
+
+    s2tlb_ring_op ring_queue[$];
+    s2tlb_ring_op ring_active;
+    s2tlb_ring_op ring_probe;
+    packet_t      pass_expect[longint];
+    packet_t      busy_expect[longint];
+    bit           ring_reset_hold;
+    int           ring_reset_edges;
+    bit           ring_reset_acted;
+    int           ring_pass_percent;
+    int           ring_latency;          // ring cycles from driving a packet to seeing it passed
+    bit           ring_probe_request;
+    longint       ring_passed;
+    longint       ring_release_cycle;
+    bit           ring_drop_probe;       // drive packets while the node is in reset; all must vanish
+    longint       ring_dropped;
+
+    always @(posedge ring_clk)
+        if (running) begin
+            if (!ring_rst_n)
+                ring_reset_edges <= ring_reset_edges + 1;
+            else
+                ring_reset_edges <= 0;
+            if (!ring_rst_n && ring_reset_edges >= 1)
+                ring_reset_acted <= 1'b1;
+        end
+
+    function automatic packet_t pass_packet();
+        packet_t packet;
+        packet.data = $urandom;
+        packet.addr = $urandom;
+        if (chance(50)) begin
+            packet.kind = $urandom % 2;
+            packet.node = RING_NODE ^ (6'd1 + ($urandom % 63));
+        end else begin
+            packet.kind = 2'd2 + ($urandom % 2);
+            packet.node = chance(50) ? RING_NODE : 6'($urandom);
+        end
+        return packet;
+    endfunction
+
+    function automatic void ring_step();
+        bit      resetting;
+        bit      valid_now;
+        packet_t seen;
+        packet_t drive;
+        bit      drive_valid;
+
+        if (ring_reset_hold && ring_rst_n) begin
+            ring_rst_n = 1'b0;
+            if (ring_active != null) begin
+                ring_active.lost = 1'b1;
+                ring_active      = null;
+            end
+            if (ring_probe != null) begin
+                ring_probe.lost = 1'b1;
+                ring_probe      = null;
+            end
+            pass_expect.delete();
+            busy_expect.delete();
+        end else if (!ring_reset_hold && !ring_rst_n) begin
+            ring_rst_n         = 1'b1;
+            ring_release_cycle = ring_cycle;
+        end
+        // the node works from the third rising edge after ring_rst_n rises
+        resetting = !ring_rst_n || ring_cycle < ring_release_cycle + 2;
+
+        valid_now = (ring_out_valid === 1'b1);
+        seen      = ring_out_data;
+
+        if (ring_reset_acted && $isunknown(ring_out_valid))
+            fail("ring_out_valid is unknown");
+        if (valid_now && $isunknown(ring_out_data))
+            fail($sformatf("ring_out_data %h is unknown while ring_out_valid", ring_out_data));
+        if (((!ring_rst_n && ring_reset_edges >= 1)
+             || (ring_rst_n && ring_cycle > ring_release_cycle && ring_cycle <= ring_release_cycle + 2))
+            && ring_out_valid !== 1'b0)
+            fail("ring_out_valid is not low while the ring node is in reset");
+
+        // passed packets and busy answers hold their slot
+        if (pass_expect.exists(ring_cycle)) begin
+            if (!valid_now || seen !== pass_expect[ring_cycle])
+                fail($sformatf("ring packet %h not passed on after one cycle (out valid %b data %h)",
+                               pass_expect[ring_cycle], valid_now, seen));
+            pass_expect.delete(ring_cycle);
+            ring_passed++;
+        end else if (busy_expect.exists(ring_cycle)) begin
+            if (!valid_now || seen !== busy_expect[ring_cycle])
+                fail($sformatf("second request not answered busy in its own slot: expected %h, out valid %b data %h",
+                               busy_expect[ring_cycle], valid_now, seen));
+            if (ring_probe != null) begin
+                ring_probe.reply    = seen;
+                ring_probe.answered = 1'b1;
+                ring_probe          = null;
+            end
+            busy_expect.delete(ring_cycle);
+        end else if (valid_now && ring_rst_n && ring_reset_edges == 0) begin
+            if (ring_active == null)
+                fail($sformatf("ring response %h with no request outstanding", seen));
+            else if (seen.node != RING_NODE || seen.addr != ring_active.request.addr || seen.kind < 2'd2)
+                fail($sformatf("ring response %h does not answer request %h", seen, ring_active.request));
+            else begin
+                ring_active.reply    = seen;
+                ring_active.answered = 1'b1;
+                ring_active          = null;
+            end
+        end
+
+        if (ring_active != null && ring_cycle - ring_active.sent > 400) begin
+            fail($sformatf("ring request %h has no response after 400 ring cycles", ring_active.request));
+            ring_active.lost = 1'b1;
+            ring_active      = null;
+        end
+
+        // next packet
+        drive_valid = 1'b0;
+        drive       = {$urandom, 16'($urandom)};
+        if (!resetting) begin
+            if (ring_probe_request && ring_active != null && ring_active.sent < ring_cycle + 1) begin
+                s2tlb_ring_op probe;
+                probe               = new();
+                probe.request.kind  = PACKET_READ;
+                probe.request.node  = RING_NODE;
+                probe.request.addr  = REG_CTRL;
+                probe.request.data  = $urandom;
+                probe.sent          = ring_cycle + 1;
+                probe.probe         = 1'b1;
+                drive               = probe.request;
+                drive_valid         = 1'b1;
+                busy_expect[ring_cycle + ring_latency] = {STATUS_BUSY, REG_CTRL, RING_NODE, PACKET_ERROR};
+                ring_probe          = probe;
+                ring_probe_request  = 1'b0;
+            end else if (ring_active == null && ring_queue.size() > 0) begin
+                ring_active      = ring_queue.pop_front();
+                ring_active.sent = ring_cycle + 1;
+                drive            = ring_active.request;
+                drive_valid      = 1'b1;
+            end else if (chance(ring_pass_percent)) begin
+                drive       = pass_packet();
+                drive_valid = 1'b1;
+                pass_expect[ring_cycle + ring_latency] = drive;
+            end
+        end
+        if (resetting && ring_drop_probe && chance(60)) begin
+            drive       = chance(50) ? pass_packet() : {32'($urandom), 8'($urandom), RING_NODE, 2'($urandom % 2)};
+            drive_valid = 1'b1;
+            ring_dropped++;
+        end
+        ring_in_valid = drive_valid;
+        ring_in_data  = drive;
+    endfunction
+
+    always @(negedge ring_clk)
+        if (running)
+            ring_step();
+
+    // =========================================================================
+    // Test helpers
+    // =========================================================================
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_serial(longint serial, int limit);
+        int waited;
+        waited = 0;
+        while (!verdict_of_serial.exists(serial) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!verdict_of_serial.exists(serial))
+            fail($sformatf("request %0d has no verdict after %0d cycles", serial, limit));
+    endtask
+
+    task automatic lookup(key_t key, output verdict_t verdict);
+        longint serial;
+        serial = issue(key);
+        wait_serial(serial, 4000);
+        verdict = verdict_of_serial.exists(serial) ? verdict_of_serial[serial] : '0;
+    endtask
+
+    // Waits until every request has its verdict and every command is done
+    task automatic wait_idle(int limit);
+        int waited;
+        waited = 0;
+        while ((outstanding.size() > 0 || request_pending || directed_requests.size() > 0
+                || command_pending || command_open || command_queue.size() > 0) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit)
+            fail($sformatf("not idle after %0d cycles: %0d requests outstanding, command open %b",
+                           limit, outstanding.size(), command_open));
+    endtask
+
+    task automatic wait_walker_empty(int limit);
+        int waited;
+        waited = 0;
+        while (walker_jobs.size() > 0 && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (walker_jobs.size() > 0)
+            fail($sformatf("walker still holds %0d walks after %0d cycles", walker_jobs.size(), limit));
+    endtask
+
+    task automatic send_command(logic [1:0] op, logic [7:0] vmid, logic [10:0] sid,
+                                logic [29:0] first_page, logic [29:0] last_page);
+        command_t command;
+        command.op         = op;
+        command.vmid       = vmid;
+        command.sid        = sid;
+        command.first_page = first_page;
+        command.last_page  = last_page;
+        command.reserved   = $urandom;
+        command_queue.push_back(command);
+    endtask
+
+    task automatic wait_command_accepted(int limit);
+        int waited;
+        waited = 0;
+        while ((command_queue.size() > 0 || command_pending) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (command_queue.size() > 0 || command_pending)
+            fail($sformatf("command not accepted after %0d cycles", limit));
+    endtask
+
+    task automatic wait_command_done(int limit);
+        int waited;
+        waited = 0;
+        while ((command_queue.size() > 0 || command_pending || command_open) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (command_open || command_pending)
+            fail($sformatf("no inv_done after %0d cycles", limit));
+    endtask
+
+    task automatic wait_link(int limit);
+        int waited;
+        waited = 0;
+        while (!(link_up && dut_credits > 0) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!link_up)
+            fail($sformatf("mis_link_up not high after %0d cycles", limit));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Ring access
+    // ---------------------------------------------------------------------
+    task automatic ring_access(logic [1:0] kind, logic [7:0] addr, logic [31:0] data,
+                               output packet_t reply, output bit lost);
+        s2tlb_ring_op operation;
+        int           waited;
+        operation              = new();
+        operation.request.kind = kind;
+        operation.request.node = RING_NODE;
+        operation.request.addr = addr;
+        operation.request.data = data;
+        ring_queue.push_back(operation);
+        waited = 0;
+        while (!operation.answered && !operation.lost && waited < 600) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        if (!operation.answered && !operation.lost) begin
+            fail($sformatf("ring access %h not answered", operation.request));
+            operation.lost = 1'b1;
+        end
+        reply = operation.reply;
+        lost  = operation.lost;
+    endtask
+
+    task automatic ring_read(logic [7:0] addr, output logic [31:0] value);
+        packet_t reply;
+        bit      lost;
+        ring_access(PACKET_READ, addr, $urandom, reply, lost);
+        value = reply.data;
+        if (lost)
+            fail($sformatf("ring read of %h lost", addr));
+        else if (reply.kind != PACKET_OK)
+            fail($sformatf("ring read of %h answered %h", addr, reply));
+    endtask
+
+    task automatic ring_write(logic [7:0] addr, logic [31:0] value);
+        packet_t reply;
+        bit      lost;
+        ring_access(PACKET_WRITE, addr, value, reply, lost);
+        if (lost)
+            fail($sformatf("ring write of %h lost", addr));
+        else if (reply.kind != PACKET_OK || reply.data != value)
+            fail($sformatf("ring write of %h to %h answered %h", value, addr, reply));
+        if (addr >= REG_LOOKUPS && addr <= REG_ECC_UNCORRECTABLE)
+            model.counter_written(addr - REG_LOOKUPS, value);
+        if (addr == REG_ERRLOG)
+            model.log_cleared();
+        if (addr == REG_CTRL) begin
+            model.cache_enabled    = value[0];
+            model.counters_enabled = value[1];
+        end
+    endtask
+
+    task automatic ring_expect(logic [7:0] addr, logic [31:0] expected, string what);
+        logic [31:0] value;
+        ring_read(addr, value);
+        if (value !== expected)
+            fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+    endtask
+
+    task automatic check_counters(string what);
+        for (int index = 0; index < COUNTERS; index++) begin
+            logic [31:0] value;
+            string       problem;
+            ring_read(REG_LOOKUPS + index, value);
+            problem = model.counter_check(index, value);
+            if (problem != "")
+                fail({what, ": ", problem});
+        end
+    endtask
+
+    task automatic check_log(string what);
+        logic [31:0] value;
+        string       problem;
+        ring_read(REG_ERRLOG, value);
+        problem = model.log_check(value);
+        if (problem != "")
+            fail({what, ": ", problem});
+    endtask
+
+    task automatic check_status(string what);
+        logic [31:0] value;
+        ring_read(REG_STATUS, value);
+        if (value[0] !== 1'b0)
+            fail($sformatf("%s: STATUS %h shows a sweep when none is active", what, value));
+        if (value[1] !== 1'b1)
+            fail($sformatf("%s: STATUS %h shows the link down", what, value));
+        if (value[11:4] !== 8'd0)
+            fail($sformatf("%s: STATUS %h shows busy trackers with no walk open", what, value));
+        if (value[16:12] != dut_credits)
+            fail($sformatf("%s: STATUS %h shows %0d credits held, the walker granted %0d unused",
+                           what, value, value[16:12], dut_credits));
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Keys
+    // ---------------------------------------------------------------------
+    function automatic key_t key_for_set(int set, logic [10:0] sid, logic [7:0] vmid, logic [29:0] page);
+        logic [7:0] rest;
+        rest = page[15:8] ^ page[23:16] ^ {2'b00, page[29:24]} ^ sid[7:0] ^ {5'b00000, sid[10:8]};
+        page[7:0] = set[7:0] ^ rest;
+        return make_key(sid, vmid, page);
+    endfunction
+
+    function automatic bit in_pool(key_t key);
+        foreach (pool[index])
+            if (pool[index] == key)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // count keys over the given sets, with few VMIDs and streams so that commands cover several
+    function automatic void build_pool(int count, int set_count, int first_set);
+        pool.delete();
+        while (pool.size() < count) begin
+            key_t key;
+            key = key_for_set((first_set + pool.size() % set_count) % SETS,
+                              11'(16 + $urandom % 12), 8'(3 + $urandom % 4), 30'($urandom % 4096) << 8);
+            if (!in_pool(key))
+                pool.push_back(key);
+        end
+    endfunction
+
+    // keys in distinct sets, so that no set ever holds more than one of them
+    function automatic void build_spread_pool(int count);
+        pool.delete();
+        for (int index = 0; index < count; index++)
+            pool.push_back(key_for_set((index * 37 + 11) % SETS, 11'(100 + index % 9),
+                                       8'(40 + index % 5), 30'($urandom)));
+    endfunction
+
+    task automatic warm_pool();
+        foreach (pool[index])
+            void'(issue(pool[index]));
+        wait_idle(20000);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // End of a run
+    // ---------------------------------------------------------------------
+    task automatic quiesce(int limit);
+        client_rate = 0;
+        walker_hold = 1'b0;
+        sink_mode   = 0;
+        wait_idle(limit);
+        wait_walker_empty(limit);
+        wait_cycles(40);
+    endtask
+
+    task automatic final_checks(string what);
+        quiesce(20000);
+        check_status(what);
+        check_counters(what);
+        check_log(what);
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+    // ---------------------------------------------------------------------
+    // workload: sustained all-hit window
+    // ---------------------------------------------------------------------
+    task automatic run_workload();
+        real rate;
+
+        walker_latency_low  = 2;
+        walker_latency_high = 12;
+        build_spread_pool(96);
+        warm_pool();
+
+        client_rate = 100;
+        sink_mode   = 0;
+        wait_cycles(40);
+
+        window_accepted    = 0;
+        window_cycles      = 0;
+        window_latency_max = 0;
+        window_verdicts    = 0;
+        window_open        = 1'b1;
+        wait_cycles(2200);
+        window_open = 1'b0;
+        client_rate = 0;
+        wait_idle(2000);
+
+        rate = 100.0 * window_accepted / window_cycles;
+        if (window_accepted == window_cycles)
+            $display("FIGURE lookup_rate_pct 100");
+        else
+            $display("FIGURE lookup_rate_pct %0.2f", rate);
+        $display("FIGURE hit_latency_max_cycles %0d", window_latency_max);
+        note($sformatf("window of %0d cycles: %0d lookups accepted, %0d hit verdicts",
+                       window_cycles, window_accepted, window_verdicts));
+
+        if (window_accepted != window_cycles)
+            fail($sformatf("all-hit window accepted %0d lookups in %0d cycles, not one a cycle",
+                           window_accepted, window_cycles));
+        if (window_latency_max > 7)
+            fail($sformatf("hit verdict offered %0d cycles after acceptance, more than 7", window_latency_max));
+        if (window_verdicts != window_accepted)
+            fail($sformatf("%0d window requests but %0d window verdicts", window_accepted, window_verdicts));
+
+        final_checks("workload");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // misses: crowded sets, out-of-order walker, few then many credits
+    // ---------------------------------------------------------------------
+    task automatic run_misses();
+        build_pool(160, 12, 7);
+        client_hot_keys     = 24;
+        client_hot_percent  = 50;
+        walker_capacity     = 3;
+        walker_latency_low  = 5;
+        walker_latency_high = 150;
+        client_rate         = 60;
+        sink_mode           = 1;
+        sink_percent        = 85;
+        wait_cycles(3000);
+
+        walker_capacity     = 15;
+        walker_latency_low  = 1;
+        walker_latency_high = 30;
+        client_rate         = 90;
+        wait_cycles(3000);
+
+        walker_latency_low  = 0;
+        walker_latency_high = 2;
+        sink_mode           = 0;
+        client_rate         = 100;
+        wait_cycles(1500);
+
+        client_rate = 0;
+        wait_idle(4000);
+        review_nine_keys();
+        final_checks("misses");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // faults: walk faults, ownership and stream failures, fault-entry hits
+    // ---------------------------------------------------------------------
+    task automatic run_faults();
+        logic [31:0] value;
+        verdict_t    verdict;
+        longint      walks_before;
+
+        build_pool(48, 40, 60);
+        for (int index = 0; index < 32; index++) begin
+            case (index / 4)
+                0, 1:    model.set_fault(pool[index], 4'(1 + $urandom % 15), 2'd0);
+                2, 3:    model.set_fault(pool[index], 4'd0, 2'd1);
+                4, 5:    model.set_fault(pool[index], 4'd0, 2'd2);
+                6:       model.set_fault(pool[index], 4'd0, 2'd3);
+                default: model.set_fault(pool[index], 4'(1 + $urandom % 15), 2'd3);
+            endcase
+        end
+        client_hot_keys     = 12;
+        client_hot_percent  = 40;
+        client_rate         = 70;
+        sink_mode           = 1;
+        sink_percent        = 90;
+        walker_latency_low  = 3;
+        walker_latency_high = 60;
+        wait_cycles(4000);
+        quiesce(6000);
+
+        // a cached fault entry answers without a walk
+        walks_before = misses_received;
+        lookup(pool[8], verdict);
+        lookup(pool[8], verdict);
+        if (verdict.fault != FAULT_OWNERSHIP)
+            fail($sformatf("ownership entry answered fault %0d", verdict.fault));
+        if (misses_received - walks_before > 1)
+            fail("a cached ownership entry was walked again");
+
+        // a walk fault is never cached
+        walks_before = misses_received;
+        lookup(pool[0], verdict);
+        lookup(pool[0], verdict);
+        if (misses_received - walks_before != 2)
+            fail($sformatf("two lookups of a walk-faulting key sent %0d walks, expected 2",
+                           misses_received - walks_before));
+
+        // op 2 over page 0 removes the fault entries
+        send_command(2'd2, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(2000);
+        walks_before = misses_received;
+        lookup(pool[8], verdict);
+        if (misses_received - walks_before != 1)
+            fail("a fault entry survived an op 2 command over page 0");
+
+        // a fill for an id with no walk is dropped and logged
+        check_log("faults before the stray fill");
+        stray_fill_id      = 5;
+        stray_fill_request = 1'b1;
+        wait_cycles(20);
+        model.log_event(model.log_word(ERROR_STRAY_FILL, 8'd0, 4'd0, 1'b0, 7'd0, 3'd5));
+        check_log("stray fill");
+        ring_write(REG_ERRLOG, 32'hffff_ffff);
+        ring_read(REG_ERRLOG, value);
+        if (value != 32'd0)
+            fail($sformatf("ERRLOG reads %h after a write, expected 0", value));
+        model.log_cleared();
+
+        review_faulting_client();
+        final_checks("faults");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // invalidate: four ops, bounds, a lookup right after inv_done
+    // ---------------------------------------------------------------------
+    task automatic run_invalidate();
+        key_t   covered[$];
+        logic [7:0]  vmid;
+        logic [29:0] low_page;
+        logic [29:0] high_page;
+
+        // uncontended op 1 after a remap
+        build_pool(64, 32, 0);
+        walker_latency_low  = 2;
+        walker_latency_high = 20;
+        warm_pool();
+        foreach (pool[index])
+            model.remap(pool[index]);
+        vmid      = key_vmid(pool[0]);
+        low_page  = 30'h0;
+        high_page = 30'h7_ffff;
+        foreach (pool[index])
+            if (key_vmid(pool[index]) == vmid && key_page(pool[index]) <= high_page)
+                covered.push_back(pool[index]);
+        after_done_keys.push_back(covered[0]);
+        if (covered.size() > 1)
+            after_done_keys.push_back(covered[1]);
+        command_bound = 262;
+        send_command(2'd1, vmid, 11'd0, low_page, high_page);
+        wait_command_done(1000);
+        wait_idle(3000);
+        foreach (covered[index])
+            void'(issue(covered[index]));
+        wait_idle(3000);
+
+        // op 3 contended by a full-rate hit stream
+        build_spread_pool(48);
+        warm_pool();
+        client_rate   = 100;
+        wait_cycles(20);
+        sweep_offered  = 0;
+        sweep_accepted = 0;
+        command_bound  = 518;
+        send_command(2'd3, 8'd0, 11'h7ff, 30'd0, 30'd0);
+        wait_command_done(1200);
+        if (sweep_accepted * 2 < sweep_offered - 4)
+            fail($sformatf("lookups took %0d of %0d offered slots during a sweep, less than half",
+                           sweep_accepted, sweep_offered));
+        note($sformatf("sweep under lookups: %0d of %0d offered lookups accepted", sweep_accepted, sweep_offered));
+        client_rate = 0;
+        wait_idle(2000);
+
+        // op 0 under full-rate hits to the last sets swept, after a remap
+        pool.delete();
+        for (int index = 0; index < 48; index++)
+            pool.push_back(key_for_set(SETS - 1 - index % 6, 11'(400 + index), 8'd77, 30'($urandom)));
+        warm_pool();
+        foreach (pool[index])
+            model.remap(pool[index]);
+        client_rate   = 100;
+        command_bound = 0;
+        wait_cycles(20);
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(1200);
+        client_rate = 0;
+        wait_idle(3000);
+
+        // a 600-cycle walk outstanding at acceptance
+        review_slow_walk_and_invalidation();
+
+        // commands offered back to back while walks are outstanding
+        review_back_to_back_op2();
+
+        // all four ops mid-traffic, with walks outstanding at acceptance
+        command_bound       = 0;
+        build_pool(96, 48, 100);
+        walker_latency_low  = 10;
+        walker_latency_high = 300;
+        request_timeout     = 6000;
+        client_rate         = 60;
+        sink_mode           = 1;
+        sink_percent        = 90;
+        for (int op = 0; op < 4; op++) begin
+            key_t target;
+            wait_cycles(400);
+            target = pool[$urandom % pool.size()];
+            for (int index = 0; index < 16; index++)
+                model.remap(pool[$urandom % pool.size()]);
+            model.remap(target);
+            after_done_keys.push_back(target);
+            case (op)
+                0: send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+                1: send_command(2'd1, key_vmid(target), 11'd0, key_page(target) - 30'h800, key_page(target) + 30'h800);
+                2: send_command(2'd2, 8'd0, 11'd0, 30'd0, 30'h1fff_ffff);
+                3: send_command(2'd3, 8'd0, key_sid(target), 30'd0, 30'd0);
+            endcase
+            wait_command_done(4000);
+        end
+        client_rate = 0;
+        final_checks("invalidate");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // ecc: injected errors, counters and the log
+    // ---------------------------------------------------------------------
+    typedef struct {
+        int         set;
+        int         way;
+        bit         macro;
+        logic [6:0] syndrome;
+    } corrected_entry_t;
+
+    corrected_entry_t corrected_entries[$];
+
+    task automatic inject(logic [2:0] target, logic [63:0] mask);
+        ring_write(REG_INJECT_MASK_LO, mask[31:0]);
+        ring_write(REG_INJECT_MASK_HI, mask[63:32]);
+        ring_write(REG_INJECT, {29'd0, target});
+    endtask
+
+    // Expects one walk for each lookup in the list of keys
+    task automatic lookup_walks(key_t key, int walks, string what);
+        verdict_t verdict;
+        longint   walks_before;
+        walks_before = misses_received;
+        lookup(key, verdict);
+        if (misses_received - walks_before != walks)
+            fail($sformatf("%s: lookup sent %0d walks, expected %0d", what, misses_received - walks_before, walks));
+    endtask
+
+    function automatic logic [31:0] corrected_log(corrected_entry_t entry);
+        return model.log_word(ERROR_CORRECTED, 8'(entry.set), 4'(entry.way), entry.macro, entry.syndrome, 3'd0);
+    endfunction
+
+    task automatic run_ecc();
+        key_t             key;
+        logic [63:0]      mask;
+        int               position;
+        corrected_entry_t entry;
+
+        walker_latency_low  = 2;
+        walker_latency_high = 10;
+
+        // fill, invalidate and refill one way, with the counters at zero
+        key = key_for_set(10, 11'd500, 8'd90, 30'h12345);
+        lookup_walks(key, 1, "first fill");
+        lookup_walks(key, 0, "hit after the first fill");
+        send_command(2'd3, 8'd0, 11'd500, 30'd0, 30'd0);
+        wait_command_done(1000);
+        lookup_walks(key, 1, "refill after invalidation");
+        lookup_walks(key, 0, "hit after the refill");
+        check_counters("refill of one way");
+        check_log("refill of one way");
+
+        // single error in a tag word, on an ipa_page bit
+        key      = key_for_set(20, 11'd501, 8'd91, 30'h2_3456);
+        position = payload_position(30);
+        inject(3'b001, 64'd1 << position);
+        lookup_walks(key, 1, "fill with a tag error");
+        ring_expect(REG_INJECT, 32'd0, "INJECT after use");
+        lookup_walks(key, 0, "hit with a corrected tag");
+        entry = '{20, 0, 1'b0, {1'b1, 6'(position)}};
+        corrected_entries.push_back(entry);
+        model.expect_ecc(1'b0, 1);
+        model.log_event(corrected_log(entry));
+        check_counters("corrected tag");
+        check_log("corrected tag");
+        lookup_walks(key, 0, "second hit with a corrected tag");
+        model.expect_ecc(1'b0, 1);
+        model.log_event(corrected_log(entry));
+        check_counters("second corrected tag");
+        check_log("log overflow");
+        ring_write(REG_ERRLOG, 32'd0);
+        check_log("log cleared");
+
+        // single error in a data word
+        key = key_for_set(30, 11'd502, 8'd92, 30'h3_4567);
+        inject(3'b010, 64'd1 << 40);
+        lookup_walks(key, 1, "fill with a data error");
+        lookup_walks(key, 0, "hit with corrected data");
+        entry = '{30, 0, 1'b1, {1'b1, 6'd40}};
+        corrected_entries.push_back(entry);
+        model.expect_ecc(1'b0, 1);
+        model.log_event(corrected_log(entry));
+        check_counters("corrected data");
+        check_log("corrected data");
+        ring_write(REG_ERRLOG, 32'd0);
+
+        // double error in a tag word: the way misses and is refilled
+        key  = key_for_set(40, 11'd503, 8'd93, 30'h4_5678);
+        mask = (64'd1 << 9) | (64'd1 << 22);
+        inject(3'b001, mask);
+        lookup_walks(key, 1, "fill with a double tag error");
+        model.damage_set(40);
+        lookup_walks(key, 1, "lookup of an uncorrectable tag");
+        model.expect_ecc(1'b1, 1);
+        model.log_event(model.log_word(ERROR_UNCORRECTABLE, 8'd40, 4'd0, 1'b0, secded_syndrome(mask), 3'd0));
+        lookup_walks(key, 0, "hit after the refill");
+        check_counters("uncorrectable tag");
+        check_log("uncorrectable tag");
+        ring_write(REG_ERRLOG, 32'd0);
+
+        // double error in a data word, one flip on the overall parity bit
+        key  = key_for_set(50, 11'd504, 8'd94, 30'h5_6789);
+        mask = (64'd1 << 0) | (64'd1 << 33);
+        inject(3'b010, mask);
+        lookup_walks(key, 1, "fill with a double data error");
+        model.damage_set(50);
+        lookup_walks(key, 1, "lookup of uncorrectable data");
+        model.expect_ecc(1'b1, 1);
+        model.log_event(model.log_word(ERROR_UNCORRECTABLE, 8'd50, 4'd0, 1'b1, secded_syndrome(mask), 3'd0));
+        lookup_walks(key, 0, "hit after the data refill");
+        check_counters("uncorrectable data");
+        check_log("uncorrectable data");
+        ring_write(REG_ERRLOG, 32'd0);
+
+        // valid-bit parity: both entries of the set are dropped
+        begin
+            key_t first_key;
+            key_t second_key;
+            first_key  = key_for_set(60, 11'd505, 8'd95, 30'h6_0001);
+            second_key = key_for_set(60, 11'd506, 8'd95, 30'h6_0002);
+            lookup_walks(first_key, 1, "first entry of the parity set");
+            inject(3'b100, 64'd0);
+            lookup_walks(second_key, 1, "second entry with a parity flip");
+            model.damage_set(60);
+            lookup_walks(first_key, 1, "lookup after a parity error");
+            lookup_walks(second_key, 1, "second key after a parity error");
+            lookup_walks(first_key, 0, "first key refilled");
+            lookup_walks(second_key, 0, "second key refilled");
+            model.log_event(model.log_word(ERROR_PARITY, 8'd60, 4'd0, 1'b0, 7'd0, 3'd0));
+            check_counters("valid parity");
+            check_log("valid parity");
+            ring_write(REG_ERRLOG, 32'd0);
+        end
+
+        // a sweep read counts each set with a corrected word once
+        key      = key_for_set(70, 11'd507, 8'd96, 30'h7_0000);
+        position = payload_position(3);
+        inject(3'b001, 64'd1 << position);
+        lookup_walks(key, 1, "fill for the sweep case");
+        entry = '{70, 0, 1'b0, {1'b1, 6'(position)}};
+        corrected_entries.push_back(entry);
+        send_command(2'd3, 8'd0, 11'd2047, 30'd0, 30'd0);
+        wait_command_done(1000);
+        model.expect_ecc(1'b0, corrected_entries.size());
+        foreach (corrected_entries[index])
+            model.log_event(corrected_log(corrected_entries[index]));
+        check_counters("sweep over corrected words");
+        check_log("sweep over corrected words");
+
+        // both words of one entry corrected in one pass count once
+        key = key_for_set(80, 11'd508, 8'd97, 30'h8_0000);
+        inject(3'b011, 64'd1 << 17);
+        lookup_walks(key, 1, "fill with tag and data errors");
+        lookup_walks(key, 0, "hit with both words corrected");
+        model.expect_ecc(1'b0, 1);
+        model.log_event(32'd0);
+        check_counters("two corrected words in one pass");
+        check_log("two corrected words in one pass");
+
+        // a core reset leaves the damaged words in the macros, which no pass may judge
+        core_reset_hold = 1'b1;
+        wait_cycles(10);
+        core_reset_hold = 1'b0;
+        wait_link(64);
+        check_counters("after a core reset");
+        check_log("after a core reset");
+        for (int set = 10; set <= 80; set += 10) begin
+            key_t other;
+            other = key_for_set(set, 11'd600, 8'd99, 30'h9_0000);
+            lookup_walks(other, 1, "fill over old words");
+            lookup_walks(other, 0, "hit over old words");
+        end
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(1000);
+        check_counters("lookups and a sweep over old words");
+        check_log("lookups and a sweep over old words");
+
+        final_checks("ecc");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // backpressure: vrd_ready dropped for one cycle and longer
+    // ---------------------------------------------------------------------
+    task automatic run_backpressure();
+        build_spread_pool(48);
+        warm_pool();
+        for (int index = 0; index < 24; index++)
+            pool.push_back(key_for_set((index * 53 + 5) % SETS, 11'(300 + index), 8'd60, 30'($urandom)));
+        walker_latency_low      = 2;
+        walker_latency_high     = 30;
+        client_rate             = 100;
+        client_withdraw_percent = 30;
+
+        sink_mode = 2;
+        wait_cycles(1500);
+        sink_mode = 4;
+        wait_cycles(2000);
+        sink_mode    = 1;
+        sink_percent = 50;
+        wait_cycles(1500);
+        sink_mode = 3;
+        wait_cycles(200);
+        note($sformatf("%0d requests held with vrd_ready low", outstanding.size()));
+        if (outstanding.size() == 0)
+            fail("no request accepted while vrd_ready was held low");
+        sink_mode = 0;
+        final_checks("backpressure");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // ring: register map, reset values, busy answer, unknown address
+    // ---------------------------------------------------------------------
+    task automatic run_ring();
+        logic [31:0] value;
+        packet_t     reply;
+        bit          lost;
+
+        ring_pass_percent = 30;
+
+        // reset values
+        ring_read(REG_ID, value);
+        if (value[31:8] != 24'h5332_01 || value[7:0] < 7 || value[7:0] > 10)
+            fail($sformatf("ID reads %h", value));
+        ways       = value[7:0];
+        model.ways = ways;
+        ring_expect(REG_CTRL,           32'h0000_0003, "CTRL reset value");
+        ring_expect(REG_ERRLOG,         32'd0,         "ERRLOG reset value");
+        ring_expect(REG_INJECT,         32'd0,         "INJECT reset value");
+        ring_expect(REG_INJECT_MASK_LO, 32'd0,         "INJECT_MASK_LO reset value");
+        ring_expect(REG_INJECT_MASK_HI, 32'd0,         "INJECT_MASK_HI reset value");
+        check_status("after reset");
+        check_counters("after reset");
+
+        // read and write
+        ring_write(REG_INJECT_MASK_LO, 32'ha5a5_5a5a);
+        ring_write(REG_INJECT_MASK_HI, 32'h0f0f_f0f0);
+        ring_expect(REG_INJECT_MASK_LO, 32'ha5a5_5a5a, "INJECT_MASK_LO");
+        ring_expect(REG_INJECT_MASK_HI, 32'h0f0f_f0f0, "INJECT_MASK_HI");
+        ring_write(REG_INJECT_MASK_LO, 32'd0);
+        ring_write(REG_INJECT_MASK_HI, 32'd0);
+        ring_write(REG_INJECT, 32'd7);
+        ring_expect(REG_INJECT, 32'd7, "INJECT");
+        ring_write(REG_INJECT, 32'd0);
+        ring_expect(REG_INJECT, 32'd0, "INJECT cleared");
+        for (int index = 0; index < COUNTERS; index++) begin
+            ring_write(REG_LOOKUPS + index, 32'h1000_0000 * (index + 1) + index);
+            ring_expect(REG_LOOKUPS + index, 32'h1000_0000 * (index + 1) + index, counter_name(index));
+        end
+
+        // read-only registers ignore writes, unused bits read 0
+        ring_access(PACKET_WRITE, REG_ID, 32'h1234_5678, reply, lost);
+        if (lost || reply.kind != PACKET_OK || reply.data != 32'h1234_5678)
+            fail($sformatf("write to ID answered %h", reply));
+        ring_expect(REG_ID, model.id_value(), "ID after a write");
+        ring_access(PACKET_WRITE, REG_STATUS, 32'hffff_ffff, reply, lost);
+        if (lost || reply.kind != PACKET_OK || reply.data != 32'hffff_ffff)
+            fail($sformatf("write to STATUS answered %h", reply));
+        check_status("STATUS after a write");
+        ring_write(REG_CTRL, 32'hffff_ffff);
+        ring_expect(REG_CTRL, 32'h0000_0003, "CTRL unused bits");
+        ring_write(REG_INJECT, 32'hffff_fff8);
+        ring_expect(REG_INJECT, 32'd0, "INJECT unused bits");
+
+        // counting from a written value, across the wrap
+        ring_write(REG_LOOKUPS, 32'hffff_fffe);
+        build_spread_pool(16);
+        warm_pool();
+        check_counters("after traffic");
+
+        // unknown addresses
+        for (int index = 0; index < 5; index++) begin
+            logic [7:0] addr;
+            case (index)
+                0: addr = 8'h03;
+                1: addr = 8'h08;
+                2: addr = 8'h19;
+                3: addr = 8'h80;
+                default: addr = 8'hff;
+            endcase
+            ring_access(PACKET_READ, addr, $urandom, reply, lost);
+            if (lost || reply.kind != PACKET_ERROR || reply.data != STATUS_NO_REG)
+                fail($sformatf("read of unknown address %h answered %h", addr, reply));
+            ring_access(PACKET_WRITE, addr, $urandom, reply, lost);
+            if (lost || reply.kind != PACKET_ERROR || reply.data != STATUS_NO_REG)
+                fail($sformatf("write of unknown address %h answered %h", addr, reply));
+        end
+
+        // a second request while one is unanswered
+        for (int index = 0; index < 3; index++) begin
+            ring_probe_request = 1'b1;
+            ring_read(REG_ID, value);
+            if (value != model.id_value())
+                fail($sformatf("ID reads %h beside a busy answer", value));
+            wait_cycles(20);
+            if (ring_probe_request)
+                fail("busy probe was never sent");
+        end
+
+        // counter enable off
+        ring_write(REG_CTRL, 32'd1);
+        foreach (pool[index])
+            void'(issue(pool[index]));
+        wait_idle(2000);
+        check_counters("counters disabled");
+        ring_write(REG_CTRL, 32'd3);
+
+        // cache enable off: every lookup walks
+        ring_write(REG_CTRL, 32'd2);
+        for (int index = 0; index < 4; index++)
+            lookup_walks(pool[index], 1, "cache disabled");
+        ring_write(REG_CTRL, 32'd3);
+        for (int index = 0; index < 4; index++)
+            lookup_walks(pool[index], 0, "cache enabled again");
+
+        // a log write clears it
+        stray_fill_id      = 2;
+        stray_fill_request = 1'b1;
+        wait_cycles(20);
+        model.log_event(model.log_word(ERROR_STRAY_FILL, 8'd0, 4'd0, 1'b0, 7'd0, 3'd2));
+        check_log("stray fill");
+        ring_write(REG_ERRLOG, 32'd1);
+        check_log("log cleared by a write");
+
+        final_checks("ring");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset_core: rst_n alone in mid-traffic
+    // ---------------------------------------------------------------------
+    task automatic run_reset_core();
+        longint      walks_before;
+        longint      serial;
+        key_t        first_key;
+        int          waited;
+        packet_t     reply;
+        bit          lost;
+
+        build_pool(40, 20, 90);
+        for (int index = 0; index < 20; index++)
+            void'(issue(pool[index]));
+        wait_idle(3000);
+
+        // six walks held by the walker
+        walker_hold = 1'b1;
+        walks_before      = misses_received;
+        for (int index = 20; index < 26; index++)
+            void'(issue(pool[index]));
+        waited = 0;
+        while (misses_received - walks_before < 6 && waited < 500) begin
+            wait_cycles(1);
+            waited++;
+        end
+        if (misses_received - walks_before != 6)
+            fail($sformatf("%0d walks in flight before the reset, expected 6", misses_received - walks_before));
+
+        // every slot full and a sweep running
+        sink_mode       = 3;
+        client_rate     = 100;
+        client_hot_keys = 20;
+        client_hot_percent = 100;
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_accepted(500);
+        waited = 0;
+        while (outstanding.size() < REQUEST_SLOTS && waited < 500) begin
+            wait_cycles(1);
+            waited++;
+        end
+        note($sformatf("%0d requests outstanding, command open %b, %0d walks held",
+                       outstanding.size(), command_open, walker_jobs.size()));
+
+        // reset held 30 cycles while the walker keeps sending
+        fork
+            begin
+                packet_t write_reply;
+                bit      write_lost;
+                ring_access(PACKET_WRITE, REG_CTRL, 32'd3, write_reply, write_lost);
+                if (!write_lost && !(write_reply.kind == PACKET_OK && write_reply.data == 32'd3)
+                    && !(write_reply.kind == PACKET_ERROR && write_reply.data == STATUS_IN_RESET))
+                    fail($sformatf("CTRL write across rst_n answered %h", write_reply));
+            end
+        join_none
+        wait_cycles(2);
+        walker_misbehave = 1'b1;
+        junk_in_reset    = 1'b1;
+        client_rate      = 0;
+        core_reset_hold  = 1'b1;
+        wait_cycles(30);
+
+        // request, command and ring access in the first cycle after release
+        walker_hold      = 1'b0;
+        sink_mode        = 0;
+        first_key        = pool[30];
+        serial           = issue(first_key);
+        send_command(2'd3, 8'd0, 11'd2047, 30'd0, 30'd0);
+        core_reset_hold  = 1'b0;
+        @(negedge clk);
+        walker_misbehave = 1'b0;
+        junk_in_reset    = 1'b0;
+        ring_access(PACKET_READ, REG_CTRL, 32'd0, reply, lost);
+        if (lost || !((reply.kind == PACKET_OK && reply.data == 32'd3)
+                      || (reply.kind == PACKET_ERROR && reply.data == STATUS_IN_RESET)))
+            fail($sformatf("CTRL read right after rst_n release answered %h", reply));
+        wait_serial(serial, 2000);
+        wait_command_done(2000);
+
+        // traffic again
+        client_hot_keys = 0;
+        client_rate     = 70;
+        wait_cycles(1500);
+        client_rate = 0;
+        wait_idle(4000);
+
+        // a ring access that the ring side sees during a core reset
+        core_reset_hold = 1'b1;
+        wait_cycles(20);
+        ring_access(PACKET_READ, REG_LOOKUPS, 32'd0, reply, lost);
+        if (lost || reply.kind != PACKET_ERROR || reply.data != STATUS_IN_RESET)
+            fail($sformatf("ring read during a core reset answered %h, expected status 1", reply));
+        wait_cycles(10);
+        core_reset_hold = 1'b0;
+        wait_link(64);
+        client_rate = 50;
+        wait_cycles(300);
+        final_checks("reset_core");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // reset_ring: ring_rst_n alone in mid-access while lookups go on
+    // ---------------------------------------------------------------------
+    task automatic run_reset_ring();
+        logic [31:0] value;
+        packet_t     reply;
+        bit          lost;
+
+        build_spread_pool(32);
+        client_rate       = 70;
+        sink_mode         = 1;
+        sink_percent      = 90;
+        ring_pass_percent = 20;
+        wait_cycles(300);
+
+        for (int round = 0; round < 3; round++) begin
+            fork
+                begin
+                    packet_t early_reply;
+                    bit      early_lost;
+                    ring_access(PACKET_READ, REG_LOOKUPS, 32'd0, early_reply, early_lost);
+                    if (!early_lost && early_reply.kind != PACKET_OK)
+                        fail($sformatf("ring read before ring_rst_n answered %h", early_reply));
+                end
+            join_none
+            repeat (1 + round) @(posedge ring_clk);
+            ring_drop_probe = 1'b1;
+            ring_reset_hold = 1'b1;
+            repeat (6) @(posedge ring_clk);
+            ring_reset_hold = 1'b0;
+            ring_access(PACKET_READ, REG_ID, 32'd0, reply, lost);
+            if (lost || reply.kind != PACKET_OK || reply.data != model.id_value())
+                fail($sformatf("ID read in the first ring cycle after ring_rst_n answered %h", reply));
+            ring_drop_probe = 1'b0;
+            wait_cycles(200);
+        end
+
+        client_rate = 0;
+        final_checks("reset_ring");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // review: directed cases of the design review
+    // ---------------------------------------------------------------------
+    longint fill_on_accept;
+
+    task automatic review_fill_on_every_acceptance();
+        build_pool(220, 110, 3);
+        walker_capacity     = 15;
+        walker_latency_low  = 0;
+        walker_latency_high = 3;
+        client_rate         = 100;
+        sink_mode           = 0;
+        fill_on_accept      = 0;
+        fork
+            begin
+                repeat (1500) begin
+                    @(negedge clk);
+                    #0.01;
+                    if (fil_valid && req_valid && req_ready === 1'b1)
+                        fill_on_accept++;
+                end
+            end
+        join_none
+        wait_cycles(300);
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_cycles(1200);
+        client_rate = 0;
+        wait_idle(4000);
+        note($sformatf("%0d acceptance edges with a fill", fill_on_accept));
+        if (fill_on_accept < 100)
+            fail($sformatf("only %0d acceptance edges carried a fill", fill_on_accept));
+    endtask
+
+    task automatic review_nine_keys();
+        longint walks_before;
+        key_t   ninth;
+        build_pool(9, 9, 180);
+        walker_latency_low  = 2;
+        walker_latency_high = 10;
+        walker_hold         = 1'b1;
+        walks_before              = misses_received;
+        for (int index = 0; index < 8; index++)
+            void'(issue(pool[index]));
+        wait_cycles(60);
+        ninth = pool[8];
+        for (int index = 0; index < 4; index++)
+            void'(issue(ninth));
+        wait_cycles(60);
+        if (misses_received - walks_before != 8)
+            fail($sformatf("%0d walks with eight trackers busy, expected 8", misses_received - walks_before));
+        walker_hold = 1'b0;
+        wait_idle(3000);
+        if (misses_received - walks_before != 9)
+            fail($sformatf("nine keys took %0d walks, expected 9", misses_received - walks_before));
+    endtask
+
+    task automatic review_slow_walk_and_invalidation();
+        key_t        key;
+        longint      serial;
+        longint      after;
+        verdict_t    verdict;
+
+        key = key_for_set(200, 11'd700, 8'd120, 30'h1_2000);
+        walker_latency_low  = 600;
+        walker_latency_high = 600;
+        request_timeout     = 3000;
+        serial = issue(key);
+        wait_cycles(30);
+        model.remap(key);
+        after_done_keys.push_back(key);
+        command_bound = 262;
+        send_command(2'd1, 8'd120, 11'd0, key_page(key), key_page(key));
+        wait_command_done(1000);
+        command_bound = 0;
+        after = serial_counter;
+        wait_idle(3000);
+        verdict = verdict_of_serial[after];
+        if (verdict.pa_page != model.walk_result(key).pa_page)
+            fail($sformatf("lookup after inv_done returned page %h, the new translation is %h",
+                           verdict.pa_page, model.walk_result(key).pa_page));
+        walker_latency_low  = 2;
+        walker_latency_high = 20;
+        wait_walker_empty(2000);
+    endtask
+
+    task automatic review_faulting_client();
+        key_t     key;
+        verdict_t verdict;
+        longint   done_at;
+        int       waited;
+        bit       translated;
+
+        key = key_for_set(210, 11'd710, 8'd121, 30'h2_2000);
+        model.set_fault(key, 4'd9, 2'd0);
+        walker_latency_low  = 20;
+        walker_latency_high = 60;
+        for (int round = 0; round < 5; round++) begin
+            for (int index = 0; index < 3; index++)
+                void'(issue(key));
+            wait_idle(2000);
+        end
+
+        // the walker now translates it; the retries go on across an op 1
+        model.set_fault(key, 4'd0, 2'd0);
+        model.remap(key);
+        for (int index = 0; index < 3; index++)
+            void'(issue(key));
+        send_command(2'd1, 8'd121, 11'd0, key_page(key), key_page(key));
+        wait_command_done(2000);
+        done_at    = cycle;
+        translated = 1'b0;
+        waited     = 0;
+        while (!translated && waited < 20) begin
+            lookup(key, verdict);
+            translated = (verdict.fault == 5'd0);
+            waited++;
+        end
+        if (!translated || cycle - done_at > 400)
+            fail($sformatf("no translation for the key %0d cycles after inv_done", cycle - done_at));
+        wait_idle(2000);
+    endtask
+
+    task automatic review_miss_under_hits();
+        key_t   cold;
+        longint serial;
+        build_spread_pool(32);
+        warm_pool();
+        walker_latency_low  = 20;
+        walker_latency_high = 20;
+        client_rate         = 100;
+        wait_cycles(100);
+        cold   = key_for_set(220, 11'd720, 8'd122, 30'h3_3000);
+        serial = issue_first(cold);
+        wait_serial(serial, 400);
+        if (verdict_cycle_of_serial.exists(serial)
+            && verdict_cycle_of_serial[serial] - accept_cycle_of_serial[serial] > 20 + 64)
+            fail($sformatf("miss under a full-rate hit stream took %0d cycles",
+                           verdict_cycle_of_serial[serial] - accept_cycle_of_serial[serial]));
+        client_rate = 0;
+        wait_idle(2000);
+    endtask
+
+    task automatic review_back_to_back_op2();
+        longint walks_before;
+        build_pool(6, 6, 230);
+        walker_latency_low  = 250;
+        walker_latency_high = 350;
+        request_timeout     = 6000;
+        walks_before              = misses_received;
+        foreach (pool[index])
+            void'(issue(pool[index]));
+        wait_cycles(40);
+        for (int index = 0; index < 4; index++)
+            send_command(2'd2, 8'd0, 11'd0, 30'($urandom), 30'h3fff_ffff);
+        wait_idle(8000);
+        walker_latency_low  = 2;
+        walker_latency_high = 20;
+    endtask
+
+    task automatic run_review();
+        review_fill_on_every_acceptance();
+        review_nine_keys();
+        review_slow_walk_and_invalidation();
+        review_faulting_client();
+        review_miss_under_hits();
+        review_back_to_back_op2();
+        final_checks("review");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // random: constrained-random mix
+    // ---------------------------------------------------------------------
+    task automatic run_random();
+        bit stray_logged;
+        stray_logged = 1'b0;
+        build_pool(random_range(40, 200), random_range(8, 64), random_range(0, 255));
+        for (int index = 0; index < pool.size() / 8; index++) begin
+            int pick;
+            pick = $urandom % pool.size();
+            model.set_fault(pool[pick], chance(50) ? 4'(1 + $urandom % 15) : 4'd0, 2'($urandom));
+        end
+        client_withdraw_percent  = random_range(0, 20);
+        command_withdraw_percent = random_range(0, 10);
+        client_hot_keys    = random_range(4, 32);
+        client_hot_percent = random_range(0, 80);
+        walker_capacity    = random_range(2, 15);
+        ring_pass_percent  = 20;
+        request_timeout    = 6000;
+
+        for (int phase = 0; phase < 16; phase++) begin
+            client_rate         = random_range(30, 100);
+            sink_mode           = chance(50) ? 1 : random_range(0, 4);
+            sink_percent        = random_range(40, 100);
+            if (sink_mode == 3)
+                sink_mode = 2;
+            walker_latency_low  = random_range(0, 20);
+            walker_latency_high = walker_latency_low + random_range(0, 200);
+            if (chance(40))
+                for (int index = 0; index < 8; index++)
+                    model.remap(pool[$urandom % pool.size()]);
+            if (chance(50)) begin
+                key_t target;
+                target = pool[$urandom % pool.size()];
+                send_command(2'($urandom), key_vmid(target), key_sid(target),
+                             key_page(target) - 30'($urandom % 4096), key_page(target) + 30'($urandom % 4096));
+            end
+            if (chance(15) && !stray_fill_request) begin
+                int id;
+                id = $urandom % 8;
+                if (!id_open(id)) begin
+                    stray_fill_id      = id;
+                    stray_fill_request = 1'b1;
+                    wait_cycles(2);
+                    if (!stray_fill_request)
+                        model.log_event(model.log_word(ERROR_STRAY_FILL, 8'd0, 4'd0, 1'b0, 7'd0, 3'(id)));
+                    else
+                        stray_fill_request = 1'b0;
+                end
+            end
+            wait_cycles(500);
+        end
+        client_rate = 0;
+        final_checks("random");
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Run selection
+    // ---------------------------------------------------------------------
+    task automatic run_test();
+        case (test_name)
+            "workload":     begin run_limit = 12000; run_workload();     end
+            "misses":       begin run_limit = 16000; run_misses();       end
+            "faults":       begin run_limit = 16000; run_faults();       end
+            "invalidate":   begin run_limit = 24000; run_invalidate();   end
+            "ecc":          begin run_limit = 30000; run_ecc();          end
+            "backpressure": begin run_limit = 14000; run_backpressure(); end
+            "ring":         begin run_limit = 30000; run_ring();         end
+            "reset_core":   begin run_limit = 14000; run_reset_core();   end
+            "reset_ring":   begin run_limit = 14000; run_reset_ring();   end
+            "review":       begin run_limit = 30000; run_review();       end
+            "random":       begin run_limit = 24000; run_random();       end
+            default:        fail($sformatf("unknown run %s", test_name));
+        endcase
+    endtask
+
+    // =========================================================================
+    // Start
+    // =========================================================================
+    initial begin
+        running          = 1'b0;
+        clk              = 1'b0;
+        ring_clk         = 1'b0;
+        rst_n            = 1'b0;
+        ring_rst_n       = 1'b0;
+        req_valid        = 1'b0;
+        req_data         = '0;
+        vrd_ready        = 1'b0;
+        mis_credit       = 1'b0;
+        fil_valid        = 1'b0;
+        fil_data         = '0;
+        inv_valid        = 1'b0;
+        inv_data         = '0;
+        ring_in_valid    = 1'b0;
+        ring_in_data     = '0;
+        cycle            = 0;
+        ring_cycle       = 0;
+        errors           = 0;
+        ways             = 8;
+        run_limit        = 100000;
+
+        core_reset_hold    = 1'b1;
+        core_reset_edges   = 0;
+        core_release_stamp = 0;
+        core_reset_acted   = 1'b0;
+        link_seen          = 1'b0;
+
+        foreach (tag_busy[index])
+            tag_busy[index] = 1'b0;
+        client_rate        = 0;
+        client_hot_percent = 0;
+        client_hot_keys    = 0;
+        request_pending    = 1'b0;
+        request_current    = '0;
+        request_serial     = 0;
+        serial_counter     = 0;
+        accepted_count     = 0;
+        request_timeout    = 3000;
+        request_timeout_reported = -1;
+        client_withdraw_percent  = 0;
+        request_directed         = 1'b0;
+        junk_in_reset            = 1'b0;
+        last_hit_accept          = 0;
+        command_withdraw_percent = 0;
+        ring_release_cycle       = 0;
+        ring_drop_probe          = 1'b0;
+        ring_dropped             = 0;
+        window_open        = 1'b0;
+        window_accepted    = 0;
+        window_cycles      = 0;
+        window_latency_max = 0;
+        window_verdicts    = 0;
+
+        sink_mode             = 0;
+        sink_percent          = 100;
+        sink_ready_all_window = 1'b1;
+        verdict_held          = 1'b0;
+        verdict_last          = '0;
+        verdict_count         = 0;
+
+        walker_capacity     = 8;
+        walker_latency_low  = 4;
+        walker_latency_high = 40;
+        walker_hold         = 1'b0;
+        walker_misbehave    = 1'b0;
+        walker_fill_percent = 100;
+        dut_credits         = 0;
+        misses_received     = 0;
+        fills_sent          = 0;
+        link_up             = 1'b0;
+        stray_fill_request  = 1'b0;
+        stray_fill_id       = 0;
+        for (int id = 0; id < 8; id++)
+            open_since_rise[id] = 1'b0;
+
+        command_pending      = 1'b0;
+        command_current      = '0;
+        command_open         = 1'b0;
+        command_accept_stamp = 0;
+        commands_done        = 0;
+        command_bound        = 0;
+        command_ready_all    = 1'b0;
+        done_last            = 1'b0;
+        sweep_offered        = 0;
+        sweep_accepted       = 0;
+
+        ring_active        = null;
+        ring_probe         = null;
+        ring_reset_hold    = 1'b1;
+        ring_reset_edges   = 0;
+        ring_reset_acted   = 1'b0;
+        ring_pass_percent  = 0;
+        ring_latency       = 1;
+        ring_probe_request = 1'b0;
+        ring_passed        = 0;
+
+        verbose = $test$plusargs("verbose");
+        test_name = "workload";
+        void'($value$plusargs("test=%s", test_name));
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        period_ns = 0.8888;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        ring_period_ns = 5.0;
+
+        void'($urandom(seed));
+        model = new(ways, 32'h5a17_0000 ^ seed);
+
+        fork
+            forever #(period_ns / 2.0) clk = ~clk;
+            begin
+                #(ring_period_ns * 0.37);
+                forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+            end
+        join_none
+
+        running = 1'b1;
+        note($sformatf("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+
+        // first reset, both domains
+        wait_cycles(12);
+        ring_reset_hold = 1'b0;
+        wait_cycles(4);
+        core_reset_hold = 1'b0;
+        wait_link(64);
+
+        run_test();
+
+        if (errors == 0) begin
+            note($sformatf("%0d requests, %0d verdicts, %0d misses, %0d fills, %0d commands, %0d ring packets passed",
+                           accepted_count, verdict_count, misses_received, fills_sent, commands_done, ring_passed));
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
