@@ -97,8 +97,8 @@ module s2tlb_front (
     // Request slots
     // -------------------------------------------------------------------------
 
-    wire [15:0]    slot_free;
-    wire [15:0]    slot_requeued;
+    wire [15:0]      slot_free;
+    wire [15:0]      slot_requeued;
     wire [16*70-1:0] request_bus;
     wire [16*8-1:0]  set_bus;
     wire [16*3-1:0]  tracker_bus;
@@ -200,7 +200,7 @@ module s2tlb_front (
     assign replay_tracker = tracker_bus[3*replay_slot +: 3];
     assign retry_request  = request_bus[70*retry_slot +: 70];
     assign retry_set      = set_bus[8*retry_slot +: 8];
-    assign requeued_any = |slot_requeued;
+    assign requeued_any   = |slot_requeued;
 
     // slots bound to a tracker
     integer slot;
