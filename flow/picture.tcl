@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# picture.tcl  Layout and congestion pictures of a saved stage
+# ------------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+foreach lef [list \
+        $platform_dir/lef/asap7_tech_1x_201209.lef \
+        $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+        $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+        $platform_dir/lef/fakeram_256x64.lef] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Standard cells are too small to draw at this width, so their density is shown
+set width 480
+set plain [list \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Names false}]
+
+save_image -width $width {*}$plain \
+    -display_option {{Heat Maps/Placement Density} true} \
+    $::env(PICTURE_LAYOUT)
+
+save_image -width $width {*}$plain \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    $::env(PICTURE_CONGESTION)

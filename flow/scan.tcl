@@ -1,0 +1,288 @@
+# ------------------------------------------------------------------------------
+# scan.tcl  Scan flop swap and chain stitching
+# ------------------------------------------------------------------------------
+
+set scan_chain_count  8
+set scan_chain_limit  2000
+set scan_strip_height 5.4
+
+# ASAP7 scan flops have only QN, so every chain inverts at each stage.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(.+)$} $master_name -> edge drive flavor]} {
+        return SDF${edge}x${drive}_ASAP7_75t_$flavor
+    }
+    return ""
+}
+
+proc is_signal_iterm {iterm} {
+    expr {[$iterm getSigType] ni {POWER GROUND}}
+}
+
+# ------------------------------------------------------------------------------
+# Swap after the floorplan
+# ------------------------------------------------------------------------------
+
+# Every flop becomes its scan twin under the same name. The reset synchronizers
+# (the only flops with an asynchronous clear) stay as they are, since scan_mode
+# bypasses them and no scan flop has a clear.
+proc scan_swap {} {
+    set block      [ord::get_db_block]
+    set db         [ord::get_db]
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set swapped    0
+    set kept       {}
+
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match DFF* $master_name]} {
+            continue
+        }
+        set twin [scan_twin $master_name]
+        if {$twin eq ""} {
+            if {[string match DFFASRHQN* $master_name]} {
+                lappend kept [$inst getName]
+                continue
+            }
+            error "scan: [$inst getName] ($master_name) has no scan twin"
+        }
+
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [is_signal_iterm $iterm]} {
+                dict set pins [[$iterm getMTerm] getName] $net
+            }
+        }
+        set location [$inst getLocation]
+        set status   [$inst getPlacementStatus]
+        set orient   [$inst getOrient]
+        odb::dbInst_destroy $inst
+
+        set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict for {pin net} $pins {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SE] connect $enable_net
+        if {$status ne "NONE"} {
+            $scan_inst setOrient $orient
+            $scan_inst setLocation {*}$location
+            $scan_inst setPlacementStatus $status
+        }
+        incr swapped
+    }
+
+    puts "scan: $swapped flops swapped, [llength $kept] reset synchronizer flops kept: $kept"
+}
+
+# ------------------------------------------------------------------------------
+# Stitch after global placement
+# ------------------------------------------------------------------------------
+
+# Port that a clock pin's net comes from, through clock gates and buffers.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Clock roots of the flops that reach a net within depth cells, ports left out.
+proc source_clocks {net depth clock_of} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[dict exists $clock_of $name]} {
+        return [list [dict get $clock_of $name]]
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[source_clocks [$iterm getNet] [expr {$depth - 1}] $clock_of]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc serpentine_key {inst strip} {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $strip)}]
+    if {$row % 2} {
+        set x [expr {-$x}]
+    }
+    list $row $x
+}
+
+proc connect_output {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set block [$inst getBlock]
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Orders the scan flops of each clock along a serpentine over the core and cuts
+# the order into chains. The ring clock's flops get a chain of their own. A
+# chain never ends on a flop that samples another clock, so the scan output
+# never follows the first stage of a synchronizer.
+proc scan_stitch {chain_file} {
+    global scan_chain_count scan_chain_limit scan_strip_height
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set strip [expr {int($scan_strip_height * $dbu)}]
+
+    # Flops by clock
+    set clock_of {}
+    set flops    {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match SDF* $master] && ![string match DFF* $master]} {
+            continue
+        }
+        set clock [clock_root [[$inst findITerm CLK] getNet]]
+        if {$clock eq ""} {
+            error "scan: no clock port found for [$inst getName]"
+        }
+        dict set clock_of [$inst getName] $clock
+        if {[string match SDF* $master]} {
+            dict lappend flops $clock $inst
+        }
+    }
+
+    # Chains per clock
+    set clocks [lsort -command {apply {{a b} {
+        upvar 1 flops flops
+        expr {[llength [dict get $flops $b]] - [llength [dict get $flops $a]]}
+    }}} [dict keys $flops]]
+    set chains_of {}
+    set spare $scan_chain_count
+    foreach clock [lrange $clocks 1 end] {
+        set count [expr {max(1, ([llength [dict get $flops $clock]] + $scan_chain_limit - 1) / $scan_chain_limit)}]
+        dict set chains_of $clock $count
+        incr spare -$count
+    }
+    dict set chains_of [lindex $clocks 0] $spare
+    if {$spare < 1} {
+        error "scan: $scan_chain_count chains cannot keep the clocks [join $clocks {, }] apart"
+    }
+
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set out [open $chain_file w]
+    puts $out "chain\tposition\tinstance\tclock\tx_um\ty_um"
+    set index 0
+
+    foreach clock $clocks {
+        set ordered {}
+        foreach inst [dict get $flops $clock] {
+            lappend ordered [list {*}[serpentine_key $inst $strip] $inst]
+        }
+        set ordered [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $ordered]] {lindex $entry 2}]
+
+        set count [dict get $chains_of $clock]
+        set size  [expr {([llength $ordered] + $count - 1) / $count}]
+        for {set part 0} {$part < $count} {incr part} {
+            set chain [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            if {[llength $chain] > $scan_chain_limit} {
+                error "scan: chain $index holds [llength $chain] flops, over $scan_chain_limit"
+            }
+
+            # Falling-edge flops lead, so that no stage is passed twice in one cycle
+            set falling {}
+            set rising  {}
+            foreach inst $chain {
+                if {[string match SDFL* [[$inst getMaster] getName]]} {
+                    lappend falling $inst
+                } else {
+                    lappend rising $inst
+                }
+            }
+            set chain [concat $falling $rising]
+
+            # Chain end on a flop that samples only its own clock
+            for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+                set sources [source_clocks [[[lindex $chain $last] findITerm D] getNet] 3 $clock_of]
+                if {[llength [lsearch -all -inline -not -exact $sources $clock]] == 0} {
+                    break
+                }
+            }
+            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+
+            # Scan input to the first flop, QN to the next SI
+            set input_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+            if {$input_net eq "NULL"} {
+                set input_net [odb::dbNet_create $block "scan_in\[$index\]"]
+                [$block findBTerm "scan_in\[$index\]"] connect $input_net
+            }
+            set previous $input_net
+            set position 0
+            foreach inst $chain {
+                [$inst findITerm SI] connect $previous
+                if {[[$inst findITerm SE] getNet] ne $enable_net} {
+                    [$inst findITerm SE] connect $enable_net
+                }
+                set previous [connect_output [$inst findITerm QN]]
+                lassign [$inst getLocation] x y
+                puts $out [format "%d\t%d\t%s\t%s\t%.3f\t%.3f" $index $position [$inst getName] $clock \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                incr position
+            }
+
+            # Scan output through the port buffer that synthesis left on a tie
+            set output_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+            set driver [$output_net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                error "scan: scan_out\[$index\] has no port buffer"
+            }
+            [[$driver getInst] findITerm A] connect $previous
+            incr index
+        }
+    }
+    close $out
+
+    # Ties that fed only the old scan outputs
+    foreach inst [$block getInsts] {
+        if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[is_signal_iterm $iterm]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            odb::dbInst_destroy $inst
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+
+    puts "scan: $index chains written to $chain_file"
+}

@@ -1,0 +1,103 @@
+# ------------------------------------------------------------------------------
+# setup.tcl  Libraries, technology and design settings
+# ------------------------------------------------------------------------------
+
+set design_name  s2tlb
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     [file dirname [file normalize [info script]]]
+
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set lib_dir          $platform_dir/lib/NLDM
+set threshold_groups {LVT RVT SLVT}
+set cell_libraries   {
+    AO_%s_%s_nldm_211120.lib.gz
+    INVBUF_%s_%s_nldm_220122.lib.gz
+    OA_%s_%s_nldm_211120.lib.gz
+    SIMPLE_%s_%s_nldm_211120.lib.gz
+    SEQ_%s_%s_nldm_220123.lib
+}
+
+# The SRAM has a typical view only, which the constraints derate. The fast
+# corner reads a copy under its own library name.
+define_corners ss ff
+foreach {corner tag ram_view} [list \
+        ss SS $lib_dir/fakeram_256x64.lib \
+        ff FF $::env(RAM_LIBERTY_FF)] {
+    foreach group $threshold_groups {
+        foreach pattern $cell_libraries {
+            read_liberty -corner $corner \
+                $lib_dir/asap7sc7p5t_[format $pattern $group $tag]
+        }
+    }
+    read_liberty -corner $corner $ram_view
+}
+
+set lef_files [list \
+    $platform_dir/lef/asap7_tech_1x_201209.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeram_256x64.lef]
+
+# ------------------------------------------------------------------------------
+# Cell choice
+# ------------------------------------------------------------------------------
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The fractional drives are barred as
+# in the platform, to ease congestion.
+set dont_use_cells {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    SDF*
+    ICG*
+    DFFHQx4*
+    DFFLQx4*
+    DHL*
+    DLL*
+}
+
+set site_name     asap7sc7p5t
+set signal_layers M2-M7
+set tap_master    TAPCELL_ASAP7_75t_R
+set buffer_master BUFx2_ASAP7_75t_R
+set tie_low       TIELOx1_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Design loading
+# ------------------------------------------------------------------------------
+
+# Reads the synthesized netlist when database is empty, else a saved stage.
+proc load_design {database} {
+    global design_name lef_files dont_use_cells platform_dir
+
+    if {$database eq ""} {
+        foreach lef $lef_files {
+            read_lef $lef
+        }
+        read_verilog $::env(DESIGN_NETLIST)
+        link_design $design_name
+    } else {
+        read_db $database
+    }
+    read_sdc $::env(DESIGN_SDC)
+
+    set_dont_use $dont_use_cells
+    source $platform_dir/setRC.tcl
+
+    # The platform gives M8 and M9 no resistance, which stops the drop
+    # analysis. The values are those of the extraction rules.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc write_stage {folder} {
+    global design_name
+    file mkdir $folder
+    write_db  $folder/$design_name.odb
+    write_def $folder/$design_name.def
+}
