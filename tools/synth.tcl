@@ -59,6 +59,11 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n ring_rst_n}
 
+# The synchronizers are built inside their own borders. Flattened, the scan
+# bypass mux of a reset synchronizer merges into the logic it resets, and the
+# raw reset pin then reaches that logic in functional mode too.
+set_keep_hierarchy -ports {s2tlb_reset_sync s2tlb_sync}
+
 # ------------------------------------------------------------------------------
 # Design and constraints
 # ------------------------------------------------------------------------------
@@ -70,7 +75,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # ------------------------------------------------------------------------------
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/s2tlb.v
+write_netlist -flat $out_dir/s2tlb.v
 
 # ------------------------------------------------------------------------------
 # Reports
