@@ -94,6 +94,32 @@ modes  = ["shift"]
 reason = "scan_mode hands the raw reset pins to the logic, and the tester moves them only while the clocks stand still"
 
 [[crossing]]
+scheme   = "synchroniser"
+from     = ["u_regs.u_bridge_ring.request*"]
+gated_by = ["u_regs.u_bridge_core.handshake_rst_n"]
+reason   = "bridge request into clk; its synchronizer is cleared by the ring reset as seen in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_bridge_core.acknowledge*"]
+reason = "bridge acknowledge into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_reset.stage2*"]
+reason = "the synchronized ring reset, taken into clk to clear the core half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bridge_ring.held_write*", "u_regs.u_bridge_ring.held_addr*", "u_regs.u_bridge_ring.held_data*"]
+reason = "access fields held stable while the request is up; the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bridge_core.held_status*", "u_regs.u_bridge_core.held_read_data*"]
+reason = "answer held stable while the acknowledge is up; the ring half loads it only on the synchronized acknowledge"
+
+[[crossing]]
 scheme = "static"
 from   = ["ring_node"]
 reason = "the ring node number is a strap that is fixed before either reset is released"
