@@ -181,7 +181,8 @@ and their coverage are listed in the following table.
        all misses and then all lookups stop.
      - medium
      - Once a request has been sent back by a stale tracker, inv_ready stays
-       low after the current inv_done until that request has been answered.
+       low after the current inv_done until that request's verdict has entered
+       the verdict queue.
      - bench run test=invalidate, with commands offered back to back
    * - S5
      - A second ring request to the node during a register access has no

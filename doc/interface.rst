@@ -180,9 +180,11 @@ from flip-flops and do not depend on the valid inputs in the same cycle.
 
 The block does not require a request or a command to be held while its ready
 is low, so a source may change or withdraw it before it is taken. Once the
-block raises vrd_valid, it keeps vrd_valid high and vrd_data unchanged until
+block offers a verdict, it keeps vrd_valid high and vrd_data unchanged until
 the verdict is taken. The client may hold vrd_ready low for any time, and every
-verdict waits in the block until it is taken.
+verdict waits in the block until it is taken. While vrd_valid is low, vrd_data
+holds the last verdict offered, and it is unknown after power-up until the
+first verdict.
 
 req_ready is low while all 16 request slots are held, and in the cycles that
 the fairness rule gives to other work (the specification, section Slot
@@ -214,15 +216,20 @@ packet that is not a request for this node is passed on unchanged with one
 cycle of delay. That covers a request whose node field differs from ring_node
 and every response (kind 2 or 3).
 
-A request for this node is consumed. Its response goes out in a later free
-slot, which is a cycle whose output is not taken by a passed packet. The
-response carries node = ring_node, the request's addr, and in its data field
-the read data (a read), the written value (a write) or a status code (an
-error). The time from request to response depends on the clock crossing and on
-free slots and is not specified.
+A request for this node is consumed, and it is unanswered from the edge at
+which the node takes it until the edge at which its response goes out. The
+response goes out at the first free edge after it is ready, which is an edge
+at which the node neither passes a packet nor sends a busy answer. With the
+clocks at their functional rates and no passing traffic, a request seen at
+edge n is answered at edge n + 5, or n + 6 when the acknowledge meets a
+ring_clk edge. The response carries node = ring_node, the request's addr, and
+in its data field the read data (a read), the written value (a write) or a
+status code (an error). ring_out_data has no defined value while
+ring_out_valid is low.
 
 An error response has kind 3 and one of the status codes below in its data
-field. A request that gets an error response is not performed.
+field. A request that gets an error response is not performed. Status 1 takes
+precedence over status 3.
 
 ======  ========================  =============================================
 Code    Name                      Cause
@@ -233,8 +240,9 @@ Code    Name                      Cause
 3       no such register          The address is not in the register map.
 ======  ========================  =============================================
 
-A busy answer is sent at once, in the slot of the request itself one cycle later, so it never
-waits for a free slot. A write to a read-only register (ID or STATUS) is
+A busy answer is sent at once, in the slot of the request itself with one
+cycle of delay, so it never waits for a free slot. Answers with status 1 and 3
+cross into the core and take the time of a read. A write to a read-only register (ID or STATUS) is
 ignored and answered OK with the written value.
 
 
@@ -242,8 +250,9 @@ Register map
 ============
 
 Addresses are 8-bit word addresses, and every register is 32 bits wide. The
-registers are listed in the following table. ID is constant, and rst_n returns
-every other register to its reset value. ring_rst_n does not change them.
+registers are listed in the following table. ID is constant. At the first edge
+of a core reset, rst_n returns every other register to its reset value, and
+ring_rst_n does not change them.
 
 ======  ===================  ======  ============  ==============================
 Addr    Name                 Access  Reset         Content
@@ -273,11 +282,14 @@ Addr    Name                 Access  Reset         Content
                                                    word
 ======  ===================  ======  ============  ==============================
 
-Every other address answers with status 3. Unused bits read as 0.
+Every other address answers with status 3. Unused bits read as 0. A write
+takes effect, and a read samples the register, at the clk edge at which the
+core half of the bridge sees the request (the arrival edge).
 
 The counters count only while counter_enable is 1, wrap at 2^32, and take the
-written value on a write. HITS also counts retry passes that hit, so HITS plus
-MISSES can exceed LOOKUPS.
+written value on a write. A write wins over an event that reaches the same
+counter in the same cycle, and that event is not counted. HITS also counts
+retry passes that hit, so HITS plus MISSES can exceed LOOKUPS.
 
 STATUS shows the state of the core when the access is performed, with the
 fields below.
@@ -292,8 +304,10 @@ Bits     Field                Content
 =======  ===================  ================================================
 
 ERRLOG holds the first error event, with the fields below. A later event while
-valid is set only sets overflow. Any write clears the whole register. The error
-kinds are defined in the specification, section Error handling.
+valid is set only sets overflow. Any write clears the whole register, and an
+error that arrives in the cycle of the write is logged into the cleared
+register. The error kinds and the order in which a pass reports them are
+defined in the specification, section Error handling.
 
 =======  ===========  ========================================================
 Bits     Field        Content
@@ -309,11 +323,10 @@ Bits     Field        Content
 27:25    fill_id      id of the stray fill (kind 5)
 =======  ===========  ========================================================
 
-Fields that a kind does not use hold no defined value. When one pass finds
-more than one error, the event logged is one of them.
+Fields that a kind does not use hold no defined value.
 
 INJECT arms error injection, with the fields below. Each bit clears when it is
-used. The flipped code word bits are those set in INJECT_MASK_HI and
+used, unless a write to INJECT at the same edge arms it again. The flipped code word bits are those set in INJECT_MASK_HI and
 INJECT_MASK_LO.
 
 =======  ===========  ========================================================
@@ -339,8 +352,9 @@ and Invalidation.
 Hit against a fill of the same key
    A lookup whose pass reads the set before the fill write misses, finds the
    tracker of the key and waits on it. A lookup that reads after the write
-   hits. Either way its verdict carries the fill's result, the key is walked
-   once and written once.
+   hits. Either way its verdict carries the fill's result, and the key is
+   walked once and written once. With the cache disabled the tracker closes
+   when its fill arrives, so a later lookup of the key walks again.
 
 Two misses of one key
    The second waits on the tracker of the first, so one miss is sent and both
@@ -359,11 +373,10 @@ Lookup against a sweep of its set
    Invalidation).
 
 Fill against an invalidation
-   A fill for a tracker that was not free when the command was accepted and
-   that the command may cover is neither written nor delivered. Its waiters are
-   looked up again and walked again, and they are answered with a translation
-   from a walk that started after acceptance. This holds also when the fill
-   arrives in the cycle of acceptance.
+   A fill for a tracker that was busy at the acceptance edge and that the
+   command may cover is neither written nor delivered, also when it arrives at
+   that edge. Its waiters are looked up again and, if they miss, walked again,
+   so they are answered with a translation that the command did not remove.
 
 Verdict order across tags
    Verdicts of requests that hit on their first pass leave in the order of
@@ -371,30 +384,36 @@ Verdict order across tags
    leave before or after any other, including a later request of the same key.
 
 Command against requeued requests
-   A command is not taken while a request sent back by a stale tracker of an
-   earlier command has not been answered.
+   A command is not taken until every request sent back by a stale tracker
+   has its verdict in the verdict queue. That verdict may still be waiting for
+   vrd_ready.
 
 Fill or credit during a core reset
    It is ignored. The walker sends neither while mis_link_up is low.
 
 Ring access during a core reset
-   A request that the ring side sees during the core reset is answered with
-   status 1. An access already crossing into the core when rst_n is asserted is
-   either performed after the core leaves reset or answered with status 1, and
-   such a write may take effect once or twice with the same value.
+   A request that reaches the core while it is in reset is answered with
+   status 1 and not performed. An access in progress when rst_n is asserted
+   has one of three outcomes. It is performed before the reset and answered
+   OK (a write is then undone by the reset, and a read returns the old data),
+   performed after the core leaves reset and answered OK, or not performed and
+   answered with status 1. No access is performed twice. An access that
+   reaches the core at the first edge after the core leaves reset is performed
+   normally.
 
 Second ring request to the node
    A request that arrives while an earlier one to this node is unanswered gets
    status 2 (busy) and is not performed. The earlier one is answered normally.
 
 Ring reset during an access
-   The response is lost. The access may still be performed in the core. After
-   the reset the node accepts a new request, and its bridge waits for the old
-   acknowledge to fall before it sends it on.
+   The response is lost, and the access is performed once or not at all.
+   After the reset the node takes a new request normally.
 
 Register writes against traffic
-   A write to CTRL, a counter or ERRLOG takes effect at one edge. Events at the
-   same time may count or log before or after it, so the order is free.
+   A write to CTRL takes effect at its arrival edge, which the ports do not
+   show, so the order of a change of cache_enable or counter_enable against
+   lookups is free. A write that meets an event at a counter, ERRLOG or INJECT
+   follows the rules of the `Register map`_.
 
 
 Integration rules
@@ -413,8 +432,9 @@ These rules bind the blocks around the s2tlb block.
    tracker are walked again. The command source must not expect inv_ready
    within a fixed time, since that time includes the walker's latency.
 5. The ring master keeps to one unanswered request per node (the
-   specification, section Registers), resets every node of the ring together, forgets its unanswered requests on a ring reset,
-   and sends no packet before the third rising edge of ring_clk after
-   ring_rst_n rises.
+   specification, section Registers) and resets every node of the ring
+   together. On a ring reset it forgets its unanswered requests, and it sends
+   the first packet after the reset so that the node sees it no earlier than
+   the fourth rising edge of ring_clk after ring_rst_n rises.
 6. ring_node is tied to a value that is unique on the ring.
 7. scan_mode and scan_en are held at 0 in func mode.

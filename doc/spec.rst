@@ -71,8 +71,10 @@ Cache organization
 ------------------
 
 The cache has WAYS ways of 256 sets. Each way has a tag macro and a data macro,
-both fakeram_256x64 (256 words of 64 bits). All 2 x WAYS macros are read at one
-set address in a slot. The set index is a hash of stream and page, with shorter
+both fakeram_256x64 (256 words of 64 bits). All 2 x WAYS macros share one set
+address in a slot. Lookups, retries and sweep reads read every macro, a fill
+write enables only the victim way's two macros, and a replay reads none. The
+set index is a hash of stream and page, with shorter
 fields zero-extended::
 
    index = ipa_page[7:0] ^ ipa_page[15:8] ^ ipa_page[23:16] ^ ipa_page[29:24]
@@ -134,55 +136,62 @@ Replacement
 -----------
 
 A fill writes the tag and data words of one victim way of its set and sets that
-way's valid bit. The victim is the lowest-numbered invalid way. When every way
-of the set is valid, a 16-bit LFSR chooses the victim, and the testbench must
-not predict that choice.
+way's valid bit one edge later. The victim is the lowest-numbered invalid way
+as the valid bits stand in the cycle before the write. When every way of the
+set is valid, a 16-bit LFSR chooses the victim, and the testbench must not
+predict that choice.
 
 Misses and the walker link
 --------------------------
 
 Eight walk trackers hold the outstanding misses. A tracker's number (0 to 7) is
 the id in mis_data and fil_data. A tracker holds a key and is free, waiting for
-a credit, walking or filled. It takes waiters while it is open and not stale,
-and it closes when a walk-fault fill arrives or when an invalidation marks it
-stale.
+a credit, walking or filled. It takes waiters while it is open. It closes when
+an invalidation marks it stale, when its fill brings a walk fault or arrives
+with the cache disabled, and two edges after its fill write.
 
-A pass that misses checks the trackers by key at E3, seeing the trackers as of
-the previous edge plus any allocation made at E3 by the pass one slot ahead.
-The request then does the first of these that applies:
+A pass that misses compares its key at E3 with every busy tracker and with the
+pass one slot ahead, and at E4 the request does the first of these that
+applies:
 
-1. It waits on an open, non-stale tracker that holds its key.
-2. It takes a free tracker, which stores the key, and waits on it.
-3. It waits for a tracker and sends nothing.
+1. It waits on an open tracker that holds its key.
+2. It waits on the tracker that the pass one slot ahead, with the same key,
+   has just taken.
+3. It gets a retry pass and is marked requeued, when a closed tracker with its
+   key wrote its entry within the last two edges. This case arises only when
+   the tracker was marked stale after its write.
+4. It takes the lowest free tracker, which stores the key, and waits on it.
+5. It waits for a tracker and sends nothing.
 
-When any tracker is released, every request that waits for a tracker gets a
-retry pass (`Retry passes`_). A missed request keeps its request slot while it
-waits.
+A request that waits for a tracker gets a retry pass (`Retry passes`_) while
+any tracker is free. A missed request keeps its request slot while it waits.
 
 The walker link is credit based. The block holds 0 to 15 credits. A rising edge
 of clk at which mis_credit and mis_link_up are both high adds one credit, and a
 miss sent takes one. The walker must not grant a credit that would raise the
-count above 15. A tracker that waits for a credit sends its key as one mis_valid
-cycle when a credit is held, at most one miss per cycle, lowest id first.
+count above 15. When a credit is held, the lowest-numbered tracker that waits
+for a credit and is not stale sends its key as one mis_valid cycle. At most
+one miss leaves per cycle.
 
 mis_link_up comes from a flip-flop. It is low while the core is in reset, rises
-four cycles after the core leaves reset, and falls as soon as rst_n is asserted,
-without waiting for a clock edge. The credit count is zero while it is low. The
-walker grants credits only while mis_link_up is high. When mis_link_up falls,
-the walker forgets its grants and cancels every walk it has accepted, including
-walks in progress, and it never sends their fills after the link rises again.
-This rule is needed because the trackers are cleared by the reset, and an old
-fill for a reused id would otherwise answer a new miss with another key's page.
+four cycles after the core leaves reset, and falls as soon as rst_n is
+asserted, without waiting for a clock edge. The credit count is zero while it
+is low. The walker grants credits only while mis_link_up is high. When
+mis_link_up falls, the walker forgets its grants and cancels every walk it has
+accepted, including walks in progress, and it never sends their fills after the
+link rises again. This rule is needed because the trackers are cleared by the
+reset, and an old fill for a reused id would otherwise answer a new miss with
+another key's page.
 
 Fills
 -----
 
 A fill is never refused. A rising edge of clk with fil_valid high delivers one
 fill. A fill whose id names a walking tracker is accepted, and the tracker
-holds the result. Any other fill, for a tracker that is free, still
-waiting for a credit or already filled, is a stray fill. It is dropped, never
-written, and logged as error kind 5. A fill that arrives while the core is in
-reset is dropped without a log entry.
+holds the result. Any other fill, for a tracker that is free, still waiting for
+a credit or already filled, is a stray fill. It is dropped, never written, and
+logged as error kind 5. A fill that arrives while the core is in reset is
+dropped without a log entry.
 
 An accepted fill is handled by the first row of the following table that
 applies to its tracker.
@@ -190,37 +199,35 @@ applies to its tracker.
 =======================  ====================================================
 Case                     Handling
 =======================  ====================================================
-Tracker stale            Nothing is written or delivered. Every waiter that
-                         has not had its replay gets a retry pass and is
-                         marked requeued. The tracker is released.
+Tracker stale            Nothing is written or delivered. Every waiter gets a
+                         retry pass and is marked requeued, and the tracker
+                         is released.
 walk_fault not 0         Nothing is written. The tracker closes, and each
                          waiter gets a replay with fault code walk_fault.
-                         The tracker is released after the last replay.
-Cache disabled           Nothing is written. Each waiter gets a replay with
-                         the result. The tracker is released after the
-                         last replay.
-Otherwise                One fill-write pass writes the victim way and sets
-                         its valid bit, then each waiter gets a replay. A
-                         failed ownership or stream check writes a fault
-                         entry. The tracker is released after the last
-                         replay, once every pass that read the set before
-                         the write has passed E3.
+Cache disabled           Nothing is written. The tracker closes, and each
+                         waiter gets a replay with the result.
+Otherwise                One fill-write pass writes the victim way. A failed
+                         ownership or stream check writes a fault entry. Each
+                         waiter gets a replay, before or after the write. The
+                         tracker stays open until two edges after the write.
 =======================  ====================================================
 
 A replay pass carries the tracker's result to E4, where it is combined with the
-waiter's own stage-one fields and tag. The release condition of the last row
-lets a lookup that read the set before the write still find the tracker and
-wait on it, so that no key is walked twice or cached in two ways.
+waiter's own stage-one fields and tag. A tracker is released once it is closed,
+no request waits on it or is being replayed from it, and no write is pending,
+so a written tracker is released no earlier than three edges after its write.
+Until then a pass that read the set before the write still finds the tracker,
+so that no key is walked twice or cached in two ways.
 
 Retry passes
 ------------
 
 A retry pass is a full array lookup of a waiting request, followed by the
-normal miss check at E3. A request gets a retry pass when a tracker is released
-while it waits for a tracker, and when its tracker is stale. Retry passes keep
-one key from being cached in two ways. A request whose key another request has
-filled in the meantime finds the entry, and one whose key another request has
-allocated in the meantime joins that tracker.
+normal miss check. A request gets a retry pass while it waits for a tracker and
+one is free, when its tracker is stale, and in case 3 of the miss check. Retry
+passes keep one key from being cached in two ways. A request whose key another
+request has filled in the meantime finds the entry, and one whose key another
+request has allocated in the meantime joins that tracker.
 
 Combine rules and fault codes
 -----------------------------
@@ -282,40 +289,47 @@ op    Name                 A valid way matches when
 3     by stream            stored sid equals the command's sid
 ====  ===================  ==================================================
 
-The block takes one command at a time. The sweep reads sets 0 to 255 in order, one sweep-read
-pass each, and reads both macros of every way because op 2 needs the data
-words. The valid bits of matching ways are cleared at E3 of the sweep pass.
+The block takes one command at a time. The sweep reads sets 0 to 255 in order,
+one sweep-read pass each, and reads both macros of every way because op 2 needs
+the data words. The first read may take the slot right after acceptance. The
+valid bits of matching ways are cleared at E4 of the sweep pass.
 
-At acceptance, every tracker that is not free and whose result the command may
-cover is marked stale and closed. For ops 0 and 2 that is every such tracker,
-for op 1 those whose key has the command's vmid and a page in range, and for
-op 3 those whose key has the command's sid. A stale tracker takes no waiters
-and its result is neither written nor delivered (`Fills`_). When a tracker that
-is already filled is marked stale, its waiters that have not had their replay
-get retry passes at once and are marked requeued. This keeps a walk that
-started before the command from delivering a translation that the command
-removed.
+Every tracker that is busy at the acceptance edge and whose result the command
+may cover is marked stale and closed in the following cycle. For ops 0 and 2
+that is every busy tracker, for op 1 those whose key has the command's vmid and
+a page in range, and for op 3 those whose key has the command's sid. A stale
+tracker takes no waiters and its result is neither written nor delivered
+(`Fills`_). Its waiters get retry passes and are marked requeued, at its fill
+when it is walking, and at once when it is filled or has not sent its miss. A
+stale tracker that has not sent its miss never sends it and is released. These
+rules keep a walk that started before the command from delivering a
+translation that the command removed.
 
-While any requeued request has not left as a verdict, inv_ready stays low, also
-after the current inv_done. Without this hold, a stream of commands could send
-the same requests back again and again, so that they keep their slots and
-trackers until first the misses and then the lookups stop.
+While any requeued request has no verdict in the verdict queue, inv_ready stays
+low, also after the current inv_done. Without this hold, a stream of commands
+could send the same requests back again and again, so that they keep their
+slots and trackers until first the misses and then the lookups stop.
 
-inv_done is a one-cycle pulse from a flip-flop. It is raised once the last
-set's sweep pass has passed E3 and every verdict that was in the pipeline or in
-the verdict queue at that edge has left on vrd. It does not wait for the
-walker.
+inv_done is a one-cycle pulse from a flip-flop. It rises once the last sweep
+pass's clear has been applied at its E4 and every verdict that was then in the
+verdict queue or in a lookup, retry or replay pass between E1 and E4 has been
+taken on vrd. It does not wait for the walker.
 
-With vrd_ready high and no fill write, replay or retry pending, inv_done comes
-within 262 cycles of acceptance when no lookup arrives, and within 518 cycles
-when a lookup is offered every cycle.
+With vrd_ready high and no fill write, replay or retry pending, inv_done rises
+at most 262 edges after the acceptance edge when no lookup arrives, and at most
+520 edges after it when a lookup is offered every cycle. Without lookups the
+reads take the slots at acceptance + 1 to + 256, and the last clear is applied
+at + 259. Under a full-rate stream the first read comes by acceptance + 3,
+because two slots may already be reserved, and the fairness rule then gives
+the sweep one slot in two. The last read comes by + 513, its clear by + 516,
+and the verdicts then in flight leave within four more cycles.
 
-The order of a lookup and a sweep is free until inv_done. A verdict that leaves
-before inv_done may carry the old or the new translation, so a lookup accepted
-between command acceptance and inv_done may return either. After inv_done no
-verdict carries a translation that the command removed. An entry written after
-acceptance comes from a walk that started after acceptance, and the sweep may
-or may not remove it.
+The order of a lookup and a sweep is free until inv_done. A lookup accepted
+between command acceptance and inv_done may return the old or the new
+translation. A verdict taken at the edge at which inv_done is first sampled
+high, or at any later edge, carries no translation that the command removed.
+An entry written after acceptance comes from a walk that started after
+acceptance, and the sweep may or may not remove it.
 
 Error handling
 --------------
@@ -329,22 +343,30 @@ Kind    Error               Handling
 ======  ==================  ==================================================
 1       correctable ECC     The corrected word is used. The word in the macro
                             is not rewritten.
-2       uncorrectable ECC   The way does not hit, and the same pass clears its
-                            valid bit, so it is the first victim of the next
-                            fill to the set.
-3       valid parity        The pass sees no valid way in the set, all the
-                            set's valid bits are cleared and its parity is
+2       uncorrectable ECC   The way does not hit, and the pass clears its
+                            valid bit at E4, so it is the first victim of the
+                            next fill to the set.
+3       valid parity        The pass sees no valid way in the set, and all the
+                            set's valid bits are cleared at E4 with the parity
                             rewritten. A lookup then misses.
-4       multi-hit           The hitting ways are invalidated and the lookup
+4       multi-hit           The hitting ways are cleared at E5, and the lookup
                             is treated as a miss.
 5       stray fill          The fill is dropped (`Fills`_).
 ======  ==================  ==================================================
 
 ECC status and valid parity are judged by lookup, retry and sweep-read passes,
-and ECC status only in ways whose valid bit is set. ECC_CORRECTED counts once
-per pass that corrects at least one word, and ECC_UNCORRECTABLE once per pass
-that finds at least one uncorrectable word. Fill-write and replay passes judge
-neither.
+ECC status only in ways whose valid bit is set, and multi-hit only by lookups
+and retries with the cache enabled. ECC_CORRECTED counts once per pass that
+corrects at least one word, and ECC_UNCORRECTABLE once per pass that finds at
+least one uncorrectable word. Fill-write and replay passes judge neither. A
+pass that read a set before an earlier pass's clear was applied sees the same
+error again, and counts and logs it again.
+
+A pass reports at most one error. Its first error in the order parity,
+uncorrectable, multi-hit, correctable is reported, and an ECC error is reported
+for the lowest way, the tag word before the data word. A stray fill waits in a
+one-entry holder while pass errors are reported, and a second stray fill that
+arrives meanwhile is not reported.
 
 The INJECT registers flip chosen code word bits of the next fill write, or the
 stored parity of the next valid-bit update of a fill, so that every error kind
@@ -354,8 +376,9 @@ Cache disable
 -------------
 
 With cache_enable low (CTRL bit 0), all lookups miss without judging a hit,
-fills are not written, and replays deliver the walk result. Misses still share
-trackers and invalidations still sweep.
+fills are not written, and replays deliver the walk result. ECC status and
+valid parity are still judged, misses still share trackers, and invalidations
+still sweep.
 
 
 Pipeline
@@ -373,19 +396,23 @@ Edge  Stage      Work registered at the edge               Where
 E0    accept     request in the west port flip-flops,      west strip
                  which load every cycle
 E1    index      set hash, slot arbitration and pass       west strip to
-                 kind, set address into every macro        array
-E2    read       macro read, SEC-DED correction,           way channels
-                 valid bits of the set
-E3    compare    tag compare, ECC status, sweep match,     way channels
-                 tracker key check, hit vector
+                 kind, set address into every macro,       array
+                 request slot
+E2    read       macro read and SEC-DED correction in      way channels
+                 each way, valid bits and parity of the
+                 set
+E3    compare    tag compare, valid-qualified ECC          way channels
+                 status, sweep match, tracker key check
 E4    select     one-hot way select or replay result,      centre-west
-                 combine, fault code, push to the queue
-E5    offer      verdict queue head drives vrd_valid and   west strip
-                 vrd_data
+                 combine and fault code into the push
+                 register, miss check, valid-bit clears
+E5    offer      verdict queue head loads the verdict      west strip
+                 and drives vrd_valid and vrd_data
 ====  =========  ========================================  ==================
 
-A hit accepted at E0 is offered at E5 when the verdict queue is empty, so the
-hit latency is 5 cycles against the limit of 7.
+A hit accepted at E0 is offered from E5 when the verdict queue is empty, and
+it can be taken at E6 at the earliest. Its hit latency (`Targets`_) is 5
+cycles against the limit of 7.
 
 Slot arbitration
 ----------------
@@ -408,14 +435,18 @@ the sweep reads its 256 sets within 512 slots.
 Verdict queue
 -------------
 
-The verdict queue holds 16 verdicts in flip-flops behind a head register that
-is placed beside the vrd pins. vrd_valid and vrd_data come straight from the
+The verdict queue holds 16 verdicts, in a head register placed beside the vrd
+pins and 15 entries behind it. vrd_valid and vrd_data come straight from the
 head register. Its D input is an AO22 selected by vrd_ready, choosing between
 what the head becomes after a pop and what it holds without one, both computed
 from registered state. vrd_ready otherwise feeds only the pointer and count
-logic. One verdict leaves per cycle while vrd_ready is high. The queue cannot
-overflow, because the block holds at most 16 requests.
+logic. A verdict pushed at E4 into an empty queue is offered from E5, and one
+verdict leaves per cycle while vrd_ready is high. The queue cannot overflow,
+because the block holds at most 16 requests. The request slot of a request is
+freed at the edge that pushes its verdict.
 
+vrd_data has no reset, to keep the reset gate off the head register's D inputs
+on the vrd_ready path.
 
 Registers
 =========
@@ -439,8 +470,13 @@ The ring node runs on ring_clk. An access crosses into the clk domain through a
 four-phase request and acknowledge handshake with two-flop synchronizers each
 way. The address, data and write flag are held in ring-domain flip-flops, which
 change only while the request and the synchronized acknowledge are both low.
-The core side performs the access on a rising synchronized request, raises the
-acknowledge and holds the read data until the request falls.
+The core half of the bridge acts at the edge at which it sees the synchronized
+request rise. When the core is not in reset, it performs the access at that
+edge, so a write takes effect and a read samples the register there. When the
+core is in reset, it performs nothing and answers status 1. It then raises the
+acknowledge and holds the status and read data until the request falls. The
+core half is reset by ring_rst_n through a synchronizer in the clk domain, not
+by rst_n, so that status 1 always means that nothing was performed.
 
 The ring master may have one unanswered request per node. The node answers any
 other request that arrives meanwhile with a busy error and does not perform it,
@@ -505,21 +541,19 @@ rst_n alone    Clears the valid bits, trackers, request slots, verdict queue,
                vrd_valid, mis_valid and inv_done are low, and fills and
                credits are ignored. Requests held in the block and a command
                in progress are lost and get no verdict or inv_done. The ring
-               node goes on and answers requests for core registers with
-               status 1 (core in reset).
-ring_rst_n     Clears the ring node and the ring half of the bridge.
-alone          ring_out_valid is low and packets that arrive on ring_in are
-               dropped. Lookups, fills, invalidations and the core registers
-               go on unchanged. An access in flight may still be performed in
-               the core, and its response is lost.
+               node and the bridge go on, and a request that reaches the core
+               while it is in reset is answered with status 1.
+ring_rst_n     Clears the ring node and both halves of the bridge.
+alone          ring_out_valid is low, packets that arrive on ring_in are
+               dropped, and an unanswered request and its response are
+               forgotten. Lookups, fills, invalidations and the core registers
+               go on unchanged.
 =============  ===============================================================
 
 After a ring reset the ring half of the bridge waits until the synchronized
 acknowledge is low before it sends a new request, because the acknowledge
-synchronizer resets to 1. A ring access that is in progress when rst_n is
-asserted is either performed after the core leaves reset or answered with
-status 1, and a write in that case may take effect once or twice with the same
-value.
+synchronizer resets to 1. The outcome of a ring access that meets either reset
+is given in the interface specification, section Requests that meet.
 
 
 Scan
@@ -726,5 +760,6 @@ The testbench measures the lookup rate as lookup_rate_pct, the accepted
 lookups per 100 cycles over an all-hit window of at least 2,000 cycles with a
 request offered every cycle, vrd_ready high and no command. It measures the hit
 latency as hit_latency_max_cycles, the largest count of cycles from the
-acceptance edge to the first edge at which the hit verdict is offered, over all
-hits with vrd_ready high.
+acceptance edge to the edge at which the verdict queue head loads the hit
+verdict, over all hits with vrd_ready high. From that edge vrd_valid is high
+with the verdict's tag.
