@@ -74,8 +74,7 @@ The cache has WAYS ways of 256 sets. Each way has a tag macro and a data macro,
 both fakeram_256x64 (256 words of 64 bits). All 2 x WAYS macros share one set
 address in a slot. Lookups, retries and sweep reads read every macro, a fill
 write enables only the victim way's two macros, and a replay reads none. The
-set index is a hash of stream and page, with shorter
-fields zero-extended::
+set index is a hash of stream and page, with shorter fields zero-extended::
 
    index = ipa_page[7:0] ^ ipa_page[15:8] ^ ipa_page[23:16] ^ ipa_page[29:24]
          ^ sid[7:0] ^ sid[10:8]
@@ -121,7 +120,7 @@ all other positions    payload bits 0 to 56 in ascending order (payload bit
 On a read, syndrome bit i (i = 0 to 5) is the XOR of the code word positions 1
 to 63 whose position number has bit i set, and p is the XOR of all 64 bits. The
 word is judged by the following table. The 7-bit syndrome that is logged is
-{p, s[5:0]}.
+{p, s[5:0]}. As an example, payload 1 encodes to 0x0000_0000_0000_000F.
 
 ======  ======  ==================================================
 p       s       Status
