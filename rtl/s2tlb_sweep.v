@@ -33,7 +33,9 @@ module s2tlb_sweep (
 
     // drain
     input  wire [2:0]       e1_kind,
+    input  wire [7:0]       e1_set,
     input  wire [2:0]       e2_kind,
+    input  wire [7:0]       e2_set,
     input  wire [2:0]       e3_kind,
     input  wire             e3_last,
     input  wire             push_valid,
@@ -46,7 +48,6 @@ module s2tlb_sweep (
 
     localparam KIND_LOOKUP = 3'd1;
     localparam KIND_RETRY  = 3'd2;
-    localparam KIND_REPLAY = 3'd3;
     localparam KIND_SWEEP  = 3'd4;
 
     localparam STATE_IDLE  = 2'd0;
@@ -145,13 +146,16 @@ module s2tlb_sweep (
     // Drain before inv_done
     // -------------------------------------------------------------------------
 
-    // The last sweep pass clears its set at E4. Every verdict that is in the
-    // pipeline or the queue at that edge must leave before inv_done. Passes
-    // are marked as they stand at that edge, and verdicts pushed later are
-    // counted, so the marked ones are gone once the queue holds no more than
-    // the later ones.
-    wire e1_answer = (e1_kind == KIND_LOOKUP) || (e1_kind == KIND_RETRY) || (e1_kind == KIND_REPLAY);
-    wire e2_answer = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_REPLAY);
+    // The last sweep pass clears set 255 at E4. Every verdict that is in the
+    // queue or the push register at that edge must leave before inv_done, and
+    // so must those of the two lookups behind the sweep that read a set before
+    // its clear landed: set 255 for the pass at E1, set 254 or 255 for the
+    // pass at E2. Verdicts pushed later are counted, so the marked ones are
+    // gone once the queue holds no more than the later ones.
+    wire e1_search = (e1_kind == KIND_LOOKUP) || (e1_kind == KIND_RETRY);
+    wire e2_search = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY);
+    wire e1_answer = e1_search && (e1_set == 8'd255);
+    wire e2_answer = e2_search && (e2_set >= 8'd254);
     wire last_pass = (state == STATE_LAST) && (e3_kind == KIND_SWEEP) && e3_last;
 
     reg        marked_e2;

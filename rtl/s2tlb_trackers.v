@@ -143,14 +143,20 @@ module s2tlb_trackers (
     reg         send_q;
     reg  [51:0] send_data;
 
+    // Round robin from the tracker after the last one sent. With lowest id
+    // first, a tracker with a high id starved while the walker held only a
+    // few credits and the low ids were reused.
     wire [7:0]  send_ready;
+    reg  [2:0]  send_start;
     reg  [2:0]  send_index;
+    reg  [2:0]  candidate;
 
     always @* begin
         send_index = 3'd0;
         for (pick = 7; pick >= 0; pick = pick - 1) begin
-            if (send_ready[pick])
-                send_index = pick[2:0];
+            candidate = send_start + pick[2:0];
+            if (send_ready[candidate])
+                send_index = candidate;
         end
     end
 
@@ -161,10 +167,13 @@ module s2tlb_trackers (
         if (!rst_n) begin
             credit_q     <= 1'b0;
             send_q       <= 1'b0;
+            send_start   <= 3'd0;
             credit_count <= 4'd0;
         end else begin
             credit_q <= mis_credit;
             send_q   <= send;
+            if (send)
+                send_start <= send_index + 3'd1;
             if (!mis_link_up)
                 credit_count <= 4'd0;
             else
