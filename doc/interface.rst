@@ -234,7 +234,8 @@ precedence over status 3.
 ======  ========================  =============================================
 Code    Name                      Cause
 ======  ========================  =============================================
-1       core in reset             The ring side sees the core in reset.
+1       core in reset             The core is in reset when the request
+                                  reaches it.
 2       busy                      A request arrives while an earlier request
                                   to this node is unanswered.
 3       no such register          The address is not in the register map.
@@ -242,8 +243,8 @@ Code    Name                      Cause
 
 A busy answer is sent at once, in the slot of the request itself with one
 cycle of delay, so it never waits for a free slot. Answers with status 1 and 3
-cross into the core and take the time of a read. A write to a read-only register (ID or STATUS) is
-ignored and answered OK with the written value.
+cross into the core and take the time of a read. A write to a read-only
+register (ID or STATUS) is ignored and answered OK with the written value.
 
 
 Register map
@@ -291,8 +292,8 @@ written value on a write. A write wins over an event that reaches the same
 counter in the same cycle, and that event is not counted. HITS also counts
 retry passes that hit, so HITS plus MISSES can exceed LOOKUPS.
 
-STATUS shows the state of the core when the access is performed, with the
-fields below.
+STATUS shows the state of the core at the arrival edge, with the fields
+below.
 
 =======  ===================  ================================================
 Bits     Field                Content
