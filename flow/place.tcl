@@ -171,7 +171,7 @@ check_placement
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
 
-report_checks -corner ss -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+report_checks -corner ss -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} \
     -digits 1 > $report/setup_ss.rpt
 report_checks -corner ss -path_delay max -format end -group_path_count 200 > $report/setup_ends_ss.rpt
 report_tns -digits 1 > $report/tns.rpt
