@@ -72,6 +72,19 @@ $(PLACED_NETLIST): $(PNR_DIR)/place/s2tlb.odb
 place: $(PLACED_NETLIST)
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+$(eval $(call content_stamp,pnr-clock,tools/pnr_stage.tcl flow/setup.tcl flow/clock.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/place/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+
+$(STAMPS)/pnr-clock.hash: | $(PNR_DIR)/place/s2tlb.odb
+
+$(PNR_DIR)/clock/s2tlb.odb: $(STAMPS)/pnr-clock.hash $(PNR_RAM_FF)
+	$(call pnr_stage,clock,$(PNR_DIR)/place/s2tlb.odb)
+
+$(CTS_DEF): $(PNR_DIR)/clock/s2tlb.odb
+	cp $(PNR_DIR)/clock/s2tlb.def $@
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 # OpenROAD cannot read the layout database, so the pictures come from the DEF.

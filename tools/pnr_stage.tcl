@@ -9,6 +9,7 @@
 switch $::env(PNR_STAGE) {
     floorplan { check_run {power_grid} }
     place     { check_run {placement power_grid} }
+    clock     { check_run {placement power_grid} }
     default   { error "pnr_stage: no checks named for stage $::env(PNR_STAGE)" }
 }
 
