@@ -20,6 +20,13 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Scan ports take the south edge's share of their chain's clock in both modes.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "shift"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
 # Port budgets in shift keep each edge's functional share of the period.
 [[timing.port]]
 name       = ["req_*", "vrd_*"]
