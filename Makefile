@@ -7,7 +7,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-WAYS    ?= 8
+WAYS    ?= 10
 THREADS ?= 8
 
 BUILD  := build

@@ -2,7 +2,7 @@
 // s2tlb.v  Stage-two translation and permission cache, top level
 // -----------------------------------------------------------------------------
 module s2tlb #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     // west: lookup request and verdict
     input  wire        clk,

@@ -2,7 +2,7 @@
 // s2tlb_core_regs.v  Core register file: control, counters, error log
 // -----------------------------------------------------------------------------
 module s2tlb_core_regs #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     input  wire        clk,
     input  wire        rst_n,

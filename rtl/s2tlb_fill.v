@@ -2,7 +2,7 @@
 // s2tlb_fill.v  Fill port, fill write buffer and victim choice
 // -----------------------------------------------------------------------------
 module s2tlb_fill #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     input  wire             clk,
     input  wire             rst_n,

@@ -2,7 +2,7 @@
 // s2tlb_regs.v  Register block: ring node, bridge and core registers
 // -----------------------------------------------------------------------------
 module s2tlb_regs #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     input  wire        clk,
     input  wire        rst_n,

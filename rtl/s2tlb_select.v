@@ -2,7 +2,7 @@
 // s2tlb_select.v  Way select, combine, fault code and verdict register
 // -----------------------------------------------------------------------------
 module s2tlb_select #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     input  wire              clk,
     input  wire              rst_n,

@@ -2,7 +2,7 @@
 // s2tlb_slot_arbiter.v  Macro slot arbitration and pass pipeline
 // -----------------------------------------------------------------------------
 module s2tlb_slot_arbiter #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     input  wire            clk,
     input  wire            rst_n,

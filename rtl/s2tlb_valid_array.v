@@ -2,7 +2,7 @@
 // s2tlb_valid_array.v  Valid bits and set parity in flip-flops
 // -----------------------------------------------------------------------------
 module s2tlb_valid_array #(
-    parameter WAYS = 8
+    parameter WAYS = 10
 ) (
     input  wire            clk,
     input  wire            rst_n,
