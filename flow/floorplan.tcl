@@ -162,10 +162,19 @@ dict for {way pair_rams} $rams {
 # Pins
 # ------------------------------------------------------------------------------
 
+# The request and verdict pins keep to a window at the height of the middle of
+# the array. The set hash gathers most request bits and its index goes to every
+# macro, so pins spread over the whole edge drag it up and down the strip.
+set west_window 60.0
+set array_middle [expr {$array_y + $array_height / 2}]
+set west_pins [format "%.2f-%.2f" \
+    [expr {$array_middle - $west_window / 2}] [expr {$array_middle + $west_window / 2}]]
+
 # The walker pins sit in the band north of the array, beside the trackers
 set north_band [format "%.2f-%.2f" [expr {$array_y + $array_height}] $die_height]
 
-set_io_pin_constraint -pin_names [get_ports {clk rst_n req_* vrd_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {req_* vrd_*}]           -region left:$west_pins
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}]             -region left:*
 set_io_pin_constraint -pin_names [get_ports {mis_* fil_*}]            -region right:$north_band
 set_io_pin_constraint -pin_names [get_ports {inv_*}]                  -region top:*
 set_io_pin_constraint -pin_names [get_ports {ring_* scan_*}]          -region bottom:*

@@ -5,6 +5,7 @@
 set scan_chain_count  8
 set scan_chain_limit  2000
 set scan_strip_height 5.4
+set scan_pin_layer    M5
 
 # ASAP7 scan flops have only QN, so every chain inverts at each stage.
 proc scan_twin {master_name} {
@@ -127,13 +128,63 @@ proc source_clocks {net depth clock_of} {
     return [lsort -unique $found]
 }
 
-proc serpentine_key {inst strip} {
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / $strip)}]
-    if {$row % 2} {
-        set x [expr {-$x}]
+# Serpentine order of flops over rows of the given height, going north or
+# south, with the direction along each row alternating.
+proc serpentine {insts strip north} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $strip)}]
+        if {!$north} {
+            set row [expr {-$row}]
+        }
+        if {$row % 2} {
+            set x [expr {-$x}]
+        }
+        lappend keyed [list $row $x $inst]
     }
-    list $row $x
+    lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {lindex $entry 2}
+}
+
+# Free track of the scan pin layer on the south edge nearest to x, two tracks
+# clear of every other pin there.
+proc south_track {x own} {
+    global scan_pin_layer
+    set block  [ord::get_db_block]
+    set layer  [[ord::get_db_tech] findLayer $scan_pin_layer]
+    set grid   [$block findTrackGrid $layer]
+    lassign [$grid getGridPatternX 0] origin count step
+    set taken {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {$bterm ne $own && [$box yMin] <= [[$block getDieArea] yMin]} {
+                lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set die   [$block getDieArea]
+    set first [expr {$origin + (([$die xMin] - $origin + $step - 1) / $step + 4) * $step}]
+    set last  [expr {$origin + (([$die xMax] - $origin) / $step - 4) * $step}]
+    set track [expr {$origin + round(double($x - $origin) / $step) * $step}]
+    for {set offset 0} {$offset < $count} {incr offset} {
+        foreach candidate [list [expr {$track + $offset * $step}] [expr {$track - $offset * $step}]] {
+            if {$candidate < $first || $candidate > $last} {
+                continue
+            }
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $candidate) < 2 * $step} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
+            }
+        }
+    }
+    error "scan: no free track on the south edge near $x"
 }
 
 proc connect_output {iterm} {
@@ -147,12 +198,14 @@ proc connect_output {iterm} {
     return $net
 }
 
-# Orders the scan flops of each clock along a serpentine over the core and cuts
-# the order into chains. The ring clock's flops get a chain of their own. A
-# chain never ends on a flop that samples another clock, so the scan output
-# never follows the first stage of a synchronizer.
+# Cuts the scan flops of each clock into stripes from west to east, one stripe
+# a chain. A chain runs north through the west half of its stripe and back
+# south through the east half, so both its ends lie near the south edge, where
+# its scan pins are then placed. The ring clock's flops get a chain of their
+# own. A chain never ends on a flop that samples another clock, so the scan
+# output never follows the first stage of a synchronizer.
 proc scan_stitch {chain_file} {
-    global scan_chain_count scan_chain_limit scan_strip_height
+    global scan_chain_count scan_chain_limit scan_strip_height scan_pin_layer
 
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
@@ -199,16 +252,20 @@ proc scan_stitch {chain_file} {
     set index 0
 
     foreach clock $clocks {
-        set ordered {}
+        set by_x {}
         foreach inst [dict get $flops $clock] {
-            lappend ordered [list {*}[serpentine_key $inst $strip] $inst]
+            lappend by_x [list [lindex [$inst getLocation] 0] $inst]
         }
-        set ordered [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $ordered]] {lindex $entry 2}]
+        set ordered [lmap entry [lsort -index 0 -integer $by_x] {lindex $entry 1}]
 
         set count [dict get $chains_of $clock]
         set size  [expr {([llength $ordered] + $count - 1) / $count}]
         for {set part 0} {$part < $count} {incr part} {
-            set chain [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            set stripe [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            set half   [expr {[llength $stripe] / 2}]
+            set chain  [concat \
+                [serpentine [lrange $stripe 0 [expr {$half - 1}]] $strip 1] \
+                [serpentine [lrange $stripe $half end] $strip 0]]
             if {[llength $chain] > $scan_chain_limit} {
                 error "scan: chain $index holds [llength $chain] flops, over $scan_chain_limit"
             }
@@ -261,6 +318,15 @@ proc scan_stitch {chain_file} {
                 error "scan: scan_out\[$index\] has no port buffer"
             }
             [[$driver getInst] findITerm A] connect $previous
+
+            # Scan pins on the south edge below the two ends of the chain
+            set last_inst [lindex $chain end]
+            foreach {port inst} [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" $last_inst] {
+                set x [south_track [lindex [$inst getLocation] 0] [$block findBTerm $port]]
+                place_pin -pin_name $port -layer $scan_pin_layer -force_to_die_boundary \
+                    -location [list [expr {double($x) / $dbu}] 0.0]
+            }
+            [$driver getInst] setLocation {*}[$last_inst getLocation]
             incr index
         }
     }
