@@ -7,7 +7,11 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-WAYS    ?= 10
+# WAYS defaults to the top module's parameter value, so the RTL is the one place
+# that sets it. make WAYS=N builds another size.
+ifeq ($(origin WAYS),undefined)
+WAYS := $(shell sed -n 's/^ *parameter *WAYS *= *\([0-9][0-9]*\).*/\1/p' rtl/s2tlb.v | head -1)
+endif
 THREADS ?= 8
 
 BUILD  := build
@@ -29,6 +33,9 @@ BENCH_FILES := $(call design_field,d["bench"]["files"])
 
 ifeq ($(strip $(RTL)),)
 $(error design.json gives no RTL files)
+endif
+ifeq ($(strip $(WAYS)),)
+$(error rtl/s2tlb.v gives no WAYS parameter)
 endif
 
 # ------------------------------------------------------------------------------
