@@ -147,15 +147,17 @@ dict for {way pair_rams} $rams {
 # Channel keep-outs
 # ------------------------------------------------------------------------------
 
-# A soft blockage over each channel thins global placement there, which keeps
+# Each channel is capped at half density for global placement, which keeps
 # room for the hold and fanout buffers of the macro inputs and for the cells of
-# the ECO. The legalizer reads a partial blockage as a hard one, so none is used.
+# the ECO. The legalizer reads such a blockage as a hard one, so placement
+# makes it soft once the cells are spread.
+set channel_density 50.0
 dict for {way pair_rams} $rams {
     set tag_box  [[dict get $pair_rams tag] getBBox]
     set data_box [[dict get $pair_rams data] getBBox]
     set blockage [odb::dbBlockage_create $block \
         [$tag_box xMax] [$tag_box yMin] [$data_box xMin] [$data_box yMax]]
-    $blockage setSoft
+    $blockage setMaxDensity $channel_density
 }
 
 # ------------------------------------------------------------------------------

@@ -151,6 +151,9 @@ global_placement -timing_driven -routability_driven -density $placement_density
 foreach inst [dict keys $west_flops] {
     $inst setPlacementStatus PLACED
 }
+foreach blockage [$block getBlockages] {
+    $blockage setSoft
+}
 
 scan_stitch $report/scan_chains.tsv
 
