@@ -228,4 +228,4 @@ write_verilog $report/$design_name.v
 # Congestion estimate
 # ------------------------------------------------------------------------------
 
-global_route -allow_congestion -congestion_report_file $report/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report/congestion.rpt
