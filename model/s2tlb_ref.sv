@@ -322,7 +322,8 @@ package s2tlb_ref_pkg;
         fill_t  result;
         bit     cache_enabled;
         bit     stale;            // marked at a command's acceptance: never written or delivered
-        bit     maybe_stale;      // may come from a tracker that a command marked stale
+        longint staled;
+        bit     maybe_stale;      // sent in the cycle in which a command marks trackers
         bit     maybe_evicted;
         bit     maybe_removed;
         bit     damaged;          // an injected error may have dropped the entry
@@ -338,6 +339,7 @@ package s2tlb_ref_pkg;
             this.result        = '0;
             this.cache_enabled = cache_enabled;
             this.stale         = 1'b0;
+            this.staled        = -1;
             this.maybe_stale   = 1'b0;
             this.maybe_evicted = 1'b0;
             this.maybe_removed = 1'b0;
@@ -381,12 +383,10 @@ package s2tlb_ref_pkg;
         key_t       key;
         s2tlb_walk  walks[$];
         int         unanswered;
-        bit         stale_candidate;
 
         function new(key_t key);
-            this.key             = key;
-            this.unanswered      = 0;
-            this.stale_candidate = 1'b0;
+            this.key        = key;
+            this.unanswered = 0;
         endfunction
     endclass
 
@@ -589,9 +589,21 @@ package s2tlb_ref_pkg;
             end
 
             walk = new(key, id, cycle, cache_enabled);
-            if (entry.stale_candidate) begin
-                walk.maybe_stale      = 1'b1;
-                entry.stale_candidate = 1'b0;
+
+            // A miss seen at the edge after acceptance left a tracker that was
+            // busy at acceptance. One seen an edge later may have left before
+            // the stale mark took effect.
+            foreach (commands[index]) begin
+                s2tlb_command command;
+                command = commands[index];
+                if (cycle > command.accepted + 2 || !command_covers_walk(command.fields, key))
+                    continue;
+                if (cycle <= command.accepted + 1) begin
+                    walk.stale  = 1'b1;
+                    walk.staled = command.accepted;
+                end else begin
+                    walk.maybe_stale = 1'b1;
+                end
             end
             if (cache_enabled)
                 foreach (entry.walks[index])
@@ -639,16 +651,16 @@ package s2tlb_ref_pkg;
                 entry = history[key];
                 if (!command_covers_walk(fields, key))
                     continue;
-                if (entry.unanswered > 0)
-                    entry.stale_candidate = 1'b1;
                 foreach (entry.walks[index]) begin
                     s2tlb_walk walk;
                     walk = entry.walks[index];
                     // a fill in the cycle of acceptance is stale too, and a
                     // filled tracker that is marked stale may lose its write
-                    if (walk.filled < 0 || walk.filled >= cycle)
+                    if (walk.filled < 0 || walk.filled >= cycle) begin
+                        if (!walk.stale)
+                            walk.staled = cycle;
                         walk.stale = 1'b1;
-                    else if (walk.maybe_present())
+                    end else if (walk.maybe_present())
                         walk.maybe_removed = 1'b1;
                 end
             end
@@ -688,9 +700,8 @@ package s2tlb_ref_pkg;
         function void core_reset(longint cycle);
             foreach (history[key]) begin
                 s2tlb_key_history entry;
-                entry                 = history[key];
-                entry.unanswered      = 0;
-                entry.stale_candidate = 1'b0;
+                entry            = history[key];
+                entry.unanswered = 0;
                 foreach (entry.walks[index]) begin
                     s2tlb_walk walk;
                     walk = entry.walks[index];

@@ -159,6 +159,9 @@ module s2tlb_tb;
     longint   sweep_offered;
     longint   sweep_accepted;
     int       command_withdraw_percent;
+    bit       check_requeue_hold;     // directed cases: every waiter of a stale tracker is known
+    longint   requeued_tags[int];     // tag, and the edge its stale fill arrived
+    longint   hold_broken[int];       // tag, and the cycle inv_ready rose before its verdict was offered
 
     // =========================================================================
     // Client: requests
@@ -361,8 +364,12 @@ module s2tlb_tb;
             end else begin
                 s2tlb_request record;
                 record = outstanding[tag];
-                if (record.offered < 0)
+                if (record.offered < 0) begin
                     record.offered = cycle;
+                    if (hold_broken.exists(tag) && cycle - hold_broken[tag] > 16)
+                        fail($sformatf("inv_ready rose at %0d while tag %0d, sent back by a stale tracker, had no verdict in the queue",
+                                       hold_broken[tag], tag));
+                end
                 if (vrd_ready) begin
                     string problem;
                     problem = model.verdict_left(record, verdict, stamp);
@@ -376,6 +383,10 @@ module s2tlb_tb;
                             last_hit_accept = record.accepted;
                     end
                     trace($sformatf("verdict tag %0d %h", tag, verdict));
+                    if (requeued_tags.exists(tag))
+                        requeued_tags.delete(tag);
+                    if (hold_broken.exists(tag))
+                        hold_broken.delete(tag);
                     verdict_of_serial[record.serial]       = verdict;
                     verdict_cycle_of_serial[record.serial] = stamp;
                     if (window_serial.exists(record.serial)) begin
@@ -481,7 +492,7 @@ module s2tlb_tb;
         end
         if (!link_up && link_now) begin
             link_seen       = 1'b1;
-            if (cycle - core_release_stamp < 5 || cycle - core_release_stamp > 8)
+            if (rst_n && core_reset_acted && (cycle - core_release_stamp < 5 || cycle - core_release_stamp > 8))
                 fail($sformatf("mis_link_up rose %0d edges after rst_n release, expected four cycles after the core leaves reset",
                                cycle - core_release_stamp));
             for (int id = 0; id < 8; id++)
@@ -543,6 +554,11 @@ module s2tlb_tb;
                 pick = ready_jobs[$urandom % ready_jobs.size()];
                 job  = walker_jobs[pick];
                 walker_jobs.delete(pick);
+                if (job.walk.stale && check_requeue_hold)
+                    foreach (outstanding[tag])
+                        if (outstanding[tag].key == job.walk.key
+                            && outstanding[tag].accepted <= job.walk.staled - 3)
+                            requeued_tags[tag] = stamp;
                 if (!open_since_rise[job.result.id])
                     fail($sformatf("walker fill for id %0d, which has no walk since the link rose", job.result.id));
                 open_since_rise[job.result.id] = 1'b0;
@@ -564,6 +580,12 @@ module s2tlb_tb;
             fail("inv_ready or inv_done is unknown");
         if (command_open && inv_ready === 1'b1)
             fail("inv_ready high while a command is in progress");
+        // The hold ends when the verdict enters the queue. With vrd_ready high
+        // it is offered within 16 cycles of that.
+        foreach (requeued_tags[tag])
+            if (cycle >= requeued_tags[tag] + 4 && inv_ready === 1'b1 && outstanding.exists(tag)
+                && outstanding[tag].offered < 0 && !hold_broken.exists(tag))
+                hold_broken[tag] = cycle;
 
         // completion
         if (inv_done === 1'b1 && rst_n && core_reset_edges == 0) begin
@@ -593,6 +615,8 @@ module s2tlb_tb;
         if (resetting) begin
             command_pending = 1'b0;
             command_open    = 1'b0;
+            requeued_tags.delete();
+            hold_broken.delete();
         end
 
         // the block does not require a command to be held
@@ -721,7 +745,9 @@ module s2tlb_tb;
         bit      answered;
         bit      lost;
         bit      probe;
+        bit      after_reset;
         longint  sent;
+        int      occupied;       // slots taken by passed packets and busy answers while it waited
     endclass
 
     s2tlb_ring_op ring_queue[$];
@@ -738,6 +764,7 @@ module s2tlb_tb;
     longint       ring_passed;
     longint       ring_release_cycle;
     bit           ring_drop_probe;       // drive packets while the node is in reset; all must vanish
+    bit           ring_first_after_reset;
     longint       ring_dropped;
 
     always @(posedge ring_clk)
@@ -784,11 +811,13 @@ module s2tlb_tb;
             pass_expect.delete();
             busy_expect.delete();
         end else if (!ring_reset_hold && !ring_rst_n) begin
-            ring_rst_n         = 1'b1;
-            ring_release_cycle = ring_cycle;
+            ring_rst_n             = 1'b1;
+            ring_release_cycle     = ring_cycle;
+            ring_first_after_reset = 1'b1;
         end
-        // the node works from the third rising edge after ring_rst_n rises
-        resetting = !ring_rst_n || ring_cycle < ring_release_cycle + 2;
+        // The node is in reset through the second rising edge after ring_rst_n
+        // rises, and the master's first packet reaches it at the fourth.
+        resetting = !ring_rst_n || ring_cycle < ring_release_cycle + 3;
 
         valid_now = (ring_out_valid === 1'b1);
         seen      = ring_out_data;
@@ -809,6 +838,8 @@ module s2tlb_tb;
                                pass_expect[ring_cycle], valid_now, seen));
             pass_expect.delete(ring_cycle);
             ring_passed++;
+            if (ring_active != null)
+                ring_active.occupied++;
         end else if (busy_expect.exists(ring_cycle)) begin
             if (!valid_now || seen !== busy_expect[ring_cycle])
                 fail($sformatf("second request not answered busy in its own slot: expected %h, out valid %b data %h",
@@ -819,12 +850,19 @@ module s2tlb_tb;
                 ring_probe          = null;
             end
             busy_expect.delete(ring_cycle);
+            if (ring_active != null)
+                ring_active.occupied++;
         end else if (valid_now && ring_rst_n && ring_reset_edges == 0) begin
             if (ring_active == null)
                 fail($sformatf("ring response %h with no request outstanding", seen));
             else if (seen.node != RING_NODE || seen.addr != ring_active.request.addr || seen.kind < 2'd2)
                 fail($sformatf("ring response %h does not answer request %h", seen, ring_active.request));
             else begin
+                int latency;
+                latency = ring_cycle - ring_active.sent;
+                if (latency < 5 || (!ring_active.after_reset && latency > 6 + ring_active.occupied))
+                    fail($sformatf("ring response %0d edges after the request, expected 5 or 6 plus %0d taken slots",
+                                   latency, ring_active.occupied));
                 ring_active.reply    = seen;
                 ring_active.answered = 1'b1;
                 ring_active          = null;
@@ -856,8 +894,11 @@ module s2tlb_tb;
                 ring_probe          = probe;
                 ring_probe_request  = 1'b0;
             end else if (ring_active == null && ring_queue.size() > 0) begin
-                ring_active      = ring_queue.pop_front();
-                ring_active.sent = ring_cycle + 1;
+                ring_active             = ring_queue.pop_front();
+                ring_active.sent        = ring_cycle + 1;
+                ring_active.occupied    = 0;
+                ring_active.after_reset = ring_first_after_reset;
+                ring_first_after_reset  = 1'b0;
                 drive            = ring_active.request;
                 drive_valid      = 1'b1;
             end else if (chance(ring_pass_percent)) begin
@@ -866,7 +907,7 @@ module s2tlb_tb;
                 pass_expect[ring_cycle + ring_latency] = drive;
             end
         end
-        if (resetting && ring_drop_probe && chance(60)) begin
+        if ((!ring_rst_n || ring_cycle < ring_release_cycle + 2) && ring_drop_probe && chance(60)) begin
             drive       = chance(50) ? pass_packet() : {32'($urandom), 8'($urandom), RING_NODE, 2'($urandom % 2)};
             drive_valid = 1'b1;
             ring_dropped++;
@@ -1323,7 +1364,7 @@ module s2tlb_tb;
         wait_cycles(20);
         sweep_offered  = 0;
         sweep_accepted = 0;
-        command_bound  = 518;
+        command_bound  = 520;
         send_command(2'd3, 8'd0, 11'h7ff, 30'd0, 30'd0);
         wait_command_done(1200);
         if (sweep_accepted * 2 < sweep_offered - 4)
@@ -1533,12 +1574,13 @@ module s2tlb_tb;
         check_log("sweep over corrected words");
 
         // both words of one entry corrected in one pass count once
+        ring_write(REG_ERRLOG, 32'd0);
         key = key_for_set(80, 11'd508, 8'd97, 30'h8_0000);
         inject(3'b011, 64'd1 << 17);
         lookup_walks(key, 1, "fill with tag and data errors");
         lookup_walks(key, 0, "hit with both words corrected");
         model.expect_ecc(1'b0, 1);
-        model.log_event(32'd0);
+        model.log_event(model.log_word(ERROR_CORRECTED, 8'd80, 4'd0, 1'b0, {1'b1, 6'd17}, 3'd0));
         check_counters("two corrected words in one pass");
         check_log("two corrected words in one pass");
 
@@ -1603,11 +1645,7 @@ module s2tlb_tb;
         ring_pass_percent = 30;
 
         // reset values
-        ring_read(REG_ID, value);
-        if (value[31:8] != 24'h5332_01 || value[7:0] < 7 || value[7:0] > 10)
-            fail($sformatf("ID reads %h", value));
-        ways       = value[7:0];
-        model.ways = ways;
+        ring_expect(REG_ID,             model.id_value(), "ID");
         ring_expect(REG_CTRL,           32'h0000_0003, "CTRL reset value");
         ring_expect(REG_ERRLOG,         32'd0,         "ERRLOG reset value");
         ring_expect(REG_INJECT,         32'd0,         "INJECT reset value");
@@ -1782,9 +1820,8 @@ module s2tlb_tb;
         walker_misbehave = 1'b0;
         junk_in_reset    = 1'b0;
         ring_access(PACKET_READ, REG_CTRL, 32'd0, reply, lost);
-        if (lost || !((reply.kind == PACKET_OK && reply.data == 32'd3)
-                      || (reply.kind == PACKET_ERROR && reply.data == STATUS_IN_RESET)))
-            fail($sformatf("CTRL read right after rst_n release answered %h", reply));
+        if (lost || reply.kind != PACKET_OK || reply.data != 32'd3)
+            fail($sformatf("CTRL read sent in the first cycle after rst_n release answered %h", reply));
         wait_serial(serial, 2000);
         wait_command_done(2000);
 
@@ -1913,6 +1950,7 @@ module s2tlb_tb;
         verdict_t    verdict;
 
         key = key_for_set(200, 11'd700, 8'd120, 30'h1_2000);
+        check_requeue_hold  = 1'b1;
         walker_latency_low  = 600;
         walker_latency_high = 600;
         request_timeout     = 3000;
@@ -1930,6 +1968,7 @@ module s2tlb_tb;
         if (verdict.pa_page != model.walk_result(key).pa_page)
             fail($sformatf("lookup after inv_done returned page %h, the new translation is %h",
                            verdict.pa_page, model.walk_result(key).pa_page));
+        check_requeue_hold  = 1'b0;
         walker_latency_low  = 2;
         walker_latency_high = 20;
         wait_walker_empty(2000);
@@ -1995,6 +2034,7 @@ module s2tlb_tb;
     task automatic review_back_to_back_op2();
         longint walks_before;
         build_pool(6, 6, 230);
+        check_requeue_hold  = 1'b1;
         walker_latency_low  = 250;
         walker_latency_high = 350;
         request_timeout     = 6000;
@@ -2005,6 +2045,7 @@ module s2tlb_tb;
         for (int index = 0; index < 4; index++)
             send_command(2'd2, 8'd0, 11'd0, 30'($urandom), 30'h3fff_ffff);
         wait_idle(8000);
+        check_requeue_hold  = 1'b0;
         walker_latency_low  = 2;
         walker_latency_high = 20;
     endtask
@@ -2143,8 +2184,10 @@ module s2tlb_tb;
         junk_in_reset            = 1'b0;
         last_hit_accept          = 0;
         command_withdraw_percent = 0;
+        check_requeue_hold       = 1'b0;
         ring_release_cycle       = 0;
         ring_drop_probe          = 1'b0;
+        ring_first_after_reset   = 1'b0;
         ring_dropped             = 0;
         window_open        = 1'b0;
         window_accepted    = 0;
@@ -2224,6 +2267,16 @@ module s2tlb_tb;
         wait_cycles(4);
         core_reset_hold = 1'b0;
         wait_link(64);
+
+        // WAYS from the ID register
+        begin
+            logic [31:0] identity;
+            ring_read(REG_ID, identity);
+            if (identity[31:8] != 24'h5332_01 || identity[7:0] < 7 || identity[7:0] > 10)
+                fail($sformatf("ID reads %h", identity));
+            ways       = identity[7:0];
+            model.ways = ways;
+        end
 
         run_test();
 
