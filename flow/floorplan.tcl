@@ -149,8 +149,7 @@ dict for {way pair_rams} $rams {
 
 # Each channel is capped at half density for global placement, which keeps
 # room for the hold and fanout buffers of the macro inputs and for the cells of
-# the ECO. The legalizer reads such a blockage as a hard one, so placement
-# makes it soft once the cells are spread.
+# the ECO. Placement removes the caps once the cells are spread.
 set channel_density 50.0
 dict for {way pair_rams} $rams {
     set tag_box  [[dict get $pair_rams tag] getBBox]

@@ -151,8 +151,10 @@ global_placement -timing_driven -routability_driven -density $placement_density
 foreach inst [dict keys $west_flops] {
     $inst setPlacementStatus PLACED
 }
+# The channel caps have served once the cells are spread. The legalizer would
+# read them as hard blockages, so they go.
 foreach blockage [$block getBlockages] {
-    $blockage setSoft
+    odb::dbBlockage_destroy $blockage
 }
 
 scan_stitch $report/scan_chains.tsv
