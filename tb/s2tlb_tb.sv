@@ -320,6 +320,8 @@ module s2tlb_tb;
     bit       sink_ready_all_window;
     bit       verdict_held;
     verdict_t verdict_last;
+    bit       verdict_offered;        // a verdict has been offered since power-up
+    verdict_t verdict_offered_last;
     longint   verdict_count;
 
     function automatic bit sink_choice();
@@ -349,6 +351,14 @@ module s2tlb_tb;
                 fail("vrd_valid fell before vrd_ready took the verdict");
             else if (verdict !== verdict_last)
                 fail($sformatf("vrd_data changed from %h to %h before vrd_ready", verdict_last, verdict));
+        end
+
+        // vrd_data has no reset and keeps the last verdict offered
+        if (!valid_now && verdict_offered && core_reset_acted && vrd_data !== verdict_offered_last)
+            fail($sformatf("vrd_data changed from %h to %h while vrd_valid is low", verdict_offered_last, vrd_data));
+        if (valid_now) begin
+            verdict_offered      = 1'b1;
+            verdict_offered_last = verdict;
         end
 
         vrd_ready = resetting ? 1'b0 : sink_choice();
@@ -1790,6 +1800,9 @@ module s2tlb_tb;
         end
         note($sformatf("%0d requests outstanding, command open %b, %0d walks held",
                        outstanding.size(), command_open, walker_jobs.size()));
+        ring_access(PACKET_READ, REG_STATUS, 32'd0, reply, lost);
+        if (lost || reply.kind != PACKET_OK || reply.data[0] !== 1'b1 || reply.data[11:4] == 8'd0)
+            fail($sformatf("STATUS %h during a sweep with walks held", reply.data));
 
         // reset held 30 cycles while the walker keeps sending
         fork
@@ -1838,6 +1851,9 @@ module s2tlb_tb;
         ring_access(PACKET_READ, REG_LOOKUPS, 32'd0, reply, lost);
         if (lost || reply.kind != PACKET_ERROR || reply.data != STATUS_IN_RESET)
             fail($sformatf("ring read during a core reset answered %h, expected status 1", reply));
+        ring_access(PACKET_WRITE, 8'h19, 32'd5, reply, lost);
+        if (lost || reply.kind != PACKET_ERROR || reply.data != STATUS_IN_RESET)
+            fail($sformatf("unknown address during a core reset answered %h, expected status 1", reply));
         wait_cycles(10);
         core_reset_hold = 1'b0;
         wait_link(64);
@@ -1937,6 +1953,12 @@ module s2tlb_tb;
         wait_cycles(60);
         if (misses_received - walks_before != 8)
             fail($sformatf("%0d walks with eight trackers busy, expected 8", misses_received - walks_before));
+        begin
+            logic [31:0] status;
+            ring_read(REG_STATUS, status);
+            if (status[11:4] != 8'hff || status[16:12] != dut_credits || status[1:0] != 2'b10)
+                fail($sformatf("STATUS %h with eight walks held and %0d credits unused", status, dut_credits));
+        end
         walker_hold = 1'b0;
         wait_idle(3000);
         if (misses_received - walks_before != 9)
@@ -2200,6 +2222,8 @@ module s2tlb_tb;
         sink_ready_all_window = 1'b1;
         verdict_held          = 1'b0;
         verdict_last          = '0;
+        verdict_offered       = 1'b0;
+        verdict_offered_last  = '0;
         verdict_count         = 0;
 
         walker_capacity     = 8;
