@@ -1,9 +1,6 @@
 # ------------------------------------------------------------------------------
 # Makefile  Build, check and sign-off of the s2tlb block
 # ------------------------------------------------------------------------------
-# Every result is built below build/ from committed files. A stage reruns when
-# the content of its inputs changes, not their dates (see content_stamp).
-
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
@@ -24,11 +21,10 @@ SIGNOFF   := signoff/s2tlb.toml
 # ------------------------------------------------------------------------------
 # Sources, taken from design.json so that make and sign-off read one list
 # ------------------------------------------------------------------------------
-design_field = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 
 RTL         := $(call design_field,d["files"])
 MACRO_MODEL := rtl/model/fakeram_256x64.v
-BENCH_TOP   := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES := $(call design_field,d["bench"]["files"])
 
 ifeq ($(strip $(RTL)),)
