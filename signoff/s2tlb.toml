@@ -20,6 +20,9 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
 # Scan ports take the south edge's share of their chain's clock in both modes.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
@@ -68,7 +71,7 @@ model = ["rtl/model/fakeram_256x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan flops are swapped in and the chains stitched during layout; the RTL ties scan_out low and leaves scan_in unread"
+reason = "layout swaps in the scan flops and stitches the chains, while the RTL ties scan_out low and leaves scan_in unread"
 
 # ------------------------------------------------------------------------------
 # Structure
@@ -104,7 +107,7 @@ reason = "scan_mode hands the raw reset pins to the logic, and the tester moves 
 scheme   = "synchroniser"
 from     = ["u_regs.u_bridge_ring.request*"]
 gated_by = ["u_regs.u_bridge_core.handshake_rst_n"]
-reason   = "bridge request into clk; its synchronizer is cleared by the ring reset as seen in clk"
+reason   = "bridge request into clk, whose synchronizer is cleared by the ring reset as seen in clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,12 +122,12 @@ reason = "the synchronized ring reset, taken into clk to clear the core half of 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_bridge_ring.held_write*", "u_regs.u_bridge_ring.held_addr*", "u_regs.u_bridge_ring.held_data*"]
-reason = "access fields held stable while the request is up; the core loads them only on the synchronized request"
+reason = "access fields are held stable while the request is up, and the core loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_bridge_core.held_status*", "u_regs.u_bridge_core.held_read_data*"]
-reason = "answer held stable while the acknowledge is up; the ring half loads it only on the synchronized acknowledge"
+reason = "the answer is held stable while the acknowledge is up, and the ring half loads it only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
