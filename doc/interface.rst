@@ -258,8 +258,8 @@ ring_rst_n does not change them.
 ======  ===================  ======  ============  ==============================
 Addr    Name                 Access  Reset         Content
 ======  ===================  ======  ============  ==============================
-0x00    ID                   RO      0x5332_01WW   "S2" (0x5332), version 1,
-                                                   WW = WAYS
+0x00    ID                   RO      0x5332_010A   "S2" (0x5332), version 1,
+                                                   WAYS in bits 7:0
 0x01    CTRL                 RW      0x0000_0003   bit 0 cache_enable, bit 1
                                                    counter_enable
 0x02    STATUS               RO      live          state of the core, below

@@ -28,12 +28,12 @@ inside it. Its main figures are listed in the following table.
 Item                        Value
 ==========================  ====================================================
 Top module                  s2tlb, parameter WAYS
-Ways                        WAYS = 8 planned, 7 to 10 legal, fixed after trial
-                            synthesis
+Ways                        WAYS = 10, chosen after trial synthesis from the
+                            legal 7 to 10
 Sets                        256
-Capacity                    256 x WAYS entries (2,048 at WAYS = 8)
-Macros                      2 x WAYS fakeram_256x64 (16 at WAYS = 8)
-Standard cells              about 50,000 at WAYS = 8 (estimate)
+Capacity                    256 x WAYS entries (2,560)
+Macros                      2 x WAYS fakeram_256x64 (20)
+Standard cells              about 50,000 (estimate)
 Core clock                  clk, 1.125 GHz (888.8 ps)
 Ring clock                  ring_clk, 200 MHz, asynchronous to clk
 Modes                       func, shift
@@ -168,9 +168,12 @@ any tracker is free. A missed request keeps its request slot while it waits.
 The walker link is credit based. The block holds 0 to 15 credits. A rising edge
 of clk at which mis_credit and mis_link_up are both high adds one credit, and a
 miss sent takes one. The walker must not grant a credit that would raise the
-count above 15. When a credit is held, the lowest-numbered tracker that waits
-for a credit and is not stale sends its key as one mis_valid cycle. At most
-one miss leaves per cycle.
+count above 15. When a credit is held, one tracker that waits for a credit and
+is not stale sends its key as one mis_valid cycle. The trackers are served
+round robin, starting after the last id that sent a miss (at id 0 after a core
+reset), because lowest id first would let a high id wait without bound when
+there are fewer credits than waiting trackers. At most one miss leaves per
+cycle.
 
 mis_link_up comes from a flip-flop. It is low while the core is in reset, rises
 four cycles after the core leaves reset, and falls as soon as rst_n is
@@ -310,18 +313,22 @@ could send the same requests back again and again, so that they keep their
 slots and trackers until first the misses and then the lookups stop.
 
 inv_done is a one-cycle pulse from a flip-flop. It rises once the last sweep
-pass's clear has been applied at its E4 and every verdict that was then in the
-verdict queue or in a lookup, retry or replay pass between E1 and E4 has been
-taken on vrd. It does not wait for the walker.
+pass's clear has been applied at its E4 and the verdicts that may still carry
+a removed translation have been taken on vrd. These are the verdicts that were
+then in the verdict queue or the push register, and those of lookup and retry
+passes that read a swept set before its clear was applied. inv_done does not
+wait for the walker.
 
-With vrd_ready high and no fill write, replay or retry pending, inv_done rises
-at most 262 edges after the acceptance edge when no lookup arrives, and at most
-520 edges after it when a lookup is offered every cycle. Without lookups the
-reads take the slots at acceptance + 1 to + 256, and the last clear is applied
-at + 259. Under a full-rate stream the first read comes by acceptance + 3,
-because two slots may already be reserved, and the fairness rule then gives
-the sweep one slot in two. The last read comes by + 513, its clear by + 516,
-and the verdicts then in flight leave within four more cycles.
+With vrd_ready high and no fill write, replay or retry pending, inv_done is
+first sampled high at most 262 edges after the acceptance edge when no lookup
+arrives, and at most 520 edges after it when a lookup is offered every cycle.
+The first read comes at most 3 edges after acceptance, because two slots may
+already be reserved for lookups. Without lookups the 256 reads follow one per
+slot, and the last clear is applied 3 edges after the last read, which gives
+262. Under a full-rate stream the fairness rule gives the sweep one slot in
+two, so the reads take 512 slots, and the last clear and the drain of the
+lookups that read the last sets before their clear take 5 more edges, which
+gives 520.
 
 The order of a lookup and a sweep is free until inv_done. A lookup accepted
 between command acceptance and inv_done may return the old or the new
@@ -582,16 +589,17 @@ back. The outline is a rectangle of about 2:1 with its long edges west and
 east, sized for 53% starting utilization and fixed at RTL freeze. Its
 derivation is in `Area`_.
 
-The west strip, about 32 um wide, holds the request and verdict port
+The west strip holds the request and verdict port
 flip-flops in a column within about 20 um of the west edge, the verdict queue,
 the select and combine stage and the request slots. The macro array lies east
 of it as two column pairs that stand back to back. In each pair the tag macros
 are mirrored so that their pins face east and the data macros face west across
 a shared channel of about 14 um. That channel holds each way's decoders, tag
 compare, sweep match and write buffers beside the tag macro, and the hold
-buffers of the macro inputs. Each way of a pair takes one row, so WAYS = 8
-gives four rows. The results of the far pair cross over the near pair on M5 to
-M7, since the macros block M1 to M4.
+buffers of the macro inputs. Each way of a pair takes one row, so WAYS = 10
+gives five rows, with ways 0 to 4 in the west pair and ways 5 to 9 in the east
+pair. The results of the east pair cross over the west pair on M5 to M7, since
+the macros block M1 to M4.
 
 The bands north and south of the array hold the rest. The walk trackers and
 the fill engine lie next to their east pins, the sweep engine lies under the
@@ -613,9 +621,11 @@ North   invalidation                                                 99
 South   ring clock, reset, node and packets, scan                    124
 ======  ===========================================================  =======
 
-The west edge of about 254 um gives a pitch of about 1.9 um, and the north and
-south edges of about 127 um give about 1 um. Both are far above the M4 and M5
-track pitches of 48 nm.
+The request and verdict pins are grouped in a window of about 60 um at the
+mid height of the array, because pins spread along the whole edge pull the
+set hash logic up and down the strip and lengthen the address paths to the
+macros. That window and the north and south edges give pin pitches of 0.45 um
+or more, far above the M4 and M5 track pitches of 48 nm.
 
 Clock tree
 ----------
@@ -631,9 +641,11 @@ Power grid
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails
 along the cell rows, M5 and M6 straps over the whole core (the M5 straps land
-on the macros' M4 supply stripes) and M8 and M9 straps. The block's supply pins
-are its M9 straps. Each macro is taken at 3 mW, or 48 mW for 16 macros, and
-the static IR drop must stay within 3% of the supply on each rail.
+on the macros' M4 supply stripes) and M8 and M9 straps. M6 and M8 both run
+horizontally, so a short M7 strap under each M9 strap joins them, at the cost
+of about 5% of the M7 signal tracks. The block's supply pins are its M9
+straps. Each macro is taken at 3 mW, or 60 mW for 20 macros, and the static IR
+drop must stay within 3% of the supply on each rail.
 
 
 Budgets
@@ -711,11 +723,12 @@ Core area at 53% utilization           about 32,500 um2
 Core, 2:1                              about 127 x 254 um
 =====================================  =====================
 
-The array is four rows of 42 um (168 um) by two pairs of 16.72 + 14 + 16.72 um
-(about 95 um), which leaves the west strip of about 32 um and about 86 um for
-the north and south bands. At WAYS = 10 the array needs five rows (210 um) and
-the same outline would start above 60% utilization, so the outline is sized
-for the WAYS chosen after trial synthesis.
+The array at WAYS = 8 is four rows of 42 um (168 um) by two pairs of
+16.72 + 14 + 16.72 um (about 95 um), which leaves the west strip of about
+32 um and about 86 um for the north and south bands. WAYS = 10 adds a fifth row
+(210 um) and four macros (14,045 um2 of macros in all), and the same outline
+would start above 60% utilization. The outline is therefore derived again from
+the trial synthesis at WAYS = 10, whose figures replace this estimate.
 
 
 SRAM model
