@@ -60,8 +60,10 @@ and returns one verdict for each accepted request, carrying the request's tag.
 The block does not look at the tag, so a client that matches verdicts to
 requests must keep its tags unique among its outstanding requests.
 
-An accepted request holds one of 16 request slots until its verdict leaves on
-vrd. Its first pass reads one set in all ways. A way hits when its valid bit is
+The block holds at most 16 requests, each from its acceptance until its
+verdict leaves on vrd. A request holds a request slot until its verdict is
+pushed into the verdict queue, and a place in the queue after that. Its first
+pass reads one set in all ways. A way hits when its valid bit is
 set, neither of its words has an uncorrectable error, and the stored key equals
 the request's key in all 49 bits. A hit is combined with the request's
 stage-one fields (`Combine rules and fault codes`_) and answered. A miss is
@@ -448,8 +450,7 @@ what the head becomes after a pop and what it holds without one, both computed
 from registered state. vrd_ready otherwise feeds only the pointer and count
 logic. A verdict pushed at E4 into an empty queue is offered from E5, and one
 verdict leaves per cycle while vrd_ready is high. The queue cannot overflow,
-because the block holds at most 16 requests. The request slot of a request is
-freed at the edge that pushes its verdict.
+because the block holds at most 16 requests.
 
 vrd_data has no reset, to keep the reset gate off the head register's D inputs
 on the vrd_ready path.
