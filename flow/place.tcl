@@ -151,6 +151,7 @@ global_placement -timing_driven -routability_driven -density $placement_density
 foreach inst [dict keys $west_flops] {
     $inst setPlacementStatus PLACED
 }
+
 # The channel caps have served once the cells are spread. The legalizer would
 # read them as hard blockages, so they go.
 foreach blockage [$block getBlockages] {
