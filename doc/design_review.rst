@@ -64,9 +64,9 @@ and their coverage are listed in the following table.
        ways. After a remap between the walks, later hits merge two data words
        into a page that neither mapping names.
      - high
-     - When a tracker is released, every request that waits for one gets a
-       retry pass, and the tracker check sees an allocation made by the pass
-       one slot ahead, so both requests end on one tracker. More than one hit
+     - A request that waits for a tracker gets a retry pass while one is
+       free, and the tracker check sees an allocation made by the pass one
+       slot ahead, so both requests end on one tracker. More than one hit
        in a set is an error that invalidates the hitting ways, is logged and
        makes the lookup miss.
      - bench run test=misses, whose walker holds fills until nine keys are
