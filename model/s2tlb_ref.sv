@@ -886,12 +886,14 @@ package s2tlb_ref_pkg;
             log_free     = 1'b0;
         endfunction
 
-        // Fields that the logged kind does not use hold no defined value
+        // Fields that the logged kind does not use hold no defined value. Which
+        // of the hitting ways a multi-hit logs is not stated, so its way is
+        // not compared.
         function logic [31:0] log_mask(logic [2:0] kind);
             case (kind)
                 ERROR_CORRECTED, ERROR_UNCORRECTABLE: return 32'h01ff_ffff;
                 ERROR_PARITY:                         return 32'h0000_1fff;
-                ERROR_MULTI_HIT:                      return 32'h0001_ffff;
+                ERROR_MULTI_HIT:                      return 32'h0000_1fff;
                 ERROR_STRAY_FILL:                     return 32'h0e00_001f;
                 default:                              return 32'hffff_ffff;
             endcase

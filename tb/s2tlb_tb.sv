@@ -643,6 +643,7 @@ module s2tlb_tb;
 
         if (command_pending && inv_ready === 1'b1 && !resetting) begin
             model.command_accepted(command_current, stamp);
+            command_since_reset = 1'b1;
             trace($sformatf("command %h accepted", command_current));
             command_open         = 1'b1;
             command_accept_stamp = stamp;
@@ -686,7 +687,14 @@ module s2tlb_tb;
                 fail("mis_link_up did not fall at the assertion of rst_n");
         end
 
+    // With no command since the core left reset there is nothing to hold
+    // inv_ready low.
+    bit command_since_reset;
+
     function automatic void liveness_checks();
+        if (rst_n && core_reset_acted && !command_since_reset && cycle >= core_release_stamp + 8
+            && inv_ready !== 1'b1)
+            fail("inv_ready low with no command accepted since rst_n was released");
         if (core_reset_acted && $isunknown(req_ready))
             fail("req_ready is unknown");
         foreach (outstanding[tag])
@@ -715,7 +723,8 @@ module s2tlb_tb;
                 rst_n = 1'b0;
                 core_reset_started(stamp);
             end else if (!core_reset_hold && !rst_n) begin
-                rst_n              = 1'b1;
+                rst_n               = 1'b1;
+                command_since_reset = 1'b0;
                 core_release_stamp = stamp;
                 link_seen          = 1'b0;
             end
@@ -771,6 +780,7 @@ module s2tlb_tb;
     int           ring_pass_percent;
     int           ring_latency;          // ring cycles from driving a packet to seeing it passed
     bit           ring_probe_request;
+    int           ring_probe_delay;      // ring cycles from the request to the second one
     longint       ring_passed;
     longint       ring_release_cycle;
     bit           ring_drop_probe;       // drive packets while the node is in reset; all must vanish
@@ -889,7 +899,7 @@ module s2tlb_tb;
         drive_valid = 1'b0;
         drive       = {$urandom, 16'($urandom)};
         if (!resetting) begin
-            if (ring_probe_request && ring_active != null && ring_active.sent < ring_cycle + 1) begin
+            if (ring_probe_request && ring_active != null && ring_active.sent + ring_probe_delay <= ring_cycle + 1) begin
                 s2tlb_ring_op probe;
                 probe               = new();
                 probe.request.kind  = PACKET_READ;
@@ -1399,6 +1409,15 @@ module s2tlb_tb;
         client_rate = 0;
         wait_idle(3000);
 
+        // every tracker busy and covered, for alternating VMID and stream bits
+        stale_every_tracker(2'd1, 8'h55, 11'd0);
+        stale_every_tracker(2'd1, 8'haa, 11'd0);
+        stale_every_tracker(2'd3, 8'd0, 11'h555);
+        stale_every_tracker(2'd3, 8'd0, 11'h2aa);
+
+        // no set keeps or regains an entry after op 0
+        every_set_cleared();
+
         // a 600-cycle walk outstanding at acceptance
         review_slow_walk_and_invalidation();
 
@@ -1432,6 +1451,60 @@ module s2tlb_tb;
         end
         client_rate = 0;
         final_checks("invalidate");
+    endtask
+
+    // Eight keys of one VMID or stream hold every tracker while a command that
+    // covers them all is accepted, after a remap.
+    task automatic stale_every_tracker(logic [1:0] op, logic [7:0] vmid, logic [10:0] sid);
+        key_t   keys[$];
+        longint walks_before;
+        int     waited;
+        for (int index = 0; index < TRACKERS; index++)
+            keys.push_back(key_for_set(16 + index * 29, (op == 2'd3) ? sid : 11'(800 + index),
+                                       (op == 2'd1) ? vmid : 8'(130 + index), 30'h10_0000 + 30'(index << 12)));
+        walker_latency_low  = 20;
+        walker_latency_high = 60;
+        walker_hold         = 1'b1;
+        walks_before        = misses_received;
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        waited = 0;
+        while (misses_received - walks_before < TRACKERS && waited < 400) begin
+            wait_cycles(1);
+            waited++;
+        end
+        foreach (keys[index])
+            model.remap(keys[index]);
+        send_command(op, vmid, sid, 30'h10_0000, 30'h10_0000 + 30'((TRACKERS - 1) << 12));
+        wait_command_accepted(400);
+        walker_hold = 1'b0;
+        wait_idle(4000);
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(4000);
+    endtask
+
+    // One key in every set, op 0, then one fill elsewhere: every key walks again
+    task automatic every_set_cleared();
+        key_t   keys[$];
+        longint walks_before;
+        walker_latency_low  = 1;
+        walker_latency_high = 8;
+        walker_capacity     = 15;
+        for (int set = 0; set < SETS; set++)
+            keys.push_back(key_for_set(set, 11'(1000 + set % 7), 8'd140, 30'h20_0000 + 30'(set << 10)));
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(6000);
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(1000);
+        lookup_walks(key_for_set(0, 11'd1010, 8'd141, 30'h30_0000), 1, "fill after op 0");
+        walks_before = misses_received;
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(6000);
+        if (misses_received - walks_before != SETS)
+            fail($sformatf("%0d of %0d keys walked again after op 0", misses_received - walks_before, SETS));
     endtask
 
     // ---------------------------------------------------------------------
@@ -1594,6 +1667,34 @@ module s2tlb_tb;
         check_counters("two corrected words in one pass");
         check_log("two corrected words in one pass");
 
+        // a tag code word turned into another key's makes a multi-hit
+        begin
+            key_t        first_key;
+            key_t        second_key;
+            logic [63:0] swap;
+            ring_write(REG_ERRLOG, 32'd0);
+            first_key  = key_for_set(90, 11'd509, 8'd98, 30'hA_0001);
+            second_key = key_for_set(90, 11'd510, 8'd98, 30'hA_0002);
+            swap = secded_encode(tag_payload(first_key)) ^ secded_encode(tag_payload(second_key));
+            lookup_walks(first_key, 1, "first key of the multi-hit set");
+            inject(3'b001, swap);
+            lookup_walks(second_key, 1, "second key written with the first key's tag");
+            model.damage_set(90);
+
+            // with the cache disabled no hit and no multi-hit is judged
+            ring_write(REG_CTRL, 32'd2);
+            lookup_walks(first_key, 1, "multi-hit key with the cache disabled");
+            check_log("no multi-hit with the cache disabled");
+            ring_write(REG_CTRL, 32'd3);
+
+            lookup_walks(first_key, 1, "multi-hit lookup");
+            model.log_event(model.log_word(ERROR_MULTI_HIT, 8'd90, 4'd0, 1'b0, 7'd0, 3'd0));
+            check_log("multi-hit");
+            lookup_walks(first_key, 0, "first key after the multi-hit");
+            lookup_walks(second_key, 1, "second key after the multi-hit");
+            check_counters("multi-hit");
+        end
+
         // a core reset leaves the damaged words in the macros, which no pass may judge
         core_reset_hold = 1'b1;
         wait_cycles(10);
@@ -1676,8 +1777,12 @@ module s2tlb_tb;
         ring_write(REG_INJECT, 32'd0);
         ring_expect(REG_INJECT, 32'd0, "INJECT cleared");
         for (int index = 0; index < COUNTERS; index++) begin
-            ring_write(REG_LOOKUPS + index, 32'h1000_0000 * (index + 1) + index);
-            ring_expect(REG_LOOKUPS + index, 32'h1000_0000 * (index + 1) + index, counter_name(index));
+            logic [31:0] pattern;
+            pattern = 32'ha5c3_5a3c ^ (32'h0101_0101 * index);
+            ring_write(REG_LOOKUPS + index, pattern);
+            ring_expect(REG_LOOKUPS + index, pattern, counter_name(index));
+            ring_write(REG_LOOKUPS + index, ~pattern);
+            ring_expect(REG_LOOKUPS + index, ~pattern, counter_name(index));
         end
 
         // read-only registers ignore writes, unused bits read 0
@@ -1719,7 +1824,8 @@ module s2tlb_tb;
         end
 
         // a second request while one is unanswered
-        for (int index = 0; index < 3; index++) begin
+        for (int index = 0; index < 8; index++) begin
+            ring_probe_delay   = 1 + index % 4;
             ring_probe_request = 1'b1;
             ring_read(REG_ID, value);
             if (value != model.id_value())
@@ -2207,6 +2313,7 @@ module s2tlb_tb;
         last_hit_accept          = 0;
         command_withdraw_percent = 0;
         check_requeue_hold       = 1'b0;
+        command_since_reset      = 1'b0;
         ring_release_cycle       = 0;
         ring_drop_probe          = 1'b0;
         ring_first_after_reset   = 1'b0;
@@ -2260,6 +2367,7 @@ module s2tlb_tb;
         ring_pass_percent  = 0;
         ring_latency       = 1;
         ring_probe_request = 1'b0;
+        ring_probe_delay   = 1;
         ring_passed        = 0;
 
         verbose = $test$plusargs("verbose");
