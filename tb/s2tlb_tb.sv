@@ -605,9 +605,9 @@ module s2tlb_tb;
                 fail("inv_done with no command accepted");
             else begin
                 longint latency;
-                latency = cycle - command_accept_stamp;
+                latency = stamp - command_accept_stamp;
                 if (command_bound > 0 && command_ready_all && latency > command_bound)
-                    fail($sformatf("inv_done %0d cycles after acceptance, more than %0d",
+                    fail($sformatf("inv_done first sampled high %0d edges after acceptance, more than %0d",
                                    latency, command_bound));
                 void'(model.command_done(stamp));
                 trace($sformatf("inv_done %0d cycles after acceptance", latency));
