@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_design $::env(STAGE_IN)
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block  [ord::get_db_block]
 set report $::env(STAGE_OUT)
@@ -16,74 +16,124 @@ file mkdir $report
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# Tree settings
 # ------------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, clocked far ahead of the
-# flops, which costs hold buffers on every macro input. Their clock pins are
-# taken off before the tree. After it each SRAM gets a buffer of its own at its
-# clock pin, fed beside the nearest register leaf, so it is clocked at the
-# leaf's level.
+# LVT buffers keep the insertion delay short, since the 5% derate on the
+# launch and capture branches grows with it and the west ports pay it.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew    30
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+proc is_register {inst} {
+    regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+# Clock port that reaches the net through buffers alone, or nothing when a
+# gate lies between, so that a load hung on the net is never gated.
+proc ungated_port {net} {
+    while {[$net getBTerms] eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# The tree builder gives macros a tree of their own, clocked well apart from
+# the flops, which costs hold buffers on every macro input. Their clock pins
+# are taken off for the build and hung on the register tree after it.
 set ram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set iterm [$inst findITerm clk]
-        lappend ram_clocks $iterm
+        set port  [ungated_port [$iterm getNet]]
+        if {$port eq ""} {
+            error "clock: [$inst getName] is clocked through a gate"
+        }
+        lappend ram_clocks $iterm $port
         $iterm disconnect
     }
 }
 
-clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
-    -max_skew 30
+# ------------------------------------------------------------------------------
+# Trees for clk and ring_clk
+# ------------------------------------------------------------------------------
 
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# Leaf nets: ungated clock nets that reach flops, keyed by their driver's place
 set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
         continue
     }
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-            lappend leaves $inst
-            break
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[is_register [$iterm getInst]]} {
+            incr registers
         }
+    }
+    set port [ungated_port $net]
+    if {$registers && $port ne ""} {
+        lappend leaves $net [list $port {*}[[[$net getFirstOutput] getInst] getLocation]]
     }
 }
 
-set ram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set index 0
-foreach iterm $ram_clocks {
+# Each SRAM takes the leaf whose driver lies nearest its clock pin, and each
+# leaf takes at most one SRAM.
+set taken {}
+foreach {iterm root} $ram_clocks {
     set pin [$iterm getBBox]
     set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y   [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] leaf_x leaf_y
+    foreach {net location} $leaves {
+        lassign $location port leaf_x leaf_y
+        if {$port ne $root || [dict exists $taken $net]} {
+            continue
+        }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $net
             set best_distance $distance
         }
     }
-    set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$index]
-    set net    [odb::dbNet_create $block clknet_ram_$index]
-    incr index
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    if {$best eq ""} {
+        error "clock: no free register leaf for [[$iterm getInst] getName]"
+    }
+    dict set taken $best 1
+    $iterm connect $best
+    puts [format "clock: %s on %s of %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [$best getName] $root \
+        [expr {double($best_distance) / [$block getDefUnits]}]]
 }
-global_connect
+
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_max_skew
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
-# scan_en is held by case analysis in func mode, which repair skips unless told
-estimate_parasitics -placement
+# scan_en is held by case analysis in both modes, which repair skips unless told
 repair_design -case_ports
 detailed_placement
 
@@ -97,16 +147,26 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
 
+# Hold is repaired at both corners, where the SRAM inputs need the 50 ps of
+# hold that the macro view asks at each.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
 report_checks -corner ss -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report/setup_ss.rpt
 report_checks -corner ff -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report/hold_ff.rpt
+report_checks -corner ss -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report/hold_ss.rpt
 report_clock_skew -digits 1 > $report/skew.rpt
 report_wns -digits 1 > $report/wns.rpt
 report_tns -digits 1 > $report/tns.rpt
+report_worst_slack -min -digits 1 > $report/hold.rpt
+report_design_area > $report/area.rpt
 
 write_stage $report
 write_verilog $report/$design_name.v

@@ -13,7 +13,6 @@ foreach lef [list \
 }
 read_def $::env(PICTURE_DEF)
 
-# Standard cells are too small to draw at this width, so their density is shown
 set width 480
 set plain [list \
     -display_option {Nets/Power false} \
@@ -21,10 +20,17 @@ set plain [list \
     -display_option {Instances/Physical/* false} \
     -display_option {Misc/Instances/Names false}]
 
-save_image -width $width {*}$plain \
-    -display_option {{Heat Maps/Placement Density} true} \
-    $::env(PICTURE_LAYOUT)
-
-save_image -width $width {*}$plain \
-    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    $::env(PICTURE_CONGESTION)
+# A routed layout is drawn with its signal wires. Otherwise standard cells are
+# too small to draw at this width, so their density is shown.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+    save_image -width $width {*}$plain \
+        -display_option {{Misc/Scale bar} true} \
+        $::env(PICTURE_LAYOUT)
+} else {
+    save_image -width $width {*}$plain \
+        -display_option {{Heat Maps/Placement Density} true} \
+        $::env(PICTURE_LAYOUT)
+    save_image -width $width {*}$plain \
+        -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+        $::env(PICTURE_CONGESTION)
+}

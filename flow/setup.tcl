@@ -23,11 +23,18 @@ set cell_libraries   {
 }
 
 # The SRAM has a typical view only, which the constraints derate. The fast
-# corner reads a copy under its own library name.
-define_corners ss ff
-foreach {corner tag ram_view} [list \
-        ss SS $lib_dir/fakeram_256x64.lib \
-        ff FF $::env(RAM_LIBERTY_FF)] {
+# corner reads a copy under its own library name. PNR_CORNERS narrows the
+# session to one corner, as sign-off times them.
+set corners {ss ff}
+if {[info exists ::env(PNR_CORNERS)]} {
+    set corners $::env(PNR_CORNERS)
+}
+set ram_views [dict create ss $lib_dir/fakeram_256x64.lib ff $::env(RAM_LIBERTY_FF)]
+
+define_corners {*}$corners
+foreach corner $corners {
+    set tag      [string toupper $corner]
+    set ram_view [dict get $ram_views $corner]
     foreach group $threshold_groups {
         foreach pattern $cell_libraries {
             read_liberty -corner $corner \
@@ -63,9 +70,20 @@ set dont_use_cells {
 
 set site_name     asap7sc7p5t
 set signal_layers M2-M7
+set clock_layers  M5-M7
 set tap_master    TAPCELL_ASAP7_75t_R
 set buffer_master BUFx2_ASAP7_75t_R
 set tie_low       TIELOx1_ASAP7_75t_R
+set fill_cells    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set decap_cells   {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Hold is repaired 10 ps past the limit at both corners, because the block is
+# timed 4 to 6 ps worse at the SoC's flat level and the wires still move it.
+set hold_margin 10
 
 # ------------------------------------------------------------------------------
 # Design loading
@@ -100,4 +118,13 @@ proc write_stage {folder} {
     file mkdir $folder
     write_db  $folder/$design_name.odb
     write_def $folder/$design_name.def
+}
+
+# Router check of the drawn wires; returns the marker count
+proc router_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set file [open $report]
+    set count [regexp -all {violation type} [read $file]]
+    close $file
+    return $count
 }
