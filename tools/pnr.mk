@@ -85,18 +85,104 @@ $(CTS_DEF): $(PNR_DIR)/clock/s2tlb.odb
 	cp $(PNR_DIR)/clock/s2tlb.def $@
 
 # ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+$(eval $(call content_stamp,pnr-groute,tools/pnr_stage.tcl flow/setup.tcl flow/groute.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/clock/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+
+$(STAMPS)/pnr-groute.hash: | $(PNR_DIR)/clock/s2tlb.odb
+
+$(PNR_DIR)/groute/s2tlb.odb: $(STAMPS)/pnr-groute.hash $(PNR_RAM_FF)
+	$(call pnr_stage,groute,$(PNR_DIR)/clock/s2tlb.odb)
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+$(eval $(call content_stamp,pnr-route,tools/pnr_stage.tcl flow/setup.tcl flow/route.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/groute/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+
+$(STAMPS)/pnr-route.hash: | $(PNR_DIR)/groute/s2tlb.odb
+
+$(PNR_DIR)/route/s2tlb.odb: $(STAMPS)/pnr-route.hash $(PNR_RAM_FF)
+	$(call pnr_stage,route,$(PNR_DIR)/groute/s2tlb.odb)
+
+$(ROUTED_DEF): $(PNR_DIR)/route/s2tlb.odb
+	cp $(PNR_DIR)/route/s2tlb.def $@
+
+# ------------------------------------------------------------------------------
+# Fill and final views
+# ------------------------------------------------------------------------------
+$(eval $(call content_stamp,pnr-finish,tools/pnr_stage.tcl flow/setup.tcl flow/finish.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/route/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+
+$(STAMPS)/pnr-finish.hash: | $(PNR_DIR)/route/s2tlb.odb
+
+$(PNR_DIR)/finish/s2tlb.odb: $(STAMPS)/pnr-finish.hash $(PNR_RAM_FF)
+	$(call pnr_stage,finish,$(PNR_DIR)/route/s2tlb.odb)
+
+$(FINAL_DEF): $(PNR_DIR)/finish/s2tlb.odb
+	cp $(PNR_DIR)/finish/s2tlb.def $@
+
+FINAL_NETLIST := $(PNR_DIR)/final.v
+
+$(FINAL_NETLIST): $(PNR_DIR)/finish/s2tlb.odb
+	cp $(PNR_DIR)/finish/s2tlb.v $@
+
+finish: $(FINAL_NETLIST)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout merges the cell layouts into the final DEF. The script holds its own
+# LEF paths, because the platform's technology file counts them from the DEF.
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@.new \
+	    -rd platform_dir=$(PLATFORM_DIR) > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	tail -1 $(PNR_DIR)/gds.log
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Clock latency and skew
+# ------------------------------------------------------------------------------
+# Registers and SRAM clock pins must lie within CLOCK_MAX_SKEW of each other at
+# each corner, which keeps every port register inside the port skew window of
+# the mean arrival (30 ps either side).
+.PHONY: clock-report clock-report-cases
+
+CLOCK_MAX_SKEW := 60
+CLOCK_REPORT   := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_SDC=$(SDC_FUNC) RAM_LIBERTY_FF=$(PNR_RAM_FF) \
+                  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) $(LAYPNR) -threads $(THREADS) -exit scripts/clock_skew.tcl
+
+clock-report: $(FINAL_DEF) $(PNR_RAM_FF) clock-report-cases
+	for corner in ss ff; do \
+	    PNR_CORNERS=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_REPORT=$(PNR_DIR)/clock_$$corner.rpt $(CLOCK_REPORT) \
+	        > $(PNR_DIR)/clock_$$corner.log 2>&1 || { cat $(PNR_DIR)/clock_$$corner.rpt; exit 1; }; \
+	    cat $(PNR_DIR)/clock_$$corner.rpt; \
+	done
+
+# The placed design has no tree yet, so the report must fail on it.
+clock-report-cases: $(PLACED_DEF) $(PNR_RAM_FF)
+	mkdir -p $(PNR_DIR)/cases
+	status=0; PNR_CORNERS=ss CLOCK_DEF=$(PLACED_DEF) CLOCK_REPORT=$(PNR_DIR)/cases/clock_placed.rpt $(CLOCK_REPORT) \
+	    > $(PNR_DIR)/cases/clock_placed.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^FAIL clk: [0-9]* sinks on the port net, no tree' $(PNR_DIR)/cases/clock_placed.rpt
+	@echo "clock-report-cases: the placed design fails for want of a tree, as expected"
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 # OpenROAD cannot read the layout database, so the pictures come from the DEF.
 .PHONY: layout-pictures
 
-layout-pictures: doc/layout_placed.png
+layout-pictures: doc/layout_placed.png doc/layout.png
 
 doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) \
 	PICTURE_LAYOUT=$@ PICTURE_CONGESTION=$(PNR_DIR)/congestion_placed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_LAYOUT=$@ PICTURE_ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture_final.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan checks
