@@ -159,13 +159,18 @@ applies:
 2. It waits on the tracker that the pass one slot ahead, with the same key,
    has just taken.
 3. It gets a retry pass and is marked requeued, when a closed tracker with its
-   key wrote its entry within the last two edges. This case arises only when
-   the tracker was marked stale after its write.
+   key wrote its entry within the last two edges.
 4. It takes the lowest free tracker, which stores the key, and waits on it.
 5. It waits for a tracker and sends nothing.
 
 A request that waits for a tracker gets a retry pass (`Retry passes`_) while
-any tracker is free. A missed request keeps its request slot while it waits.
+any tracker is free. A missed request keeps its request slot while it waits. A
+key has at most one open tracker.
+
+Case 3 arises only when a fill write is issued just before a command marks its
+tracker stale. A lookup that read the set before the write lands would
+otherwise take a new tracker for a key that the write has just cached, and the
+key would end in two ways.
 
 The walker link is credit based. The block holds 0 to 15 credits. A rising edge
 of clk at which mis_credit and mis_link_up are both high adds one credit, and a
@@ -454,6 +459,69 @@ because the block holds at most 16 requests.
 
 vrd_data has no reset, to keep the reset gate off the head register's D inputs
 on the vrd_ready path.
+
+Protocol models
+===============
+
+The miss, fill and invalidation protocol was model-checked before its RTL was
+written, with two Murphi models that make model runs outside CI. One holds the
+messages between the block, its clients, the walker and the command source,
+and the other holds the lookup pipeline cycle by cycle. Their sizes, properties
+and omissions are given in s2tlb protocol models, sections Models and Left out.
+With the rules of this specification every property holds. The findings and
+the rules that answer them are listed in the following table, and each
+counterexample is a directed case of the bench run named.
+
+=============================================  ======================  ==============
+Counterexample when the rule is off            Rule                    Bench run
+=============================================  ======================  ==============
+A request sent back by a stale tracker takes   `Retry passes`_         test=invalidate
+a new tracker for a key that is already
+cached, so the key ends in two ways.
+Back-to-back op 2 commands send one request    requeue hold            test=invalidate
+back without end.                              (`Invalidation`_)
+A fill from before a core reset answers a      walker cancel           test=reset_core
+new miss with another key's translation.       (`Misses and the
+                                               walker link`_)
+Two back-to-back misses of one key take two    miss check case 2       test=misses
+trackers.
+A tracker released before its fill write has   release rule            test=misses
+passed E3 is taken again for the same key,     (`Fills`_)
+which is then written twice.
+A fill write issued just before its tracker    miss check case 3       test=invalidate
+goes stale still lands, and a lookup that
+read the set before it walks the key again.
+=============================================  ======================  ==============
+
+The property "at most one non-stale tracker per key" fails by design, because
+a tracker closed by a walk fault is not stale and a retry of its key takes a
+new tracker. The property that holds is at most one open tracker per key.
+
+The models fixed the following same-edge rules, which the design follows.
+
+1. A command accepted at an edge acts after the fills, allocations, waits and
+   replay issues of that edge. A replay issued at that edge counts as
+   delivered, and a fill that arrives at that edge for a covered tracker is
+   stale.
+2. A request that starts to wait for a tracker at the edge at which a tracker
+   is released still gets its retry pass.
+3. A tracker is not released while a request waits on it, including one that
+   starts to wait at the release edge.
+4. When a fill write sets a way's valid bit at the edge at which a sweep
+   clears it, the way stays valid, because the sweep matched the old word.
+5. With the requeue hold, a request is sent back by a stale tracker at most
+   once, which bounds the delay of a re-walked request.
+
+The models differ from the design in four points that were judged safe but
+not run. The pipeline model sends misses lowest id first and the message model
+in any order, while the design serves them round robin. In the models a stale
+tracker that has not sent its miss still sends it, while the design releases
+it at once. The models answer the late fill write of the last table row by
+clearing the valid bit that the write sets, while the design uses miss check
+case 3. The requeue hold of the models ends when the verdict leaves, and that
+of the design when the verdict enters the verdict queue, from where it cannot
+be sent back.
+
 
 Registers
 =========
