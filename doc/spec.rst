@@ -308,8 +308,9 @@ may cover is marked stale and closed in the following cycle. For ops 0 and 2
 that is every busy tracker, for op 1 those whose key has the command's vmid and
 a page in range, and for op 3 those whose key has the command's sid. A stale
 tracker takes no waiters and its result is neither written nor delivered
-(`Fills`_). Its waiters get retry passes and are marked requeued, at its fill
-when it is walking, and at once when it is filled or has not sent its miss. A
+(`Fills`_). Its waiters that have not had a replay get retry passes and are
+marked requeued, at its fill when it is walking, and at once when it is filled
+or has not sent its miss. A
 stale tracker that has not sent its miss never sends it and is released. These
 rules keep a walk that started before the command from delivering a
 translation that the command removed.
