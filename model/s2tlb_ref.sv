@@ -419,6 +419,7 @@ package s2tlb_ref_pkg;
         int unsigned  generation[key_t];
         logic [3:0]   walk_fault_of[key_t];
         logic [1:0]   owner_fault_of[key_t];
+        logic [29:0]  page_of[key_t];      // output pages that a run sets by hand
 
         // ---------------------------------------------------------------------
         // History
@@ -497,6 +498,8 @@ package s2tlb_ref_pkg;
                 if (owner_fault_of[key][1])
                     fill.stream_owner = key_vmid(key) ^ hash[56:49] ^ 8'h80;
             end
+            if (page_of.exists(key))
+                fill.pa_page = page_of[key];
             if (fill.walk_fault != 4'd0) begin
                 fill.pa_page = hash[59:30];
             end
@@ -625,13 +628,18 @@ package s2tlb_ref_pkg;
             if (!walk.maybe_written())
                 return;
 
-            // invalid way first, so eviction is possible only in a full set
+            // Invalid way first, so eviction is possible only in a full set.
+            // Fill writes need not follow the order of the fills, so a fill of
+            // the same set that arrived shortly before may still be written
+            // after this one and evict it.
             if (occupied_elsewhere(walk.key) >= ways) begin
                 s2tlb_set_members group;
                 group = members[set_index(walk.key)];
                 foreach (group.keys[index])
                     if (group.keys[index] != walk.key)
                         mark_evicted(history[group.keys[index]]);
+                if (recent_fill_in_set(walk.key, cycle))
+                    walk.maybe_evicted = 1'b1;
             end
             join_set(walk.key);
 
@@ -660,7 +668,9 @@ package s2tlb_ref_pkg;
                         if (!walk.stale)
                             walk.staled = cycle;
                         walk.stale = 1'b1;
-                    end else if (walk.maybe_present())
+                    end else if (walk.maybe_present()
+                             && (command_matches_entry(fields, key, entry_page(walk.result, key))
+                                 || walk.filled > cycle - replay_lead))
                         walk.maybe_removed = 1'b1;
                 end
             end
@@ -721,6 +731,23 @@ package s2tlb_ref_pkg;
             end
             log_expected = '0;
             log_free     = 1'b0;
+        endfunction
+
+        function bit recent_fill_in_set(key_t key, longint cycle);
+            s2tlb_set_members group;
+            if (!members.exists(set_index(key)))
+                return 1'b0;
+            group = members[set_index(key)];
+            foreach (group.keys[index]) begin
+                s2tlb_key_history entry;
+                if (group.keys[index] == key)
+                    continue;
+                entry = history[group.keys[index]];
+                foreach (entry.walks[slot])
+                    if (entry.walks[slot].maybe_written() && entry.walks[slot].filled > cycle - replay_lead)
+                        return 1'b1;
+            end
+            return 1'b0;
         endfunction
 
         function void mark_evicted(s2tlb_key_history entry);

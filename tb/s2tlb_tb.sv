@@ -1271,6 +1271,7 @@ module s2tlb_tb;
         client_rate = 0;
         wait_idle(4000);
         review_nine_keys();
+        full_set_refills();
         final_checks("misses");
     endtask
 
@@ -1418,6 +1419,9 @@ module s2tlb_tb;
         // no set keeps or regains an entry after op 0
         every_set_cleared();
 
+        // every bit of every way's match, at both bounds
+        range_boundaries();
+
         // a 600-cycle walk outstanding at acceptance
         review_slow_walk_and_invalidation();
 
@@ -1484,7 +1488,9 @@ module s2tlb_tb;
         wait_idle(4000);
     endtask
 
-    // One key in every set, op 0, then one fill elsewhere: every key walks again
+    // One key in every set, then op 0. Valid bits are clocked in groups of 16
+    // sets, so two fresh keys go into each group (set 15 of the group, then
+    // set 14) before every old key must walk again.
     task automatic every_set_cleared();
         key_t   keys[$];
         longint walks_before;
@@ -1498,13 +1504,84 @@ module s2tlb_tb;
         wait_idle(6000);
         send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
         wait_command_done(1000);
-        lookup_walks(key_for_set(0, 11'd1010, 8'd141, 30'h30_0000), 1, "fill after op 0");
+        for (int last = 15; last >= 14; last--) begin
+            for (int group = 0; group < SETS / 16; group++)
+                void'(issue(key_for_set(group * 16 + last, 11'd1010, 8'd141, 30'h30_0000)));
+            wait_idle(3000);
+        end
         walks_before = misses_received;
         foreach (keys[index])
             void'(issue(keys[index]));
         wait_idle(6000);
         if (misses_received - walks_before != SETS)
             fail($sformatf("%0d of %0d keys walked again after op 0", misses_received - walks_before, SETS));
+    endtask
+
+    // Key of a given set and input page, with the stream chosen to reach the set
+    function automatic key_t key_for_page(int set, logic [29:0] page, logic [7:0] vmid);
+        logic [7:0] fold;
+        fold = page[7:0] ^ page[15:8] ^ page[23:16] ^ {2'b00, page[29:24]};
+        return make_key({3'b000, fold ^ set[7:0]}, vmid, page);
+    endfunction
+
+    // Entries in every way whose pages lie one bit away from each bound, so
+    // that every bit of every way's range compare decides one of them.
+    task automatic range_boundaries();
+        localparam logic [29:0] FIRST = 30'h1555_5555;
+        localparam logic [29:0] LAST  = 30'h2aaa_aaaa;
+        localparam logic [7:0]  VMID  = 8'h5a;
+        localparam logic [10:0] SID   = 11'h4d3;
+        key_t keys[$];
+
+        walker_latency_low  = 1;
+        walker_latency_high = 8;
+        walker_capacity     = 15;
+
+        // input and output pages near the bounds, set k holds bit k
+        for (int bound = 0; bound < 2; bound++)
+            for (int k = 0; k < 30; k++)
+                for (int way = 0; way < ways; way++) begin
+                    logic [29:0] edge_page;
+                    logic [29:0] near;
+                    key_t        key;
+                    edge_page = bound ? LAST : FIRST;
+                    near      = edge_page ^ (30'd1 << k);
+                    key       = key_for_page(bound * 30 + k, near ^ 30'(way << (k < 15 ? 16 : 0)) ^ 30'(way), VMID);
+                    if (way == 0)
+                        key = key_for_page(bound * 30 + k, near, VMID);
+                    model.page_of[key] = near;
+                    keys.push_back(key);
+                end
+
+        // streams and VMIDs one bit away from the command's
+        for (int k = -1; k < 11; k++)
+            for (int way = 0; way < ways; way++)
+                keys.push_back(key_for_set(60 + k + 1, (k < 0) ? SID : SID ^ 11'(1 << k), 8'h11, 30'h4000 + 30'(way << 12)));
+        for (int k = -1; k < 8; k++)
+            for (int way = 0; way < ways; way++)
+                keys.push_back(key_for_set(80 + k + 1, 11'(1200 + way), (k < 0) ? VMID : VMID ^ 8'(1 << k), FIRST + 30'(way << 12)));
+
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(20000);
+
+        send_command(2'd2, 8'd0, 11'd0, FIRST, LAST);
+        wait_command_done(1000);
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(20000);
+
+        send_command(2'd1, VMID, 11'd0, FIRST, LAST);
+        wait_command_done(1000);
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(20000);
+
+        send_command(2'd3, 8'd0, SID, 30'd0, 30'd0);
+        wait_command_done(1000);
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        wait_idle(20000);
     endtask
 
     // ---------------------------------------------------------------------
@@ -2042,6 +2119,40 @@ module s2tlb_tb;
             fail($sformatf("only %0d acceptance edges carried a fill", fill_on_accept));
     endtask
 
+    // A full set takes each new key in a random victim way, and the new key
+    // must hit at once
+    task automatic full_set_refills();
+        key_t keys[$];
+        walker_latency_low  = 2;
+        walker_latency_high = 10;
+        for (int index = 0; index < ways + 16; index++)
+            keys.push_back(key_for_set(150, 11'(1300 + index), 8'd150, 30'h50_0000 + 30'(index << 9)));
+        for (int index = 0; index < ways; index++)
+            lookup_walks(keys[index], 1, "filling a set");
+        for (int index = 0; index < ways; index++)
+            lookup_walks(keys[index], 0, "hit in a full set");
+        for (int index = ways; index < ways + 16; index++) begin
+            lookup_walks(keys[index], 1, "fill into a full set");
+            lookup_walks(keys[index], 0, "hit right after a fill into a full set");
+        end
+
+        // one key, then a burst of WAYS more whose fill writes follow closely
+        for (int round = 0; round < 4; round++) begin
+            keys.delete();
+            for (int index = 0; index <= ways; index++)
+                keys.push_back(key_for_set(160 + round, 11'(1400 + index), 8'd151, 30'h60_0000 + 30'(index << 9)));
+            walker_latency_low  = 1;
+            walker_latency_high = 8;
+            lookup_walks(keys[0], 1, "first key of a burst set");
+            for (int index = 1; index <= ways; index++)
+                void'(issue(keys[index]));
+            wait_idle(2000);
+            for (int index = 1; index <= ways; index++)
+                void'(issue(keys[index]));
+            wait_idle(2000);
+        end
+    endtask
+
     task automatic review_nine_keys();
         longint walks_before;
         key_t   ninth;
@@ -2252,7 +2363,7 @@ module s2tlb_tb;
             "workload":     begin run_limit = 12000; run_workload();     end
             "misses":       begin run_limit = 16000; run_misses();       end
             "faults":       begin run_limit = 16000; run_faults();       end
-            "invalidate":   begin run_limit = 24000; run_invalidate();   end
+            "invalidate":   begin run_limit = 40000; run_invalidate();   end
             "ecc":          begin run_limit = 30000; run_ecc();          end
             "backpressure": begin run_limit = 14000; run_backpressure(); end
             "ring":         begin run_limit = 30000; run_ring();         end
