@@ -16,6 +16,34 @@ file mkdir $report
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching input must meet a buffer before its logic. Placement repair
+# takes out port buffers that do not pay for themselves, so the missing ones
+# are put back here and kept from now on. Clock ports and the mode ports held
+# by case analysis are left out.
+set_opt_config -keep_port_buffers 1
+set port_buffer   BUFx2_ASAP7_75t_R
+set steady_ports  {clk ring_clk scan_mode scan_en}
+set port_buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $steady_ports || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+                -buffer_name port_buffer -net_name port_net
+            incr port_buffered
+            break
+        }
+    }
+}
+puts "clock: $port_buffered input ports buffered"
+
+# ------------------------------------------------------------------------------
 # Tree settings
 # ------------------------------------------------------------------------------
 
