@@ -133,10 +133,10 @@ finish: $(FINAL_NETLIST)
 # KLayout merges the cell layouts into the final DEF. The script holds its own
 # LEF paths, because the platform's technology file counts them from the DEF.
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@.new \
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$(@:.gds=.new.gds) \
 	    -rd platform_dir=$(PLATFORM_DIR) > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
 	tail -1 $(PNR_DIR)/gds.log
-	mv $@.new $@
+	mv $(@:.gds=.new.gds) $@
 
 # ------------------------------------------------------------------------------
 # Clock latency and skew
