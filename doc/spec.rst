@@ -139,9 +139,9 @@ Replacement
 A fill writes the tag and data words of one victim way of its set and sets that
 way's valid bit one edge later. The victim is the lowest-numbered invalid way.
 When every way of the set is valid, a 16-bit LFSR chooses the victim, and the
-testbench must not predict that choice. A fill write sees the ways taken by
-earlier fill writes to its set, also in consecutive slots, so two fills never
-pick the same invalid way. The order of the fill writes is free and need not
+testbench must not predict that choice. Fill writes take slots at least two
+edges apart, so a fill write sees the valid bit that the one before it set, and
+two fills never pick the same invalid way. The order of the fill writes is free and need not
 follow the order of the fills, so a key filled later can be evicted by the
 write of a fill that arrived earlier.
 
