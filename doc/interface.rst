@@ -318,8 +318,8 @@ Bits     Field        Content
                       4 multi-hit, 5 stray fill
 4        overflow     a later event was not logged
 12:5     set          set of the event (kinds 1 to 4)
-16:13    way          way of the event (kinds 1 and 2), one of the
-                      hitting ways (kind 4)
+16:13    way          way of the event (kinds 1 and 2), the lowest
+                      hitting way (kind 4)
 17       macro        0 tag, 1 data (kinds 1 and 2)
 24:18    syndrome     {p, s[5:0]} of the word (kinds 1 and 2)
 27:25    fill_id      id of the stray fill (kind 5)
