@@ -20,10 +20,15 @@ set plain [list \
     -display_option {Instances/Physical/* false} \
     -display_option {Misc/Instances/Names false}]
 
-# A routed layout is drawn with its signal wires. Otherwise standard cells are
-# too small to draw at this width, so their density is shown.
+# A routed layout is drawn with its M2 and M3 wires only, since the upper
+# layers cover the macros. Otherwise standard cells are too small to draw at
+# this width, so their density is shown.
 if {[info exists ::env(PICTURE_ROUTED)]} {
     save_image -width $width {*}$plain \
+        -display_option {Layers/M4 false} \
+        -display_option {Layers/M5 false} \
+        -display_option {Layers/M6 false} \
+        -display_option {Layers/M7 false} \
         -display_option {{Misc/Scale bar} true} \
         $::env(PICTURE_LAYOUT)
 } else {
