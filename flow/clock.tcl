@@ -23,7 +23,7 @@ set_wire_rc -clock -layer M5
 # takes out port buffers that do not pay for themselves, so the missing ones
 # are put back here and kept from now on. Clock ports and the mode ports held
 # by case analysis are left out.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set port_buffer   BUFx2_ASAP7_75t_R
 set steady_ports  {clk ring_clk scan_mode scan_en}
 set port_buffered 0
@@ -155,14 +155,14 @@ foreach {iterm root} $ram_clocks {
 }
 
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+balance_clock_tree $clock_max_skew
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
 # scan_en is held by case analysis in both modes, which repair skips unless told
-repair_design -case_ports
+buffer_case_ports
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -24,7 +24,7 @@ global_connect
 check_placement
 
 set violations [router_violations $report/drc.rpt]
-set opens      [check_wiring]
+set opens      [wiring_faults]
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -43,7 +43,7 @@ write_verilog -remove_cells $physical $report/$design_name.v
 # Reports on extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+time_extracted_wires $platform_dir/rcx_patterns.rules $report/s2tlb.spef
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 foreach corner $corners {

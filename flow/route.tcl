@@ -37,18 +37,14 @@ detailed_route \
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-
-repair_routed_timing \
-    -extract_args $extraction \
-    -hold_margin $hold_margin
+set rules $platform_dir/rcx_patterns.rules
 
 # The router's last patches go with a later extraction, so the wires are
 # checked and kept before the reports extract again.
-finish_route
+repair_routed_design $rules $hold_margin
 set violations [router_violations $report/drc.rpt]
 set antennas   [check_antennas -report_file $report/antenna.rpt]
-set opens      [check_wiring]
+set opens      [wiring_faults]
 
 write_stage $report
 
@@ -56,7 +52,7 @@ write_stage $report
 # Reports on extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing {*}$extraction
+time_extracted_wires $rules $report/s2tlb.spef
 report_checks -corner ss -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report/setup_ss.rpt
 report_checks -corner ff -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report/hold_ff.rpt
 report_checks -corner ss -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report/hold_ss.rpt

@@ -120,11 +120,9 @@ proc write_stage {folder} {
     write_def $folder/$design_name.def
 }
 
-# Router check of the drawn wires; returns the marker count
-proc router_violations {report} {
-    detailed_route -check_only -output_drc $report
-    set file [open $report]
-    set count [regexp -all {violation type} [read $file]]
-    close $file
-    return $count
+# Extracted wires reach the timer through a SPEF file
+proc time_extracted_wires {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
 }

@@ -28,7 +28,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    time_extracted_wires $platform_dir/rcx_patterns.rules $::env(CLOCK_REPORT).spef
 } else {
     estimate_parasitics -placement
 }
