@@ -153,6 +153,7 @@ module s2tlb_tb;
     bit       command_open;
     longint   command_accept_stamp;
     longint   commands_done;
+    longint   commands_accepted;
     int       command_bound;          // cycles from acceptance to inv_done, 0 unchecked
     bit       command_ready_all;      // vrd_ready stayed high since acceptance
     bit       done_last;
@@ -162,6 +163,16 @@ module s2tlb_tb;
     bit       check_requeue_hold;     // directed cases: every waiter of a stale tracker is known
     longint   requeued_tags[int];     // tag, and the edge its stale fill arrived
     longint   hold_broken[int];       // tag, and the cycle inv_ready rose before its verdict was offered
+
+    // With no command since the core left reset there is nothing to hold
+    // inv_ready low.
+    bit command_since_reset;
+
+    // Scripted events, keyed by the edge at which they take place
+    key_t     script_request_key[longint];
+    longint   script_request_serial[longint];
+    key_t     script_fill_key[longint];
+    command_t script_command[longint];
 
     // =========================================================================
     // Client: requests
@@ -183,6 +194,7 @@ module s2tlb_tb;
     verdict_t     verdict_of_serial[longint];
     longint       verdict_cycle_of_serial[longint];
     longint       accept_cycle_of_serial[longint];
+    longint       offer_cycle_of_serial[longint];
     key_t         after_done_keys[$];
     int           client_withdraw_percent;   // pooled requests withdrawn or changed while req_ready is low
     bit           request_directed;
@@ -262,7 +274,15 @@ module s2tlb_tb;
         if (!request_pending && !resetting && rst_n) begin
             int tag;
             tag = free_tag();
-            if (tag >= 0 && directed_requests.size() > 0) begin
+            if (tag >= 0 && script_request_key.exists(stamp)) begin
+                serial_counter++;
+                request_current     = random_request(script_request_key[stamp]);
+                request_serial      = serial_counter;
+                request_current.tag = tag;
+                request_pending     = 1'b1;
+                request_directed    = 1'b1;
+                script_request_serial[stamp] = serial_counter;
+            end else if (tag >= 0 && directed_requests.size() > 0) begin
                 request_current     = directed_requests.pop_front();
                 request_serial      = directed_serials.pop_front();
                 request_current.tag = tag;
@@ -376,6 +396,7 @@ module s2tlb_tb;
                 record = outstanding[tag];
                 if (record.offered < 0) begin
                     record.offered = cycle;
+                    offer_cycle_of_serial[record.serial] = cycle;
                     if (hold_broken.exists(tag) && cycle - hold_broken[tag] > 16)
                         fail($sformatf("inv_ready rose at %0d while tag %0d, sent back by a stale tracker, had no verdict in the queue",
                                        hold_broken[tag], tag));
@@ -423,6 +444,7 @@ module s2tlb_tb;
     class s2tlb_walk_job;
         s2tlb_walk walk;
         fill_t     result;
+        key_t      result_key;
         longint    due;
     endclass
 
@@ -441,6 +463,10 @@ module s2tlb_tb;
     bit      stray_fill_request;
     int      stray_fill_id;
     bit      open_since_rise[8];     // independent record for the fill checker
+    key_t    open_key[8];
+    bit      walker_replay_old;      // answers a reused id with a walk cancelled by the link fall
+    bit      fill_check_expected;    // the fill checker is expected to fire, once
+    int      fill_check_fired;
 
     function automatic bit id_open(int id);
         foreach (walker_jobs[index])
@@ -470,10 +496,22 @@ module s2tlb_tb;
         if (problem != "")
             fail(problem);
 
-        job        = new();
-        job.walk   = walk;
-        job.result = model.walk_result(key);
-        job.result.id = miss.id;
+        job            = new();
+        job.walk       = walk;
+        job.result     = model.walk_result(key);
+        job.result.id  = miss.id;
+        job.result_key = key;
+        open_key[miss.id] = key;
+
+        // a walker that breaks the link rule answers with the old walk of the id
+        if (walker_replay_old)
+            foreach (walker_cancelled[index])
+                if (walker_cancelled[index].result.id == miss.id) begin
+                    job.result        = walker_cancelled[index].result;
+                    job.result_key    = walker_cancelled[index].result_key;
+                    walker_replay_old = 1'b0;
+                    break;
+                end
         job.due    = stamp + random_range(walker_latency_low, walker_latency_high);
         walker_jobs.push_back(job);
         trace($sformatf("miss id %0d key %h due %0d", miss.id, key, job.due));
@@ -552,6 +590,24 @@ module s2tlb_tb;
             return;
         end
 
+        // a scripted fill goes out at its edge, held or not
+        if (script_fill_key.exists(stamp)) begin
+            int pick;
+            pick = -1;
+            foreach (walker_jobs[index])
+                if (walker_jobs[index].walk.key == script_fill_key[stamp])
+                    pick = index;
+            if (pick < 0) begin
+                fail($sformatf("scripted fill for key %h has no open walk", script_fill_key[stamp]));
+            end else begin
+                s2tlb_walk_job job;
+                job = walker_jobs[pick];
+                walker_jobs.delete(pick);
+                send_fill(job, stamp);
+                return;
+            end
+        end
+
         // fills, out of order
         if (!walker_hold && walker_jobs.size() > 0 && chance(walker_fill_percent)) begin
             int ready_jobs[$];
@@ -564,21 +620,37 @@ module s2tlb_tb;
                 pick = ready_jobs[$urandom % ready_jobs.size()];
                 job  = walker_jobs[pick];
                 walker_jobs.delete(pick);
-                if (job.walk.stale && check_requeue_hold)
-                    foreach (outstanding[tag])
-                        if (outstanding[tag].key == job.walk.key
-                            && outstanding[tag].accepted <= job.walk.staled - 3)
-                            requeued_tags[tag] = stamp;
-                if (!open_since_rise[job.result.id])
-                    fail($sformatf("walker fill for id %0d, which has no walk since the link rose", job.result.id));
-                open_since_rise[job.result.id] = 1'b0;
-                fil_valid = 1'b1;
-                fil_data  = job.result;
-                fills_sent++;
-                model.fill_arrived(job.walk, job.result, stamp);
-                trace($sformatf("fill id %0d key %h result %h", job.result.id, job.walk.key, job.result));
+                send_fill(job, stamp);
             end
         end
+    endfunction
+
+    // The walker's own rule: a fill answers a walk of its id, for that key,
+    // sent since the link rose.
+    function automatic void send_fill(s2tlb_walk_job job, longint stamp);
+        int id;
+        id = job.result.id;
+        if (job.walk.stale && check_requeue_hold)
+            foreach (outstanding[tag])
+                if (outstanding[tag].key == job.walk.key
+                    && outstanding[tag].accepted <= job.walk.staled - 3)
+                    requeued_tags[tag] = stamp;
+        if (!open_since_rise[id] || open_key[id] != job.result_key) begin
+            if (fill_check_expected) begin
+                fill_check_fired++;
+                fill_check_expected = 1'b0;
+                note($sformatf("walker fill check fired as expected for id %0d", id));
+            end else begin
+                fail($sformatf("walker fill for id %0d carries a walk of key %h, not one sent since the link rose",
+                               id, job.result_key));
+            end
+        end
+        open_since_rise[id] = 1'b0;
+        fil_valid = 1'b1;
+        fil_data  = job.result;
+        fills_sent++;
+        model.fill_arrived(job.walk, job.result, stamp);
+        trace($sformatf("fill id %0d key %h result %h", id, job.walk.key, job.result));
     endfunction
 
     // =========================================================================
@@ -633,7 +705,10 @@ module s2tlb_tb;
         if (command_pending && inv_ready !== 1'b1 && chance(command_withdraw_percent))
             command_pending = 1'b0;
 
-        if (!command_pending && !resetting && rst_n && command_queue.size() > 0) begin
+        if (!command_pending && !resetting && rst_n && script_command.exists(stamp)) begin
+            command_current = script_command[stamp];
+            command_pending = 1'b1;
+        end else if (!command_pending && !resetting && rst_n && command_queue.size() > 0) begin
             command_current = command_queue.pop_front();
             command_pending = 1'b1;
         end
@@ -647,6 +722,7 @@ module s2tlb_tb;
             trace($sformatf("command %h accepted", command_current));
             command_open         = 1'b1;
             command_accept_stamp = stamp;
+            commands_accepted++;
             command_pending      = 1'b0;
             command_ready_all    = 1'b1;
             sink_ready_all_window = 1'b1;
@@ -686,10 +762,6 @@ module s2tlb_tb;
             if (mis_link_up !== 1'b0)
                 fail("mis_link_up did not fall at the assertion of rst_n");
         end
-
-    // With no command since the core left reset there is nothing to hold
-    // inv_ready low.
-    bit command_since_reset;
 
     function automatic void liveness_checks();
         if (rst_n && core_reset_acted && !command_since_reset && cycle >= core_release_stamp + 8
@@ -2356,6 +2428,259 @@ module s2tlb_tb;
     endtask
 
     // ---------------------------------------------------------------------
+    // traces: counterexamples of the protocol models
+    // ---------------------------------------------------------------------
+    int trace_set;
+
+    // A key in a set that no earlier trace used
+    function automatic key_t trace_key(logic [7:0] vmid);
+        trace_set = (trace_set + 7) % SETS;
+        return key_for_set(trace_set, 11'(1500 + trace_set), vmid, 30'h70_0000 + 30'(trace_set << 11));
+    endfunction
+
+    function automatic command_t make_command(logic [1:0] op, logic [7:0] vmid, logic [10:0] sid,
+                                              logic [29:0] first_page, logic [29:0] last_page);
+        command_t command;
+        command.op         = op;
+        command.vmid       = vmid;
+        command.sid        = sid;
+        command.first_page = first_page;
+        command.last_page  = last_page;
+        command.reserved   = '0;
+        return command;
+    endfunction
+
+    // Starts one walk of a new key and holds it in the walker
+    task automatic start_held_walk(key_t key);
+        longint walks_before;
+        int     waited;
+        walker_hold  = 1'b1;
+        walks_before = misses_received;
+        void'(issue(key));
+        waited = 0;
+        while (misses_received == walks_before && waited < 200) begin
+            wait_cycles(1);
+            waited++;
+        end
+        if (misses_received == walks_before)
+            fail($sformatf("no walk for key %h", key));
+    endtask
+
+    // An op 2 range that holds no page of the key's translations
+    function automatic command_t op2_off(key_t key);
+        logic [29:0] page;
+        page = model.walk_result(key).pa_page;
+        return make_command(2'd2, 8'd0, 11'd0, page + 30'd1, page + 30'd1);
+    endfunction
+
+    // Looks a key up a few times, one at a time; a second way for the key
+    // shows as a multi-hit in the log and as a walk of a cached key
+    task automatic settle(key_t key);
+        verdict_t verdict;
+        for (int index = 0; index < 3; index++)
+            lookup(key, verdict);
+    endtask
+
+    // A1 and B5: a second request of the key reaches the array as the fill
+    // arrives, and an op 2 off the key's page is accepted around the fill
+    // write, after a remap
+    task automatic trace_stale_write(bit with_command, int fill_offset, int command_offset);
+        key_t   key;
+        longint base;
+        longint walks_before;
+        key = trace_key(8'd160);
+        start_held_walk(key);
+        if (with_command)
+            model.remap(key);
+        walks_before = misses_received;
+        base = cycle + 12;
+        script_request_key[base]        = key;
+        script_fill_key[base + fill_offset] = key;
+        if (with_command)
+            script_command[base + fill_offset + command_offset] = op2_off(key);
+        wait_cycles(24);
+        walker_hold = 1'b0;
+        wait_cycles(16);
+        wait_idle(3000);
+        if (!with_command && misses_received != walks_before)
+            fail($sformatf("key walked again with a request %0d edges before its fill", fill_offset));
+        settle(key);
+    endtask
+
+    // B1: the fill is written and an op 0 or op 2 comes before the replay
+    task automatic trace_sent_back(logic [1:0] op, int command_offset);
+        key_t   key;
+        longint base;
+        key = trace_key(8'd161);
+        start_held_walk(key);
+        model.remap(key);
+        base = cycle + 12;
+        script_fill_key[base] = key;
+        script_command[base + command_offset] =
+            (op == 2'd0) ? make_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0) : op2_off(key);
+        wait_cycles(24);
+        walker_hold = 1'b0;
+        for (int index = 0; index < 8; index++) begin
+            wait_cycles(30);
+            void'(issue(key));
+        end
+        wait_idle(3000);
+        settle(key);
+    endtask
+
+    // B2: op 2 commands offered back to back, a walker slower than a sweep;
+    // the second is taken only once the sent-back request has its verdict
+    task automatic trace_requeue_hold(int command_offset);
+        key_t   key;
+        longint base;
+        longint serial;
+        longint second;
+        longint accepted_before;
+        int     waited;
+        key = trace_key(8'd162);
+        start_held_walk(key);
+        serial = serial_counter;
+        base   = cycle + 12;
+        script_fill_key[base] = key;
+        script_command[base + command_offset] = op2_off(key);
+        walker_latency_low  = 300;
+        walker_latency_high = 300;
+        request_timeout     = 4000;
+        wait_cycles(command_offset + 14);
+        walker_hold = 1'b0;
+        accepted_before = commands_accepted;
+        for (int index = 0; index < 3; index++)
+            command_queue.push_back(op2_off(key));
+        waited = 0;
+        while (commands_accepted == accepted_before && waited < 3000) begin
+            wait_cycles(1);
+            waited++;
+        end
+        second = command_accept_stamp;
+        wait_idle(6000);
+        if (!verdict_of_serial.exists(serial))
+            fail("the sent-back request has no verdict");
+        else if (second < offer_cycle_of_serial[serial] - 1)
+            fail($sformatf("second op 2 accepted at %0d, before the sent-back request's verdict at %0d",
+                           second, offer_cycle_of_serial[serial]));
+        walker_latency_low  = 2;
+        walker_latency_high = 12;
+    endtask
+
+    // B3: after a core reset the walker answers a reused id with a walk from
+    // before the reset; the fill checker must fire
+    task automatic trace_old_fill();
+        key_t old_key;
+        key_t new_key;
+        old_key = trace_key(8'd163);
+        new_key = trace_key(8'd163);
+        core_reset_hold = 1'b1;
+        wait_cycles(8);
+        core_reset_hold = 1'b0;
+        wait_link(64);
+        start_held_walk(old_key);
+        core_reset_hold = 1'b1;
+        wait_cycles(8);
+        core_reset_hold = 1'b0;
+        wait_link(64);
+        walker_replay_old   = 1'b1;
+        fill_check_expected = 1'b1;
+        start_held_walk(new_key);
+        walker_hold = 1'b0;
+        wait_idle(2000);
+        if (fill_check_fired != 1)
+            fail("the walker fill check did not fire on a fill from before the reset");
+        walker_replay_old   = 1'b0;
+        fill_check_expected = 1'b0;
+        walker_cancelled.delete();
+    endtask
+
+    // B4: two requests of a new key on nearby edges walk it once
+    task automatic trace_two_misses(int gap);
+        key_t   key;
+        longint base;
+        longint walks_before;
+        key = trace_key(8'd164);
+        walks_before = misses_received;
+        base = cycle + 12;
+        script_request_key[base]           = key;
+        script_request_key[base + 1 + gap] = key;
+        wait_cycles(20 + gap);
+        wait_idle(2000);
+        if (misses_received - walks_before != 1)
+            fail($sformatf("two requests %0d edges apart walked a new key %0d times",
+                           1 + gap, misses_received - walks_before));
+    endtask
+
+    // B6: a walk fault closes the tracker, so a request near the fill walks again
+    task automatic trace_fault_reopen(int request_offset);
+        key_t   key;
+        longint base;
+        key = trace_key(8'd165);
+        model.set_fault(key, 4'd6, 2'd0);
+        start_held_walk(key);
+        base = cycle + 12;
+        script_fill_key[base] = key;
+        script_request_key[base + request_offset] = key;
+        wait_cycles(24);
+        walker_hold = 1'b0;
+        wait_cycles(6);
+        wait_idle(2000);
+    endtask
+
+    // C3: a tracker is released in the cycle a request starts to wait for one
+    task automatic trace_wake_up(int request_offset);
+        key_t   keys[$];
+        key_t   last;
+        longint base;
+        longint walks_before;
+        for (int index = 0; index < TRACKERS; index++)
+            keys.push_back(trace_key(8'd166));
+        last = trace_key(8'd166);
+        walker_hold  = 1'b1;
+        walks_before = misses_received;
+        foreach (keys[index])
+            void'(issue(keys[index]));
+        for (int waited = 0; waited < 400 && misses_received - walks_before < TRACKERS; waited++)
+            wait_cycles(1);
+        base = cycle + 12;
+        script_fill_key[base] = keys[0];
+        script_request_key[base + request_offset] = last;
+        wait_cycles(30);
+        walker_hold = 1'b0;
+        wait_idle(3000);
+        if (misses_received - walks_before != TRACKERS + 1)
+            fail($sformatf("nine keys took %0d walks around a release", misses_received - walks_before));
+    endtask
+
+    task automatic run_traces();
+        walker_latency_low  = 2;
+        walker_latency_high = 12;
+        walker_capacity     = 15;
+        trace_set           = 3;
+
+        for (int fill_offset = -2; fill_offset <= 4; fill_offset++)
+            for (int command_offset = 0; command_offset <= 3; command_offset++)
+                trace_stale_write(1'b1, fill_offset, command_offset);
+        for (int fill_offset = -3; fill_offset <= 6; fill_offset++)
+            trace_stale_write(1'b0, fill_offset, 0);
+        for (int command_offset = 1; command_offset <= 6; command_offset++) begin
+            trace_sent_back(2'd0, command_offset);
+            trace_sent_back(2'd2, command_offset);
+        end
+        for (int command_offset = 0; command_offset <= 2; command_offset++)
+            trace_requeue_hold(command_offset);
+        for (int gap = 0; gap <= 4; gap++)
+            trace_two_misses(gap);
+        for (int request_offset = -2; request_offset <= 3; request_offset++)
+            trace_fault_reopen(request_offset);
+        for (int request_offset = -4; request_offset <= 6; request_offset++)
+            trace_wake_up(request_offset);
+        trace_old_fill();
+        final_checks("traces");
+    endtask
+
+    // ---------------------------------------------------------------------
     // Run selection
     // ---------------------------------------------------------------------
     task automatic run_test();
@@ -2371,6 +2696,7 @@ module s2tlb_tb;
             "reset_ring":   begin run_limit = 14000; run_reset_ring();   end
             "review":       begin run_limit = 30000; run_review();       end
             "random":       begin run_limit = 24000; run_random();       end
+            "traces":       begin run_limit = 60000; run_traces();       end
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
     endtask
@@ -2456,14 +2782,20 @@ module s2tlb_tb;
         link_up             = 1'b0;
         stray_fill_request  = 1'b0;
         stray_fill_id       = 0;
-        for (int id = 0; id < 8; id++)
+        for (int id = 0; id < 8; id++) begin
             open_since_rise[id] = 1'b0;
+            open_key[id]        = '0;
+        end
+        walker_replay_old   = 1'b0;
+        fill_check_expected = 1'b0;
+        fill_check_fired    = 0;
 
         command_pending      = 1'b0;
         command_current      = '0;
         command_open         = 1'b0;
         command_accept_stamp = 0;
         commands_done        = 0;
+        commands_accepted    = 0;
         command_bound        = 0;
         command_ready_all    = 1'b0;
         done_last            = 1'b0;
