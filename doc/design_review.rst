@@ -71,7 +71,8 @@ and their coverage are listed in the following table.
        makes the lookup miss.
      - bench run test=misses, whose walker holds fills until nine keys are
        outstanding while the ninth is requested again, and test=review, plus
-       the pipeline model's variant without forwarding of the allocation
+       the pipeline model's variant without forwarding of the allocation,
+       whose trace bench run test=traces replays
    * - R4
      - With a walk outstanding at command acceptance, inv_done waits for the
        walker, about 600 cycles in the worked case, past the 512-cycle sweep
@@ -168,7 +169,8 @@ and their coverage are listed in the following table.
        link rises again.
      - bench run test=reset_core, whose walker model obeys the rule and whose
        assertion flags a fill for an id with no miss sent since the link rose,
-       plus the protocol models' variant without the walker cancel
+       plus the protocol models' variant without the walker cancel, whose
+       trace bench run test=traces replays
    * - S3
      - Requests sent back by a stale tracker go straight to the miss path.
        One can take a new tracker for a key that another request has filled
@@ -177,7 +179,8 @@ and their coverage are listed in the following table.
      - Requests sent back by a stale tracker get a retry pass, a normal array
        lookup followed by the tracker check.
      - bench run test=invalidate and test=review, plus the protocol models'
-       variant without the retry through the array
+       variant without the retry through the array, whose trace bench run
+       test=traces replays
    * - S4
      - Back-to-back invalidations keep marking the trackers of re-walked
        requests stale. Those requests keep their slots and trackers, so first
@@ -187,7 +190,8 @@ and their coverage are listed in the following table.
        low after the current inv_done until that request's verdict has entered
        the verdict queue.
      - bench run test=invalidate, with commands offered back to back, plus
-       the protocol models' variant without the requeue hold
+       the protocol models' variant without the requeue hold, whose trace
+       bench run test=traces replays
    * - S5
      - A second ring request to the node during a register access has no
        defined outcome. It may overwrite the address and data that the bridge

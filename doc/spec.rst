@@ -473,29 +473,29 @@ messages between the block, its clients, the walker and the command source,
 and the other holds the lookup pipeline cycle by cycle. Their sizes, properties
 and omissions are given in s2tlb protocol models, sections Models and Left out.
 With the rules of this specification every property holds. The findings and
-the rules that answer them are listed in the following table, and each
-counterexample is a directed case of the bench run named.
+the rules that answer them are listed in the following table. Each
+counterexample is replayed by bench run test=traces with its edges swept.
 
-=============================================  ======================  ==============
-Counterexample when the rule is off            Rule                    Bench run
-=============================================  ======================  ==============
-A request sent back by a stale tracker takes   `Retry passes`_         test=invalidate
+=============================================  ======================
+Counterexample when the rule is off            Rule
+=============================================  ======================
+A request sent back by a stale tracker takes   `Retry passes`_
 a new tracker for a key that is already
 cached, so the key ends in two ways.
-Back-to-back op 2 commands send one request    requeue hold            test=invalidate
+Back-to-back op 2 commands send one request    requeue hold
 back without end.                              (`Invalidation`_)
-A fill from before a core reset answers a      walker cancel           test=reset_core
+A fill from before a core reset answers a      walker cancel
 new miss with another key's translation.       (`Misses and the
                                                walker link`_)
-Two back-to-back misses of one key take two    miss check case 2       test=misses
+Two back-to-back misses of one key take two    miss check case 2
 trackers.
-A tracker released before its fill write has   release rule            test=misses
+A tracker released before its fill write has   release rule
 passed E3 is taken again for the same key,     (`Fills`_)
 which is then written twice.
-A fill write issued just before its tracker    miss check case 3       test=invalidate
+A fill write issued just before its tracker    miss check case 3
 goes stale still lands, and a lookup that
 read the set before it walks the key again.
-=============================================  ======================  ==============
+=============================================  ======================
 
 The property "at most one non-stale tracker per key" fails by design, because
 a tracker closed by a walk fault is not stale and a retry of its key takes a
