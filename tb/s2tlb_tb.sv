@@ -1571,6 +1571,10 @@ module s2tlb_tb;
         walker_capacity     = 15;
         for (int set = 0; set < SETS; set++)
             keys.push_back(key_for_set(set, 11'(1000 + set % 7), 8'd140, 30'h20_0000 + 30'(set << 10)));
+
+        // every key in way 0 of an empty set
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(1000);
         foreach (keys[index])
             void'(issue(keys[index]));
         wait_idle(6000);
