@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=review",
-      "+test=random"
+      "+test=random",
+      "+test=traces"
     ]
   },
   "spec": "doc/spec.rst",
