@@ -516,8 +516,8 @@ The models fixed the following same-edge rules, which the design follows.
 5. With the requeue hold, a request is sent back by a stale tracker at most
    once, which bounds the delay of a re-walked request.
 
-The models differ from the design in four points that were judged safe but
-not run. The pipeline model sends misses lowest id first and the message model
+The models differ from the design in four points, which the models do not
+check. The pipeline model sends misses lowest id first and the message model
 in any order, while the design serves them round robin. In the models a stale
 tracker that has not sent its miss still sends it, while the design releases
 it at once. The models answer the late fill write of the last table row by
