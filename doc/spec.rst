@@ -598,8 +598,9 @@ Resets
 ------
 
 Both resets are active low. Each is asserted asynchronously and released
-through a two-flop synchronizer in its own domain, whose flip-flops are the
-only ones with an asynchronous reset. All other flip-flops have a synchronous
+through a two-flop synchronizer in its own domain. These synchronizers, and the
+two that follow the core reset to make mis_link_up, hold the only flip-flops
+with an asynchronous reset. All other flip-flops have a synchronous
 reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
 Counting the rising edges of a clock after its reset pin rises, the logic of
 that domain is in reset through the second edge and works from the third (one
