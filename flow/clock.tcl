@@ -52,6 +52,7 @@ puts "clock: $port_buffered input ports buffered"
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew    30
+set clock_max_slew    50
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -126,7 +127,9 @@ foreach net [$block getNets] {
 }
 
 # Each SRAM takes the leaf whose driver lies nearest its clock pin, and each
-# leaf takes at most one SRAM.
+# leaf takes at most one SRAM. The SRAM pin adds 25 fF, about as much as the
+# flops of a leaf, so that leaf's driver is made the strongest tree buffer.
+set ram_leaf_buffer [[ord::get_db] findMaster $clock_root_buffer]
 set taken {}
 foreach {iterm root} $ram_clocks {
     set pin [$iterm getBBox]
@@ -149,13 +152,14 @@ foreach {iterm root} $ram_clocks {
     }
     dict set taken $best 1
     $iterm connect $best
+    [[$best getFirstOutput] getInst] swapMaster $ram_leaf_buffer
     puts [format "clock: %s on %s of %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [$best getName] $root \
         [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 
 estimate_parasitics -placement
-balance_clock_tree $clock_max_skew
+balance_clock_tree $clock_max_skew $clock_max_slew
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
