@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Tree balance after the SRAM clock pins join the register leaves
-proc balance_clock_tree {max_skew} {
-    repair_clock_tree -max_skew $max_skew
+proc balance_clock_tree {max_skew max_slew} {
+    repair_clock_tree -max_skew $max_skew -max_slew $max_slew
 }
 
 # Buffer trees on ports held by case analysis (scan_en), which repair skips
