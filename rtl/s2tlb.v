@@ -136,8 +136,7 @@ module s2tlb #(
     wire [WAYS-1:0]  multi_clear_mask;
 
     // ways
-    wire [WAYS-1:0]    uncorrectable_e2;
-    wire [WAYS-1:0]    sweep_match;
+    wire [WAYS-1:0]    way_clear;
     wire [WAYS-1:0]    hit;
     wire [WAYS-1:0]    corrected_tag;
     wire [WAYS-1:0]    corrected_data;
@@ -349,10 +348,8 @@ module s2tlb #(
         .fill_way          (e1_way),
         .fill_flip         (e1_inject),
         .pass_read_e2      (e2_read),
-        .pass_sweep_e2     (e2_sweep),
         .pass_set_e2       (e2_set),
-        .uncorrectable_e2  (uncorrectable_e2),
-        .sweep_match       (sweep_match),
+        .way_clear_e3      (way_clear),
         .multi_clear_valid (multi_clear_valid),
         .multi_clear_set   (multi_clear_set),
         .multi_clear_mask  (multi_clear_mask)
@@ -370,15 +367,18 @@ module s2tlb #(
                 .data_write            (data_write[way]),
                 .tag_write_word        (tag_write_word),
                 .data_write_word       (data_write_word),
+                .read_e2               (e2_read),
+                .sweep_e2              (e2_sweep),
                 .key_e2                (e2_key),
                 .valid_e2              (valid_e2[way]),
+                .command_load          (command_accepted),
+                .scan_en               (scan_en),
                 .command_op            (command_op),
                 .command_vmid          (command_vmid),
                 .command_sid           (command_sid),
                 .command_first         (command_first),
                 .command_last          (command_last),
-                .uncorrectable_e2      (uncorrectable_e2[way]),
-                .sweep_match           (sweep_match[way]),
+                .clear_e3              (way_clear[way]),
                 .hit_e3                (hit[way]),
                 .corrected_tag_e3      (corrected_tag[way]),
                 .corrected_data_e3     (corrected_data[way]),

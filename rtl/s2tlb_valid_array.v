@@ -23,12 +23,10 @@ module s2tlb_valid_array #(
     input  wire [WAYS-1:0] fill_way,
     input  wire            fill_flip,
 
-    // pass at E2, registered at E3 and cleared at E4
+    // pass clears, registered at E3 and applied at E4
     input  wire            pass_read_e2,
-    input  wire            pass_sweep_e2,
     input  wire [7:0]      pass_set_e2,
-    input  wire [WAYS-1:0] uncorrectable_e2,
-    input  wire [WAYS-1:0] sweep_match,
+    input  wire [WAYS-1:0] way_clear_e3,
 
     // multi-hit registered at E4, cleared at E5
     input  wire            multi_clear_valid,
@@ -39,32 +37,27 @@ module s2tlb_valid_array #(
     localparam WIDTH = WAYS + 1;
 
     // -------------------------------------------------------------------------
-    // Clears from the pass at E2
+    // Clears of a pass
     // -------------------------------------------------------------------------
 
-    // A parity error clears the whole set. Otherwise the pass drops its
-    // uncorrectable ways and, in a sweep, the ways that match the command.
-    wire [WAYS-1:0] pass_mask = {WAYS{parity_error_e2}}
-                              | uncorrectable_e2
-                              | ({WAYS{pass_sweep_e2}} & sweep_match);
-
-    // Registered at E3, so that the sweep compare and the set update are in
-    // different cycles.
-    reg             pass_clear_valid;
+    // A parity error clears the whole set. Otherwise each way has registered
+    // its own clear (uncorrectable, or matching the sweep command).
+    reg             parity_clear;
     reg  [7:0]      pass_clear_set;
-    reg  [WAYS-1:0] pass_clear_mask;
 
     always @(posedge clk) begin
         if (!rst_n)
-            pass_clear_valid <= 1'b0;
+            parity_clear <= 1'b0;
         else
-            pass_clear_valid <= pass_read_e2 & (|pass_mask);
+            parity_clear <= pass_read_e2 & parity_error_e2;
     end
 
     always @(posedge clk) begin
-        pass_clear_set  <= pass_set_e2;
-        pass_clear_mask <= pass_mask;
+        pass_clear_set <= pass_set_e2;
     end
+
+    wire            pass_clear_valid = parity_clear | (|way_clear_e3);
+    wire [WAYS-1:0] pass_clear_mask  = {WAYS{parity_clear}} | way_clear_e3;
 
     // -------------------------------------------------------------------------
     // Storage, 16 groups of 16 sets
