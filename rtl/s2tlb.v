@@ -120,6 +120,7 @@ module s2tlb #(
     wire             e2_sweep;
     wire [7:0]       e2_set;
     wire [48:0]      e2_key;
+    wire [10:0]      e2_stage_one;
     wire [2:0]       e2_tracker;
     wire [2:0]       e3_kind;
     wire [3:0]       e3_slot;
@@ -144,7 +145,7 @@ module s2tlb #(
     wire [WAYS-1:0]    uncorrectable_data;
     wire [WAYS*7-1:0]  syndrome_tag;
     wire [WAYS*7-1:0]  syndrome_data;
-    wire [WAYS*43-1:0] way_data;
+    wire [WAYS*43-1:0] way_verdicts;
 
     // outcome at E4
     wire             outcome_valid;
@@ -320,6 +321,7 @@ module s2tlb #(
         .e2_sweep          (e2_sweep),
         .e2_set            (e2_set),
         .e2_key            (e2_key),
+        .e2_stage_one      (e2_stage_one),
         .e2_tracker        (e2_tracker),
         .e3_kind           (e3_kind),
         .e3_slot           (e3_slot),
@@ -370,6 +372,7 @@ module s2tlb #(
                 .read_e2               (e2_read),
                 .sweep_e2              (e2_sweep),
                 .key_e2                (e2_key),
+                .stage_one_e2          (e2_stage_one),
                 .valid_e2              (valid_e2[way]),
                 .command_load          (command_accepted),
                 .scan_en               (scan_en),
@@ -386,7 +389,7 @@ module s2tlb #(
                 .uncorrectable_data_e3 (uncorrectable_data[way]),
                 .syndrome_tag_e3       (syndrome_tag[7*way +: 7]),
                 .syndrome_data_e3      (syndrome_data[7*way +: 7]),
-                .data_e3               (way_data[43*way +: 43])
+                .verdict_e3            (way_verdicts[43*way +: 43])
             );
         end
     endgenerate
@@ -415,7 +418,7 @@ module s2tlb #(
         .uncorrectable_data      (uncorrectable_data),
         .syndrome_tag            (syndrome_tag),
         .syndrome_data           (syndrome_data),
-        .way_data                (way_data),
+        .way_verdicts            (way_verdicts),
         .outcome_valid           (outcome_valid),
         .outcome_slot            (outcome_slot),
         .outcome_push            (outcome_push),

@@ -27,7 +27,7 @@ module s2tlb_select #(
     input  wire [WAYS-1:0]    uncorrectable_data,
     input  wire [WAYS*7-1:0]  syndrome_tag,
     input  wire [WAYS*7-1:0]  syndrome_data,
-    input  wire [WAYS*43-1:0] way_data,
+    input  wire [WAYS*43-1:0] way_verdicts,
 
     // outcome for the slots and trackers
     output wire              outcome_valid,
@@ -131,36 +131,44 @@ module s2tlb_select #(
     end
 
     // -------------------------------------------------------------------------
-    // Way select and combine
+    // Way select and replay combine
     // -------------------------------------------------------------------------
 
-    reg [42:0] hit_data;
+    // Every way has already combined its entry and zeroed its word unless a
+    // lookup or retry hit it, so the select is an OR of the ways.
+    reg [42:0] hit_verdict;
 
     always @* begin
-        hit_data = 43'd0;
+        hit_verdict = 43'd0;
         for (way = 0; way < WAYS; way = way + 1)
-            hit_data = hit_data | (way_data[43*way +: 43] & {43{hit[way]}});
+            hit_verdict = hit_verdict | way_verdicts[43*way +: 43];
     end
 
     // fault_kind 1 is an ownership entry, 2 a stream entry
-    wire [4:0]  hit_fault    = {hit_data[42] | hit_data[41], 3'b000, hit_data[42] & ~hit_data[41]};
-    wire [4:0]  fault        = is_replay ? replay_result[45:41] : hit_fault;
-    wire [29:0] s2_page      = is_replay ? replay_result[29:0]  : hit_data[29:0];
-    wire [2:0]  s2_perm      = is_replay ? replay_result[32:30] : hit_data[32:30];
-    wire [7:0]  s2_attr      = is_replay ? replay_result[40:33] : hit_data[40:33];
+    wire [4:0]  hit_fault       = {hit_verdict[42] | hit_verdict[41], 3'b000, hit_verdict[42] & ~hit_verdict[41]};
 
-    wire [2:0]  s1_perm      = e3_stage_one[2:0];
-    wire [7:0]  s1_attr      = e3_stage_one[10:3];
-    wire [9:0]  tag          = e3_stage_one[20:11];
+    wire [2:0]  s1_perm         = e3_stage_one[2:0];
+    wire [7:0]  s1_attr         = e3_stage_one[10:3];
+    wire [9:0]  tag             = e3_stage_one[20:11];
 
-    wire [2:0]  memory_type  = (s1_attr[2:0] < s2_attr[2:0]) ? s1_attr[2:0] : s2_attr[2:0];
-    wire [7:0]  attr         = {s1_attr[7] | s2_attr[7],
-                                s1_attr[6] & s2_attr[6],
-                                s1_attr[5] & s2_attr[5],
-                                s1_attr[4] | s2_attr[4],
-                                s1_attr[3] | s2_attr[3],
-                                memory_type};
-    wire        clean        = (fault == 5'd0);
+    wire [29:0] replay_page     = replay_result[29:0];
+    wire [2:0]  replay_perm     = replay_result[32:30];
+    wire [7:0]  replay_attr     = replay_result[40:33];
+    wire [4:0]  replay_fault    = replay_result[45:41] & {5{is_replay}};
+    wire        replay_clean    = is_replay & (replay_result[45:41] == 5'd0);
+
+    wire [2:0]  replay_type     = (s1_attr[2:0] < replay_attr[2:0]) ? s1_attr[2:0] : replay_attr[2:0];
+    wire [7:0]  replay_combined = {s1_attr[7] | replay_attr[7],
+                                   s1_attr[6] & replay_attr[6],
+                                   s1_attr[5] & replay_attr[5],
+                                   s1_attr[4] | replay_attr[4],
+                                   s1_attr[3] | replay_attr[3],
+                                   replay_type};
+
+    wire [29:0] page            = hit_verdict[29:0]  | (replay_page & {30{replay_clean}});
+    wire [2:0]  perm            = hit_verdict[32:30] | (s1_perm & replay_perm & {3{replay_clean}});
+    wire [7:0]  attr            = hit_verdict[40:33] | (replay_combined & {8{replay_clean}});
+    wire [4:0]  fault           = hit_fault | replay_fault;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -170,11 +178,7 @@ module s2tlb_select #(
     end
 
     always @(posedge clk) begin
-        push_data <= {tag,
-                      fault,
-                      attr & {8{clean}},
-                      s1_perm & s2_perm & {3{clean}},
-                      s2_page & {30{clean}}};
+        push_data <= {tag, fault, attr, perm, page};
     end
 
     // -------------------------------------------------------------------------
@@ -194,7 +198,7 @@ module s2tlb_select #(
         end else begin
             event_hit               <= single_hit;
             event_miss              <= is_lookup & ~single_hit;
-            event_fault_hit         <= single_hit & (hit_data[42] | hit_data[41]);
+            event_fault_hit         <= single_hit & (hit_verdict[42] | hit_verdict[41]);
             event_ecc_corrected     <= is_read & corrected_any;
             event_ecc_uncorrectable <= is_read & uncorrectable_any;
         end

@@ -59,6 +59,7 @@ module s2tlb_slot_arbiter #(
     output wire            e2_sweep,
     output reg  [7:0]      e2_set,
     output wire [48:0]     e2_key,
+    output wire [10:0]     e2_stage_one,
     output reg  [2:0]      e2_tracker,
 
     // passes at E3
@@ -210,10 +211,11 @@ module s2tlb_slot_arbiter #(
         e2_last    <= e1_last;
     end
 
-    assign e1_write = (e1_kind == KIND_WRITE);
-    assign e2_read  = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_SWEEP);
-    assign e2_sweep = (e2_kind == KIND_SWEEP);
-    assign e2_key   = e2_request[48:0];
+    assign e1_write     = (e1_kind == KIND_WRITE);
+    assign e2_read      = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_SWEEP);
+    assign e2_sweep     = (e2_kind == KIND_SWEEP);
+    assign e2_key       = e2_request[48:0];
+    assign e2_stage_one = e2_request[59:49];
 
     // E3
     always @(posedge clk) begin

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// s2tlb_way.v  One cache way: macros, decode, compare and sweep match
+// s2tlb_way.v  One cache way: macros, decode, compare and combine
 // -----------------------------------------------------------------------------
 module s2tlb_way (
     input  wire        clk,
@@ -17,6 +17,7 @@ module s2tlb_way (
     input  wire        read_e2,
     input  wire        sweep_e2,
     input  wire [48:0] key_e2,
+    input  wire [10:0] stage_one_e2,
     input  wire        valid_e2,
 
     // invalidation command
@@ -37,7 +38,7 @@ module s2tlb_way (
     output reg         uncorrectable_data_e3,
     output reg  [6:0]  syndrome_tag_e3,
     output reg  [6:0]  syndrome_data_e3,
-    output reg  [42:0] data_e3
+    output wire [42:0] verdict_e3
 );
 
     // -------------------------------------------------------------------------
@@ -121,16 +122,47 @@ module s2tlb_way (
     wire        uncorrectable = uncorrectable_tag_e2 | uncorrectable_data_e2;
     wire        key_equal     = (stored_key_e2 == key_e2);
 
+    // Each way combines its own entry with the stage-one fields, so that the
+    // select after the wire from the far column pair is only an OR of the
+    // ways. A fault entry keeps its kind and zeroes the rest.
+    wire        search      = read_e2 & ~sweep_e2;
+    wire        clean       = (data_e2[42:41] == 2'd0);
+
+    wire [2:0]  s1_perm     = stage_one_e2[2:0];
+    wire [7:0]  s1_attr     = stage_one_e2[10:3];
+    wire [29:0] s2_page     = data_e2[29:0];
+    wire [2:0]  s2_perm     = data_e2[32:30];
+    wire [7:0]  s2_attr     = data_e2[40:33];
+
+    wire [2:0]  memory_type = (s1_attr[2:0] < s2_attr[2:0]) ? s1_attr[2:0] : s2_attr[2:0];
+    wire [7:0]  attr        = {s1_attr[7] | s2_attr[7],
+                               s1_attr[6] & s2_attr[6],
+                               s1_attr[5] & s2_attr[5],
+                               s1_attr[4] | s2_attr[4],
+                               s1_attr[3] | s2_attr[3],
+                               memory_type};
+
+    reg  [42:0] combined_e3;
+
+    // hit_e3 is qualified by a lookup or retry, so that no other pass drives
+    // the select.
     always @(posedge clk) begin
-        hit_e3                <= valid_e2 & ~uncorrectable & key_equal;
+        hit_e3                <= search & valid_e2 & ~uncorrectable & key_equal;
         corrected_tag_e3      <= valid_e2 & corrected_tag_e2;
         corrected_data_e3     <= valid_e2 & corrected_data_e2;
         uncorrectable_tag_e3  <= valid_e2 & uncorrectable_tag_e2;
         uncorrectable_data_e3 <= valid_e2 & uncorrectable_data_e2;
         syndrome_tag_e3       <= syndrome_tag_e2;
         syndrome_data_e3      <= syndrome_data_e2;
-        data_e3               <= data_e2;
+        combined_e3           <= {data_e2[42:41],
+                                  attr & {8{clean}},
+                                  s1_perm & s2_perm & {3{clean}},
+                                  s2_page & {30{clean}}};
     end
+
+    // The hit gates the word after the flops, so that the key compare stays
+    // off the 43 data flops and only the hitting way drives the select.
+    assign verdict_e3 = combined_e3 & {43{hit_e3}};
 
     // -------------------------------------------------------------------------
     // Sweep match
