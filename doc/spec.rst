@@ -707,8 +707,12 @@ Clock tree
 The clk tree is built from the west edge pin. Port budgets are counted from the
 mean clock arrival at the block's registers, and the port flip-flops must clock
 within the port skew window of 30 ps around that mean, so they get no early
-branch. The ring_clk tree is small and stays in the south band. Clock gates sit
-beside the registers they drive.
+branch. The tree is built from LVT buffers, because the 5% derate applies to
+the whole insertion delay on both sides of every port path, and the west edge
+leaves only 311 ps. Each SRAM clock pin is hung on the nearest register leaf of
+its clock, with the strongest leaf buffer there, so that the macros are
+clocked with the flip-flops around them. The ring_clk tree is small and stays
+in the south band. Clock gates sit beside the registers they drive.
 
 Power grid
 ----------
