@@ -127,8 +127,9 @@ foreach net [$block getNets] {
 }
 
 # Each SRAM takes the leaf whose driver lies nearest its clock pin, and each
-# leaf takes at most one SRAM. The SRAM pin adds 25 fF, about as much as the
-# flops of a leaf, so that leaf's driver is made the strongest tree buffer.
+# leaf takes at most one SRAM. The SRAM pin adds 25 fF, two thirds of what the
+# flops of a leaf present, so that leaf's driver becomes the strongest tree
+# buffer.
 set ram_leaf_buffer [[ord::get_db] findMaster $clock_root_buffer]
 set taken {}
 foreach {iterm root} $ram_clocks {

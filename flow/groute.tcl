@@ -8,7 +8,6 @@ load_design $::env(STAGE_IN)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-set block  [ord::get_db_block]
 set report $::env(STAGE_OUT)
 file mkdir $report
 
