@@ -2,8 +2,7 @@
 // s2tlb_reset_sync.v  Reset synchronizer with scan bypass
 // -----------------------------------------------------------------------------
 // Assertion is asynchronous and release takes two clock edges. These are the
-// only flops with an asynchronous clear, so they stay off the scan chains and
-// scan_mode hands the raw pin to the logic instead.
+// only flops with an asynchronous clear, so they stay off the scan chains.
 module s2tlb_reset_sync (
     input  wire clk,
     input  wire rst_n_in,
@@ -24,6 +23,11 @@ module s2tlb_reset_sync (
         end
     end
 
-    assign rst_n_out = scan_mode ? rst_n_in : stage2;
+    // In scan mode the pin asserts the reset at once, and release still waits
+    // for the two flops. The pin is gated by scan_mode alone, so that
+    // scan_mode = 0 removes every timing arc from the pin to the reset logic.
+    // A multiplexer is built with a consensus term of the pin and stage2,
+    // which that constant does not block.
+    assign rst_n_out = stage2 & (rst_n_in | ~scan_mode);
 
 endmodule
