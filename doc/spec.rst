@@ -639,9 +639,14 @@ is given in the interface specification, section Requests that meet.
 Scan
 ====
 
-Every flip-flop is on a scan chain except the reset synchronizers. In shift
-mode scan_mode selects the raw reset pins in place of the synchronizer outputs,
-so that the tester controls the resets. There are 8 chains, scan_in[i] to
+Every flip-flop is on a scan chain except the reset synchronizers. With
+scan_mode high a reset pin asserts its reset at once, without a clock edge,
+so that the tester controls the resets. The release still passes the two
+synchronizer flip-flops, and the logic leaves reset as in func mode, so the
+tester must hold a reset pin high for two edges of its clock before it relies
+on the logic being out of reset. A plain bypass multiplexer was avoided
+because synthesis built it with a consensus term that scan_mode does not
+block, which left the raw pin in the reset tree in func mode. There are 8 chains, scan_in[i] to
 scan_out[i], each of at most 2,000 flip-flops and planned at 1,300 or fewer to
 leave room for the ECO. Chains 0 to 6 hold the clk domain and chain 7 holds the
 ring domain, so no chain mixes clocks. The chains are stitched by the layout flow in placement
