@@ -16,9 +16,7 @@ Ports
 The s2tlb block has four edges, and every port belongs to one edge and one
 clock. The budget of a port is the share of its clock period taken outside the
 block, for inputs and outputs alike. The port name prefixes are fixed, because
-the sign-off limits match on them. Every output comes from a flip-flop, except
-the fall of mis_link_up, which follows the assertion of rst_n without waiting
-for a clock edge.
+the sign-off limits match on them. Every output comes from a flip-flop.
 
 The west edge carries the lookups and verdicts.
 

@@ -186,8 +186,8 @@ there are fewer credits than waiting trackers. At most one miss leaves per
 cycle.
 
 mis_link_up comes from a flip-flop. It is low while the core is in reset, rises
-four cycles after the core leaves reset, and falls as soon as rst_n is
-asserted, without waiting for a clock edge. The credit count is zero while it
+four cycles after the core leaves reset, and falls at the first edge in reset,
+with the other outputs of the core domain. The credit count is zero while it
 is low. The walker grants credits only while mis_link_up is high. When
 mis_link_up falls, the walker forgets its grants and cancels every walk it has
 accepted, including walks in progress, and it never sends their fills after the
@@ -598,13 +598,18 @@ Resets
 ------
 
 Both resets are active low. Each is asserted asynchronously and released
-through a two-flop synchronizer in its own domain. These synchronizers, and the
-two that follow the core reset to make mis_link_up, hold the only flip-flops
-with an asynchronous reset. All other flip-flops have a synchronous
-reset or none, because the ASAP7 scan flip-flop has no asynchronous reset.
-Counting the rising edges of a clock after its reset pin rises, the logic of
-that domain is in reset through the second edge and works from the third (one
-edge later when the pin rises close to an edge).
+through a two-flop synchronizer in its own domain. The reset pin clears the
+first synchronizer flip-flop at once, without a clock, so that a reset pulse is
+never missed. The second flip-flop passes the reset on at the next edge, and the
+logic of the domain takes it at the edge after, the first edge in reset. The
+raw pin therefore reaches nothing but the first flip-flop of its synchronizer.
+The two first flip-flops are the only flip-flops with an asynchronous reset.
+All other flip-flops have a synchronous reset or none, because the ASAP7 scan
+flip-flop has no asynchronous reset. Counting the rising edges of a clock after
+its reset pin falls, the second edge is the first edge in reset (the third
+when the pin falls close to an edge). Counting after the pin rises, the logic
+of that domain is in reset through the second edge and works from the third
+(one edge later when the pin rises close to an edge).
 
 No port accepts a transfer while the logic behind it is in reset. At a clock
 edge in reset no transfer takes place on any port of that domain, whatever its
@@ -616,8 +621,8 @@ Reset          Effect
 =============  ===============================================================
 rst_n alone    Clears the valid bits, trackers, request slots, verdict queue,
                credits, sweep and the core registers (CTRL, ERRLOG, INJECT
-               and the counters take their reset values). mis_link_up falls at
-               once. From the first edge in reset, req_ready, inv_ready,
+               and the counters take their reset values). From the first edge
+               in reset, mis_link_up, req_ready, inv_ready,
                vrd_valid, mis_valid and inv_done are low, and fills and
                credits are ignored. Requests held in the block and a command
                in progress are lost and get no verdict or inv_done. The ring

@@ -469,7 +469,6 @@ module s2tlb #(
     s2tlb_trackers u_trackers (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
-        .scan_mode             (scan_mode),
         .scan_en               (scan_en),
         .mis_valid             (mis_valid),
         .mis_data              (mis_data),

@@ -1,8 +1,9 @@
 // -----------------------------------------------------------------------------
 // s2tlb_reset_sync.v  Reset synchronizer with scan bypass
 // -----------------------------------------------------------------------------
-// Assertion is asynchronous and release takes two clock edges. These are the
-// only flops with an asynchronous clear, so they stay off the scan chains.
+// The pin clears only the first flop, without a clock. The logic takes the
+// reset at the next edge, so the raw pin reaches nothing but this chain, and
+// release takes two edges. These flops stay off the scan chains.
 module s2tlb_reset_sync (
     input  wire clk,
     input  wire rst_n_in,
@@ -14,13 +15,14 @@ module s2tlb_reset_sync (
     reg stage2;
 
     always @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
+        if (!rst_n_in)
             stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
+        else
             stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    end
+
+    always @(posedge clk) begin
+        stage2 <= stage1;
     end
 
     // In scan mode the pin asserts the reset at once, and release still waits

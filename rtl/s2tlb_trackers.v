@@ -4,7 +4,6 @@
 module s2tlb_trackers (
     input  wire             clk,
     input  wire             rst_n,
-    input  wire             scan_mode,
     input  wire             scan_en,
 
     // walker link
@@ -58,24 +57,18 @@ module s2tlb_trackers (
     // Link up
     // -------------------------------------------------------------------------
 
-    // Two more reset synchronizer stages after the core reset give a link that
-    // rises four edges after the core leaves reset and falls asynchronously
-    // with rst_n, without waiting for a clock edge.
-    wire link_stage;
+    // The link rises on the fourth edge out of reset and falls at the first
+    // edge in reset, like every other output of the domain.
+    reg [3:0] link_delay;
 
-    s2tlb_reset_sync u_link_first (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (link_stage)
-    );
+    always @(posedge clk) begin
+        if (!rst_n)
+            link_delay <= 4'b0000;
+        else
+            link_delay <= {link_delay[2:0], 1'b1};
+    end
 
-    s2tlb_reset_sync u_link_second (
-        .clk       (clk),
-        .rst_n_in  (link_stage),
-        .scan_mode (scan_mode),
-        .rst_n_out (mis_link_up)
-    );
+    assign mis_link_up = link_delay[3];
 
     // -------------------------------------------------------------------------
     // Miss check
