@@ -23,9 +23,12 @@ proc is_signal_iterm {iterm} {
 # Swap after the floorplan
 # ------------------------------------------------------------------------------
 
-# Every flop becomes its scan twin under the same name. The reset synchronizers
-# (the only flops with an asynchronous clear) stay as they are, since scan_mode
-# bypasses them and no scan flop has a clear.
+# Every flop becomes its scan twin under the same name, except the flops of
+# the two reset synchronizers. Their first flop has an asynchronous clear, which
+# no scan flop has, and the second stays beside it off the chains, so that
+# shifting never moves a reset.
+set ::reset_sync_flops {u_core_reset.stage* u_ring_reset.stage*}
+
 proc scan_swap {} {
     set block      [ord::get_db_block]
     set db         [ord::get_db]
@@ -38,12 +41,18 @@ proc scan_swap {} {
         if {![string match DFF* $master_name]} {
             continue
         }
+        set reset_sync 0
+        foreach pattern $::reset_sync_flops {
+            if {[string match $pattern [$inst getName]]} {
+                set reset_sync 1
+            }
+        }
+        if {$reset_sync} {
+            lappend kept [$inst getName]
+            continue
+        }
         set twin [scan_twin $master_name]
         if {$twin eq ""} {
-            if {[string match DFFASRHQN* $master_name]} {
-                lappend kept [$inst getName]
-                continue
-            }
             error "scan: [$inst getName] ($master_name) has no scan twin"
         }
 
