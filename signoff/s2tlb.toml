@@ -4,10 +4,14 @@
 include = "signoff/s2tlb.limits.toml"
 design  = "design.json"
 
+# A layout built in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/s2tlb.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+synth = "$build/synth/s2tlb.v"
+def   = "$build/pnr/final.def"
+gds   = "$build/pnr/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -101,7 +105,7 @@ reason = "each reset is asserted asynchronously and released through its own two
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
-reason = "scan_mode hands the raw reset pins to the logic, and the tester moves them only while the clocks stand still"
+reason = "in shift mode a reset pin asserts the logic's reset through scan_mode's gate without a clock, and the tester moves it only while the clocks stand still"
 
 [[crossing]]
 scheme   = "synchroniser"
