@@ -167,6 +167,14 @@ scan_stitch $report/scan_chains.tsv
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# A few short paths leave placement with wires several times their direct
+# distance, through buffers in the empty bands beside the array. Setup repair
+# here sizes them back, so that the placed figures show the design, not the
+# placer's spread.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement
 
