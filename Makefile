@@ -78,9 +78,11 @@ include $(sort $(wildcard tools/*.mk))
 # ------------------------------------------------------------------------------
 # A stage whose rules are not included yet has no rule for its result, so make
 # stops there.
+.DEFAULT_GOAL := all
+
 .PHONY: all synth floorplan place cts route finish model bench eqcheck signoff ci clean
 
-all: place
+all: finish
 
 synth: $(SYNTH_NETLIST)
 
@@ -101,8 +103,19 @@ bench: bench-rtl
 
 eqcheck: eqcheck-placed
 
+# The project's own checks run after sign-off, also when it fails, so that one
+# run shows every miss.
 signoff: finish
-	signoff run -j $(THREADS) $(SIGNOFF)
+	status=0; signoff run -j $(THREADS) $(SIGNOFF) || status=$$?; \
+	$(MAKE) THREADS=$(THREADS) own-checks || status=1; \
+	exit $$status
+
+# Targets that sign-off does not measure, on the final layout
+.PHONY: own-checks
+own-checks: finish check-floorplan scan-shift reset-sim clock-report
+	python3 scripts/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef $(FINAL_DEF)
+	python3 scripts/utilization.py --lef-dir $(PLATFORM_DIR)/lef $(FINAL_DEF)
+	python3 scripts/chain_lengths.py $(SCAN_CHAINS)
 
 ci:
 	bash .ci/run
