@@ -31,12 +31,8 @@ set opens      [wiring_faults]
 
 write_stage $report
 
-# Taps and fillers have no Liberty view, so the netlist leaves them out
-set physical {}
-foreach master [concat $tap_master $decap_cells $fill_cells] {
-    lappend physical $master
-}
-write_verilog -remove_cells $physical $report/$design_name.v
+# Taps, decaps and fillers have no Liberty view, so the netlist leaves them out
+write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] $report/$design_name.v
 
 # ------------------------------------------------------------------------------
 # Reports on extracted wires
