@@ -36,6 +36,7 @@ module s2tlb_tb;
     logic [47:0] ring_in_data;
     wire         ring_out_valid;
     wire  [47:0] ring_out_data;
+    logic        scan_mode;
     wire  [7:0]  scan_out;
 
     s2tlb dut (
@@ -64,7 +65,7 @@ module s2tlb_tb;
         .ring_in_data   (ring_in_data),
         .ring_out_valid (ring_out_valid),
         .ring_out_data  (ring_out_data),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_en        (1'b0),
         .scan_in        (8'd0),
         .scan_out       (scan_out)
@@ -128,21 +129,39 @@ module s2tlb_tb;
             ring_cycle <= ring_cycle + 1;
 
     // =========================================================================
+    // Reset edges
+    // =========================================================================
+    // pin holds a reset pin at edge k (bit 0) and the two edges before. Edge k
+    // is in reset when the pin was low at edge k-1 or k-2, and in scan mode
+    // also when it is low at edge k, because scan_mode asserts the reset
+    // without a clock.
+    function automatic bit edge_in_reset(bit [2:0] pin, bit scan);
+        return !pin[1] || !pin[2] || (scan && !pin[0]);
+    endfunction
+
+    // =========================================================================
     // Core reset
     // =========================================================================
-    bit      core_reset_hold;
-    int      core_reset_edges;     // clk edges seen with rst_n low
-    longint  core_release_stamp;
-    bit      core_reset_acted;     // the first reset has reached the outputs
-    bit      link_seen;
+    bit       core_reset_hold;
+    int       core_reset_edges;     // clk edges seen with rst_n low
+    longint   core_release_stamp;
+    bit       core_reset_acted;     // the first reset has reached the outputs
+    bit       link_seen;
+    bit [3:0] core_pin;             // rst_n at the coming edge and the three before
+    bit       core_blocked;         // the coming edge is in reset, so nothing transfers
+    bit       core_outputs_reset;   // the outputs seen now were set by an edge in reset
+    bit       core_reset_active;
 
+    // From an unknown start the first synchronizer flop may clear only at the
+    // first edge, so the power-up reset is judged from the third edge, as for
+    // a pin that falls close to an edge.
     always @(posedge clk)
         if (running) begin
             if (!rst_n)
                 core_reset_edges <= core_reset_edges + 1;
             else
                 core_reset_edges <= 0;
-            if (!rst_n && core_reset_edges >= 1)
+            if (!rst_n && core_reset_edges >= 2)
                 core_reset_acted <= 1'b1;
         end
 
@@ -259,7 +278,7 @@ module s2tlb_tb;
     endfunction
 
     function automatic void client_step(longint stamp, bit resetting);
-        if (resetting) begin
+        if (resetting && !rst_n) begin
             if (request_pending)
                 tag_busy[request_current.tag] = 1'b0;
             request_pending = 1'b0;
@@ -271,7 +290,7 @@ module s2tlb_tb;
             request_pending = 1'b0;
         end
 
-        if (!request_pending && !resetting && rst_n) begin
+        if (!request_pending && rst_n) begin
             int tag;
             tag = free_tag();
             if (tag >= 0 && script_request_key.exists(stamp)) begin
@@ -366,7 +385,7 @@ module s2tlb_tb;
         if (valid_now && $isunknown(vrd_data))
             fail($sformatf("vrd_data %h is unknown while vrd_valid", vrd_data));
 
-        if (verdict_held && rst_n && core_reset_edges == 0) begin
+        if (verdict_held) begin
             if (!valid_now)
                 fail("vrd_valid fell before vrd_ready took the verdict");
             else if (verdict !== verdict_last)
@@ -385,7 +404,7 @@ module s2tlb_tb;
         if (!vrd_ready)
             sink_ready_all_window = 1'b0;
 
-        if (valid_now && !resetting && rst_n) begin
+        if (valid_now && !resetting) begin
             int tag;
             tag = verdict.tag;
             if (!outstanding.exists(tag)) begin
@@ -531,6 +550,8 @@ module s2tlb_tb;
 
         // link fall: every walk is forgotten
         if (link_up && !link_now) begin
+            if (!core_outputs_reset)
+                fail("mis_link_up fell at an edge that is not in reset");
             foreach (walker_jobs[index])
                 walker_cancelled.push_back(walker_jobs[index]);
             walker_jobs.delete();
@@ -551,15 +572,15 @@ module s2tlb_tb;
         // misses
         if (core_reset_acted && $isunknown(mis_valid))
             fail("mis_valid is unknown");
-        if (mis_valid === 1'b1 && !resetting && rst_n) begin
+        if (mis_valid === 1'b1 && !resetting) begin
             if ($isunknown(mis_data))
                 fail($sformatf("mis_data %h is unknown while mis_valid", mis_data));
             else
                 walker_receive(mis_data, stamp);
         end
 
-        // a misbehaving walker while rst_n is low
-        if (!rst_n && walker_misbehave) begin
+        // a misbehaving walker while the core is in reset
+        if (resetting && walker_misbehave) begin
             mis_credit = chance(50);
             if (walker_cancelled.size() > 0 && chance(40)) begin
                 s2tlb_walk_job job;
@@ -670,7 +691,7 @@ module s2tlb_tb;
                 hold_broken[tag] = cycle;
 
         // completion
-        if (inv_done === 1'b1 && rst_n && core_reset_edges == 0) begin
+        if (inv_done === 1'b1 && !resetting) begin
             if (done_last)
                 fail("inv_done high for more than one cycle");
             else if (!command_open)
@@ -694,21 +715,17 @@ module s2tlb_tb;
         if (command_open && !sink_ready_all_window)
             command_ready_all = 1'b0;
 
-        if (resetting) begin
+        if (resetting && !rst_n)
             command_pending = 1'b0;
-            command_open    = 1'b0;
-            requeued_tags.delete();
-            hold_broken.delete();
-        end
 
         // the block does not require a command to be held
         if (command_pending && inv_ready !== 1'b1 && chance(command_withdraw_percent))
             command_pending = 1'b0;
 
-        if (!command_pending && !resetting && rst_n && script_command.exists(stamp)) begin
+        if (!command_pending && rst_n && script_command.exists(stamp)) begin
             command_current = script_command[stamp];
             command_pending = 1'b1;
-        end else if (!command_pending && !resetting && rst_n && command_queue.size() > 0) begin
+        end else if (!command_pending && rst_n && command_queue.size() > 0) begin
             command_current = command_queue.pop_front();
             command_pending = 1'b1;
         end
@@ -734,34 +751,22 @@ module s2tlb_tb;
     // =========================================================================
     longint request_timeout_reported;
 
-    // The logic is in reset from the first edge with rst_n low through the
-    // second edge after it rises.
     function automatic void reset_output_checks();
-        if (rst_n && !(cycle > core_release_stamp - 1 && cycle <= core_release_stamp + 1 && core_reset_acted))
-            return;
-        if (!rst_n && core_reset_edges < 1)
+        if (!core_outputs_reset || !core_reset_acted)
             return;
         if (req_ready !== 1'b0)
-            fail("req_ready is not low while rst_n is low");
+            fail("req_ready is not low while the core is in reset");
         if (inv_ready !== 1'b0)
-            fail("inv_ready is not low while rst_n is low");
+            fail("inv_ready is not low while the core is in reset");
         if (vrd_valid !== 1'b0)
-            fail("vrd_valid is not low while rst_n is low");
+            fail("vrd_valid is not low while the core is in reset");
         if (mis_valid !== 1'b0)
-            fail("mis_valid is not low while rst_n is low");
+            fail("mis_valid is not low while the core is in reset");
         if (inv_done !== 1'b0)
-            fail("inv_done is not low while rst_n is low");
+            fail("inv_done is not low while the core is in reset");
         if (mis_link_up !== 1'b0)
-            fail("mis_link_up is not low while rst_n is low");
+            fail("mis_link_up is not low while the core is in reset");
     endfunction
-
-    // mis_link_up falls without waiting for a clock edge
-    always @(negedge rst_n)
-        if (running && core_reset_acted) begin
-            #(period_ns / 8.0);
-            if (mis_link_up !== 1'b0)
-                fail("mis_link_up did not fall at the assertion of rst_n");
-        end
 
     function automatic void liveness_checks();
         if (rst_n && core_reset_acted && !command_since_reset && cycle >= core_release_stamp + 8
@@ -793,14 +798,23 @@ module s2tlb_tb;
 
             if (core_reset_hold && rst_n) begin
                 rst_n = 1'b0;
-                core_reset_started(stamp);
+                note("rst_n asserted");
             end else if (!core_reset_hold && !rst_n) begin
                 rst_n               = 1'b1;
                 command_since_reset = 1'b0;
                 core_release_stamp = stamp;
                 link_seen          = 1'b0;
             end
-            resetting = !rst_n;
+
+            // A transfer at the edge after the pin falls still takes place,
+            // and the block loses it with its other state at the next edge.
+            core_pin           = {core_pin[2:0], rst_n};
+            core_blocked       = edge_in_reset(core_pin[2:0], scan_mode);
+            core_outputs_reset = edge_in_reset(core_pin[3:1], scan_mode);
+            if (core_blocked && !core_reset_active)
+                core_reset_started(stamp);
+            core_reset_active = core_blocked;
+            resetting         = core_blocked;
 
             reset_output_checks();
             sink_step(stamp, resetting);
@@ -824,7 +838,9 @@ module s2tlb_tb;
         outstanding.delete();
         model.core_reset(stamp);
         command_open = 1'b0;
-        note("rst_n asserted");
+        requeued_tags.delete();
+        hold_broken.delete();
+        note($sformatf("core in reset from edge %0d", stamp));
     endfunction
 
     // =========================================================================
@@ -856,6 +872,11 @@ module s2tlb_tb;
     longint       ring_passed;
     longint       ring_release_cycle;
     bit           ring_drop_probe;       // drive packets while the node is in reset; all must vanish
+    bit           ring_flood;            // those packets are all passing packets, one every cycle
+    bit [3:0]     ring_pin;              // ring_rst_n at the coming edge and the three before
+    bit           ring_blocked;
+    bit           ring_outputs_reset;
+    bit           ring_reset_active;
     bit           ring_first_after_reset;
     longint       ring_dropped;
 
@@ -865,7 +886,7 @@ module s2tlb_tb;
                 ring_reset_edges <= ring_reset_edges + 1;
             else
                 ring_reset_edges <= 0;
-            if (!ring_rst_n && ring_reset_edges >= 1)
+            if (!ring_rst_n && ring_reset_edges >= 2)
                 ring_reset_acted <= 1'b1;
         end
 
@@ -892,6 +913,19 @@ module s2tlb_tb;
 
         if (ring_reset_hold && ring_rst_n) begin
             ring_rst_n = 1'b0;
+        end else if (!ring_reset_hold && !ring_rst_n) begin
+            ring_rst_n             = 1'b1;
+            ring_release_cycle     = ring_cycle;
+            ring_first_after_reset = 1'b1;
+        end
+        ring_pin           = {ring_pin[2:0], ring_rst_n};
+        ring_blocked       = edge_in_reset(ring_pin[2:0], scan_mode);
+        ring_outputs_reset = edge_in_reset(ring_pin[3:1], scan_mode);
+
+        // The first edge in reset drops the request and its answers. A packet
+        // taken at an earlier edge is still passed on, though no edge in
+        // reset transfers it.
+        if (ring_blocked && !ring_reset_active) begin
             if (ring_active != null) begin
                 ring_active.lost = 1'b1;
                 ring_active      = null;
@@ -900,15 +934,12 @@ module s2tlb_tb;
                 ring_probe.lost = 1'b1;
                 ring_probe      = null;
             end
-            pass_expect.delete();
             busy_expect.delete();
-        end else if (!ring_reset_hold && !ring_rst_n) begin
-            ring_rst_n             = 1'b1;
-            ring_release_cycle     = ring_cycle;
-            ring_first_after_reset = 1'b1;
         end
-        // The node is in reset through the second rising edge after ring_rst_n
-        // rises, and the master's first packet reaches it at the fourth.
+        ring_reset_active = ring_blocked;
+
+        // The master stops at the pin, and its first packet after a release
+        // reaches the node at the fourth rising edge.
         resetting = !ring_rst_n || ring_cycle < ring_release_cycle + 3;
 
         valid_now = (ring_out_valid === 1'b1);
@@ -918,9 +949,7 @@ module s2tlb_tb;
             fail("ring_out_valid is unknown");
         if (valid_now && $isunknown(ring_out_data))
             fail($sformatf("ring_out_data %h is unknown while ring_out_valid", ring_out_data));
-        if (((!ring_rst_n && ring_reset_edges >= 1)
-             || (ring_rst_n && ring_cycle > ring_release_cycle && ring_cycle <= ring_release_cycle + 2))
-            && ring_out_valid !== 1'b0)
+        if (ring_outputs_reset && ring_reset_acted && ring_out_valid !== 1'b0)
             fail("ring_out_valid is not low while the ring node is in reset");
 
         // passed packets and busy answers hold their slot
@@ -944,7 +973,7 @@ module s2tlb_tb;
             busy_expect.delete(ring_cycle);
             if (ring_active != null)
                 ring_active.occupied++;
-        end else if (valid_now && ring_rst_n && ring_reset_edges == 0) begin
+        end else if (valid_now && !ring_blocked) begin
             if (ring_active == null)
                 fail($sformatf("ring response %h with no request outstanding", seen));
             else if (seen.node != RING_NODE || seen.addr != ring_active.request.addr || seen.kind < 2'd2)
@@ -999,8 +1028,14 @@ module s2tlb_tb;
                 pass_expect[ring_cycle + ring_latency] = drive;
             end
         end
-        if ((!ring_rst_n || ring_cycle < ring_release_cycle + 2) && ring_drop_probe && chance(60)) begin
-            drive       = chance(50) ? pass_packet() : {32'($urandom), 8'($urandom), RING_NODE, 2'($urandom % 2)};
+        if ((!ring_rst_n || ring_cycle < ring_release_cycle + 2) && ring_drop_probe && (ring_flood || chance(60))) begin
+            if (ring_flood || chance(50)) begin
+                drive = pass_packet();
+                if (!ring_blocked)
+                    pass_expect[ring_cycle + ring_latency] = drive;
+            end else begin
+                drive = {32'($urandom), 8'($urandom), RING_NODE, 2'($urandom % 2)};
+            end
             drive_valid = 1'b1;
             ring_dropped++;
         end
@@ -1701,14 +1736,22 @@ module s2tlb_tb;
         walker_latency_low  = 2;
         walker_latency_high = 10;
 
-        // fill, invalidate and refill one way, with the counters at zero
+        // Fill, invalidate and refill way 0 of one set, with the counters at
+        // zero. The refills write a new data word, then a new tag word as
+        // well, so that a macro that merged writes would show an error.
         key = key_for_set(10, 11'd500, 8'd90, 30'h12345);
         lookup_walks(key, 1, "first fill");
         lookup_walks(key, 0, "hit after the first fill");
         send_command(2'd3, 8'd0, 11'd500, 30'd0, 30'd0);
         wait_command_done(1000);
+        model.remap(key);
         lookup_walks(key, 1, "refill after invalidation");
         lookup_walks(key, 0, "hit after the refill");
+        send_command(2'd3, 8'd0, 11'd500, 30'd0, 30'd0);
+        wait_command_done(1000);
+        key = key_for_set(10, 11'd1234, 8'd165, 30'h2a_cb6a);
+        lookup_walks(key, 1, "refill with another key");
+        lookup_walks(key, 0, "hit on the other key");
         check_counters("refill of one way");
         check_log("refill of one way");
 
@@ -2118,7 +2161,63 @@ module s2tlb_tb;
         wait_link(64);
         client_rate = 50;
         wait_cycles(300);
+        client_rate = 0;
+        wait_idle(4000);
+
+        scan_mode_resets();
         final_checks("reset_core");
+    endtask
+
+    // With scan_mode high each reset pin acts at the first edge after it
+    // falls, one edge earlier than in func mode. The edge checks of both
+    // domains follow scan_mode; the direct checks below make sure that the
+    // outputs were high up to that edge, so the case cannot pass idle.
+    task automatic scan_mode_resets();
+        int pass_percent;
+
+        wait_link(64);
+        wait_cycles(8);
+        scan_mode = 1'b1;
+        wait_cycles(4);
+
+        // core: idle, so the readies and the link are high up to the pin
+        if (req_ready !== 1'b1 || inv_ready !== 1'b1 || mis_link_up !== 1'b1)
+            fail($sformatf("scan-mode reset: req_ready %b, inv_ready %b, mis_link_up %b before the pin falls",
+                           req_ready, inv_ready, mis_link_up));
+        core_reset_hold = 1'b1;
+        @(posedge clk);
+        #(period_ns / 4.0);
+        if (req_ready !== 1'b0 || inv_ready !== 1'b0 || mis_link_up !== 1'b0)
+            fail($sformatf("scan-mode reset: req_ready %b, inv_ready %b, mis_link_up %b after the first edge in reset",
+                           req_ready, inv_ready, mis_link_up));
+        wait_cycles(6);
+        core_reset_hold = 1'b0;
+        wait_link(64);
+
+        // ring: a packet to pass arrives at every edge
+        pass_percent      = ring_pass_percent;
+        ring_pass_percent = 100;
+        ring_drop_probe   = 1'b1;
+        ring_flood        = 1'b1;
+        repeat (4) @(posedge ring_clk);
+        if (ring_out_valid !== 1'b1)
+            fail("scan-mode reset: ring_out_valid low with a packet passing every cycle");
+        ring_reset_hold = 1'b1;
+        @(posedge ring_clk);
+        #(ring_period_ns / 4.0);
+        if (ring_out_valid !== 1'b0)
+            fail("scan-mode reset: ring_out_valid high after the first ring_clk edge in reset");
+        repeat (5) @(posedge ring_clk);
+        ring_reset_hold = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        ring_drop_probe   = 1'b0;
+        ring_flood        = 1'b0;
+        ring_pass_percent = pass_percent;
+        repeat (4) @(posedge ring_clk);
+
+        scan_mode = 1'b0;
+        wait_cycles(4);
+        ring_expect(REG_ID, model.id_value(), "ID after the scan-mode resets");
     endtask
 
     // ---------------------------------------------------------------------
@@ -2714,6 +2813,7 @@ module s2tlb_tb;
         ring_clk         = 1'b0;
         rst_n            = 1'b0;
         ring_rst_n       = 1'b0;
+        scan_mode        = 1'b0;
         req_valid        = 1'b0;
         req_data         = '0;
         vrd_ready        = 1'b0;
@@ -2735,6 +2835,10 @@ module s2tlb_tb;
         core_release_stamp = 0;
         core_reset_acted   = 1'b0;
         link_seen          = 1'b0;
+        core_pin           = '0;
+        core_blocked       = 1'b1;
+        core_outputs_reset = 1'b1;
+        core_reset_active  = 1'b0;
 
         foreach (tag_busy[index])
             tag_busy[index] = 1'b0;
@@ -2757,6 +2861,11 @@ module s2tlb_tb;
         command_since_reset      = 1'b0;
         ring_release_cycle       = 0;
         ring_drop_probe          = 1'b0;
+        ring_flood               = 1'b0;
+        ring_pin                 = '0;
+        ring_blocked             = 1'b1;
+        ring_outputs_reset       = 1'b1;
+        ring_reset_active        = 1'b0;
         ring_first_after_reset   = 1'b0;
         ring_dropped             = 0;
         window_open        = 1'b0;
@@ -2840,8 +2949,8 @@ module s2tlb_tb;
         running = 1'b1;
         note($sformatf("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
 
-        // first reset, both domains
-        wait_cycles(12);
+        // first reset, both domains, with three ring_clk edges
+        wait_cycles(20);
         ring_reset_hold = 1'b0;
         wait_cycles(4);
         core_reset_hold = 1'b0;
