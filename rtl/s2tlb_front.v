@@ -247,8 +247,8 @@ module s2tlb_front (
     // Checks
     // -------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (!rst_n) !accept_q || (slot_free != 16'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !outcome_valid
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accept_q || (slot_free != 16'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !outcome_valid
         || (state_bus[3*outcome_slot +: 3] == SLOT_PASS)
         || (state_bus[3*outcome_slot +: 3] == SLOT_REPLAYING));
 

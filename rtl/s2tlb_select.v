@@ -288,6 +288,6 @@ module s2tlb_select #(
     // Checks
     // -------------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (!rst_n) !single_hit || ((hit & (hit - 1'b1)) == {WAYS{1'b0}}));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !single_hit || ((hit & (hit - 1'b1)) == {WAYS{1'b0}}));
 
 endmodule

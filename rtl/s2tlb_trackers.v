@@ -293,13 +293,13 @@ module s2tlb_trackers (
     generate
         for (first = 0; first < 8; first = first + 1) begin : g_check
             for (second = first + 1; second < 8; second = second + 1) begin : g_pair
-                assert property (@(posedge clk) disable iff (!rst_n)
+                assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                     !(open[first] && open[second] && (g_tracker[first].key == g_tracker[second].key)));
             end
         end
     endgenerate
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(outcome_miss && ((attach_hit & (attach_hit - 8'd1)) != 8'd0)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(credit_q && mis_link_up && (credit_count == 4'd15) && !send));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(outcome_miss && ((attach_hit & (attach_hit - 8'd1)) != 8'd0)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_q && mis_link_up && (credit_count == 4'd15) && !send));
 
 endmodule
