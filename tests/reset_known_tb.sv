@@ -15,11 +15,13 @@ module reset_known_tb;
     localparam int  STOP_ERRORS  = 200;
     localparam [5:0] RING_NODE   = 6'd9;
 
-    // Both resets are asserted from power-up. Control outputs are judged at
-    // every edge of their clock from the second, the first at which the
-    // synchronous resets have acted, through both releases and the second
+    // Both resets are asserted from power-up. The pin starts low without a
+    // falling edge, so the first synchronizer flop clears only at the first
+    // clock edge, the second flop passes the reset on at the second, and the
+    // logic takes it at the third. Control outputs are judged at every edge
+    // of their clock from the third, through both releases and the second
     // reset to the end of the run.
-    localparam int  KNOWN_FROM_EDGE = 2;
+    localparam int  KNOWN_FROM_EDGE = 3;
 
     // -------------------------------------------------------------------------
     // Clocks and resets
