@@ -33,7 +33,8 @@ Ways                        WAYS = 10, chosen after trial synthesis from the
 Sets                        256
 Capacity                    256 x WAYS entries (2,560)
 Macros                      2 x WAYS fakeram_256x64 (20)
-Standard cells              about 50,000 (estimate)
+Standard cells              45,395 after synthesis, 55,638 in the
+                            routed layout (run r05)
 Core clock                  clk, 1.125 GHz (888.8 ps)
 Ring clock                  ring_clk, 200 MHz, asynchronous to clk
 Modes                       func, shift
@@ -651,11 +652,14 @@ synchronizer flip-flops, and the logic leaves reset as in func mode, so the
 tester must hold a reset pin high for two edges of its clock before it relies
 on the logic being out of reset. A plain bypass multiplexer was avoided
 because synthesis built it with a consensus term that scan_mode does not
-block, which left the raw pin in the reset tree in func mode. There are 8 chains, scan_in[i] to
-scan_out[i], each of at most 2,000 flip-flops and planned at 1,300 or fewer to
-leave room for the ECO. Chains 0 to 6 hold the clk domain and chain 7 holds the
-ring domain, so no chain mixes clocks. The chains are stitched by the layout flow in placement
-order, so the RTL drives scan_out to 0 and leaves scan_in unread.
+block, which left the raw pin in the reset tree in func mode.
+
+There are 8 chains, scan_in[i] to scan_out[i], each of at most 2,000
+flip-flops. Chains 0 to 6 hold the 9,889 scan flip-flops of the clk domain,
+about 1,413 each, which leaves room for the ECO, and chain 7 holds the 170 of
+the ring domain, so no chain mixes clocks. The chains are stitched by the
+layout flow in placement order, so the RTL drives scan_out to 0 and leaves
+scan_in unread.
 
 The ASAP7 scan flip-flop has only an inverted output, so each flip-flop inverts
 the chain. A chain of odd length delivers the complement of the bits shifted
@@ -794,29 +798,48 @@ placement need a stage there.
 Area
 ----
 
-The outline comes from these estimates until trial synthesis, whose figures
-replace them.
+Trial synthesis counted 37,006 cells at WAYS = 8 and 42,521 at WAYS = 10 (run
+r01). WAYS = 10 was chosen because layout adds 10 to 20% in buffers and the
+clock tree, which brings it nearest the 50,000 cells of the requirements. The
+frozen RTL synthesizes to the figures below, with flip-flops counted at the
+area of their scan twins.
 
 =====================================  =====================
-Item                                   Value at WAYS = 8
+Item                                   Value at WAYS = 10
 =====================================  =====================
-Flip-flops                             about 6,800, of them
-                                       2,304 valid and parity
-                                       bits
-Flip-flop area as scan cells           about 2,500 um2
-Standard-cell area after scan, with    about 6,000 um2
-the macro input hold buffers
-Macro area, 16 x 16.72 x 42.00 um      11,236 um2
-Core area at 53% utilization           about 32,500 um2
-Core, 2:1                              about 127 x 254 um
+Standard cells after synthesis         45,395
+Flip-flops                             10,063, of them 2,836 in
+                                       the valid-bit array
+Flip-flop area as scan cells           3,668.8 um2
+Standard-cell area after scan          7,697.4 um2
+Room for two hold buffers on each      215.8 um2
+macro input
+Macro area, 20 x 16.72 x 42.00 um      14,044.8 um2
+Core area at 53% utilization           41,435.7 um2
 =====================================  =====================
 
-The array at WAYS = 8 is four rows of 42 um (168 um) by two pairs of
-16.72 + 14 + 16.72 um (about 95 um), which leaves the west strip of about
-32 um and about 86 um for the north and south bands. WAYS = 10 adds a fifth row
-(210 um) and four macros (14,045 um2 of macros in all), and the same outline
-would start above 60% utilization. The outline is therefore derived again from
-the trial synthesis at WAYS = 10, whose figures replace this estimate.
+The array is five rows of 42.10 um (210.48 um) by two pairs of
+16.72 + 14 + 16.72 um (94.85 um), which leaves a west strip of 49.11 um and
+about 38.6 um each for the north and south bands.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3e13422, and the outline is fixed from it at 53%
+starting utilization and an aspect of 2:1, with the long edges west and east.
+The outline is given in the following table.
+
+==========  ==========  ===========  ==============
+Outline     Width um    Height um    Area um2
+==========  ==========  ===========  ==============
+Die         148.284     292.140      43,319.7
+Core        143.964     287.820      41,435.7
+==========  ==========  ===========  ==============
+
+The core lies 2.16 um inside the die on every side. Later RTL changes need a
+reason from a report, a review or a failing test, and the late change of the
+requirements is made as an ECO on the signed-off database with this outline,
+the pins and the macros unchanged.
 
 
 SRAM model

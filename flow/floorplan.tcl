@@ -61,9 +61,17 @@ foreach library [$db getLibs] {
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
-set core_area   [expr {($cell_area + $hold_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The outline was derived at RTL freeze from the frozen netlist at 53% and
+# 2:1, and is now fixed. The derivation is printed beside it, so that a
+# netlist that no longer fits shows at once.
+set core_width  143.964
+set core_height 287.82
+
+set derived_area   [expr {($cell_area + $hold_area + $macro_area) / $utilization}]
+set derived_width  [expr {ceil(sqrt($derived_area / $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {ceil($derived_area / $derived_width / $row_height) * $row_height}]
+puts [format "floorplan: derived core %.3f x %.3f um, fixed core %.3f x %.3f um" \
+    $derived_width $derived_height $core_width $core_height]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
