@@ -49,7 +49,7 @@ def read_lef(paths):
                 elif macro is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
-                    macro.kind = words[1]
+                    macro.kind = " ".join(word for word in words[1:] if word != ";")
                 elif words[0] == "SIZE":
                     macro.width = float(words[1])
                     macro.height = float(words[3])
