@@ -4,14 +4,26 @@ Runs
 
 Each run that decided something has a record in this folder. The following
 table lists them, with the stage each reached and its main figures at the
-slow corner.
+slow corner. Hold is the worst hold slack over the SS and FF corners.
 
-====  ========  ===============  ======  =======  ====  ========  ===  ======  ========
-Run   Commit    Stage            WNS ps  TNS ps   Hold  Overflow  DRC  Cells   Area um2
-====  ========  ===============  ======  =======  ====  ========  ===  ======  ========
-r01   89ce2da   synthesis        -21     n/a      n/a   n/a       n/a  42,521  6,612
-r02   1c23270   global place     -34.0   -399.5   n/a   0         n/a  48,098  n/a
-====  ========  ===============  ======  =======  ====  ========  ===  ======  ========
+=====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
+Run    Commit    Stage            WNS ps  TNS ps   Hold ps  Overflow  DRC  Cells   Area um2
+=====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
+r01    89ce2da   synthesis        -21     n/a      n/a      n/a       n/a  42,521  6,612
+r02    1c23270   global place     -34.0   -399.5   n/a      0         n/a  48,098  n/a
+r03    13e2ae1   bench            n/a     n/a      n/a      n/a       n/a  n/a     n/a
+r04    3e13422   global place     0.0     0.0      n/a      0         n/a  50,574  8,339
+r05a   n/a       sign-off         +24     0        +10.6    0         0    n/a     n/a
+r05b   3e13422   sign-off         +14.1   0        +13.0    0         0    55,638  8,612
+=====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
-estimate) and the area is standard cells before the scan swap.
+estimate) and the area is standard cells before the scan swap. The area of
+r04 and r05b is standard cells and taps, without filler and decap. r05a is
+the first run of r05, whose commit and report were not kept. The DRC count is
+sign-off's count of judged violations, which leaves out the markers that stock
+blocks have too.
+
+``signoff.csv`` holds the main figures of the last full sign-off run. It is
+written by ``signoff run signoff/s2tlb.toml --record`` and compared by the
+sign-off's record check on every later run.
