@@ -56,8 +56,8 @@ and their coverage are listed in the following table.
      - vrd_ready selects the head register's next value through a two-level
        buffer tree and an AO22 (about 160 ps of the 311 ps inside budget),
        and the next entry is held ready behind the head.
-     - bench run test=workload and test=backpressure, plus the SS timing
-       report of the vrd_ready paths after placement
+     - bench run test=workload and test=backpressure, plus the sign-off
+       timing of the vrd_ready paths in run r05 (+14.1 ps at SS)
    * - R3
      - Two lookups of one key miss while all trackers are busy. When trackers
        free, each takes one, so the key is walked twice and written into two
@@ -105,7 +105,8 @@ and their coverage are listed in the following table.
        sign-off holds port registers within 30 ps of that mean, which an early
        branch would break. The 5% derate of the launch clock (about 15 ps) is
        now counted in the budget.
-     - post-CTS timing of the west ports and sign-off's port skew check
+     - sign-off's port skew check in run r05 (port registers within
+       13.3 ps of the mean clk arrival at SS, window 44.4 ps)
    * - R7
      - The planned 5,000 um2 of standard cells cannot hold 6,800 scan
        flip-flops (about 2,500 um2) and over 40,000 other cells. The
@@ -147,8 +148,8 @@ and their coverage are listed in the following table.
      - Every RTL and netlist simulation uses the project's overwriting model
        of the macro, which the sign-off configuration names. The
        specification states how it differs from the kit's model.
-     - a directed case in bench run test=ecc, plus a recorded run against the
-       kit's model that fails
+     - a directed case in bench run test=ecc, plus run r03, the same run
+       against the kit's model, which fails (make bench-kit-sram)
    * - S1
      - A lookup offered every cycle takes every slot, because each raised
        req_ready reserves the next one. Fill writes and replays never get a
