@@ -48,3 +48,25 @@ specification's 50,000 cells. The design was set to WAYS = 10 at commit
 
 Not checked in this run: hold, scan area (added at the floorplan), and the
 real wire delays of the 210 um array.
+
+Area after scan
+===============
+
+The scan swap at the floorplan replaces every flip-flop but the reset
+synchronizers' with its scan twin. The area by cell class after scan is
+given below for the frozen RTL (commit 3e13422), synthesized with the same
+settings at both sizes and counted by the floorplan stage, with each
+flip-flop at its twin's area. The flip-flops and cells grew from the trial
+RTL by the registered valid-bit clear of each way and the copies of the
+invalidation command beside it.
+
+=============  =================  =================
+Class          WAYS = 8, um2      WAYS = 10, um2
+=============  =================  =================
+flip-flops     3,293.0 (9,033)    3,668.8 (10,063)
+clock gates    23.4               23.9
+buffers        0.6                15.2
+combinational  3,405.7            3,989.5
+total          6,722.7            7,697.4
+cells          39,052             45,395
+=============  =================  =================
