@@ -90,8 +90,11 @@ follows.
   netlist.
 - The SRAM's Liberty view is typical only, so every slack on a macro pin is an
   estimate.
-- The mutation run left two survivors in the way's range compare and one in
-  the valid array's fill enable. Better tests for them followed.
+- The mutation run left two survivors in the way's range compare
+  (rtl/s2tlb_way.v line 216, ways 2 and 3) and one in the valid array's fill
+  enable (rtl/s2tlb_valid_array.v line 89, set 5 of group 14). No better test
+  for them has landed yet, so they stay listed as open weaknesses of the
+  bench.
 
 The figures of the block that sign-off does not measure come from the
 project's own scripts on the same layout (``make own-checks``).
