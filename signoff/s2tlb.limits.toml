@@ -78,3 +78,10 @@ max    = 7
 [[goal]]
 figure = "bench_lookup_rate_pct"         # accepted lookups per 100 cycles, all-hit window
 min    = 100.0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                  # die 148.284 x 292.140 um, core at 53% and 2:1
+max    = 43320.0
