@@ -95,4 +95,9 @@ if vias == 0 or ports == 0:
     print("gds: the top cell lacks its vias or port labels")
     sys.exit(1)
 
-layout.write(gds_file)
+# The library and structure dates are written as zero, so that a rebuild of
+# the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
