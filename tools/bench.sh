@@ -3,8 +3,9 @@
 # bench.sh  Testbench runs in the Poppy simulator
 # ------------------------------------------------------------------------------
 # Usage: tools/bench.sh OUT_DIR THREADS DESIGN_FILES..
-# Runs every plusargs entry of design.json's bench on the given design files. A
-# run passes when the simulator exits 0 and its last line is BENCH PASS.
+# Runs every plusargs entry of design.json's bench (or of the file that
+# DESIGN_JSON names) on the given design files. A run passes when the simulator
+# exits 0 and its last line is BENCH PASS.
 set -uo pipefail
 
 out_dir=$1
@@ -13,16 +14,18 @@ shift 2
 design_files=("$@")
 
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+design_json=${DESIGN_JSON:-design.json}
 bench_json=$(python3 -c '
-import json
-bench = json.load(open("design.json"))["bench"]
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
 print(bench["top"])
 print(" ".join(bench["files"]))
 print(" ".join("+incdir+" + folder for folder in bench.get("inc", [])))
-print(json.load(open("design.json"))["clocks"][0]["period_ns"])
+print(design["clocks"][0]["period_ns"])
 for entry in bench["plusargs"]:
     print(entry)
-') || { echo "bench: design.json has no readable bench"; exit 1; }
+' "$design_json") || { echo "bench: design.json has no readable bench"; exit 1; }
 
 mapfile -t lines <<< "$bench_json"
 top=${lines[0]}

@@ -23,6 +23,9 @@ if {[info exists ::env(PNR_SCRIPT)]} {
         groute    { check_run {placement power_grid} }
         route     { check_run -allow {DRT-9890 ANT-9700} {placement power_grid routed route_violations antennas} }
         finish    { check_run -allow {DRT-9890 ANT-9700} {placement power_grid routed route_violations antennas} }
+        eco_place  { check_run {placement power_grid} }
+        eco_route  { check_run -allow {DRT-9890 ANT-9700} {placement power_grid routed route_violations antennas} }
+        eco_finish { check_run -allow {DRT-9890 ANT-9700} {placement power_grid routed route_violations antennas} }
         default   { error "pnr_stage: no checks named for stage $::env(PNR_STAGE)" }
     }
     source flow/$::env(PNR_STAGE).tcl
