@@ -71,7 +71,9 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Tool rules
 # ------------------------------------------------------------------------------
-include $(sort $(wildcard tools/*.mk))
+# The ECO rules build on the stage results of the others, so they come last.
+include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk)))
+include tools/eco.mk
 
 # ------------------------------------------------------------------------------
 # Targets
