@@ -119,6 +119,58 @@ own-checks: finish check-floorplan scan-shift reset-sim clock-report
 	python3 scripts/utilization.py --lef-dir $(PLATFORM_DIR)/lef $(FINAL_DEF)
 	python3 scripts/chain_lengths.py $(SCAN_CHAINS)
 
+# ------------------------------------------------------------------------------
+# ECO room and frozen instances
+# ------------------------------------------------------------------------------
+.PHONY: free-area free-area-cases frozen-share frozen-share-cases eco-frozen-share
+
+LAYOUT_CASES := $(PNR_DIR)/cases
+FREE_AREA    := python3 scripts/free_area.py --lef-dir $(PLATFORM_DIR)/lef
+FROZEN_SHARE := python3 scripts/frozen_share.py --lef-dir $(PLATFORM_DIR)/lef --min-kept 0.97
+
+# The start is the signed-off layout. FROZEN_ECO has no default, so that the
+# check never passes by comparing a DEF with itself.
+FROZEN_START ?= $(FINAL_DEF)
+FROZEN_ECO   ?=
+
+free-area: $(FINAL_DEF) free-area-cases
+	$(FREE_AREA) $(FINAL_DEF)
+
+# A DEF without the rows of the way 3 channel cannot be judged, and the check
+# must say so with exit code 1.
+free-area-cases: $(FINAL_DEF)
+	mkdir -p $(LAYOUT_CASES)
+	python3 tests/cases/channel_rows_removed.py $(FINAL_DEF) $(LAYOUT_CASES)/channel_rows_removed.def
+	status=0; $(FREE_AREA) $(LAYOUT_CASES)/channel_rows_removed.def \
+	    > $(LAYOUT_CASES)/channel_rows_removed.out || status=$$?; test $$status -eq 1
+	grep -q '^FAIL regions: way 3 channel has no rows$$' $(LAYOUT_CASES)/channel_rows_removed.out
+	rm -f $(LAYOUT_CASES)/channel_rows_removed.def
+	@echo "free-area-cases: the channel without rows fails as expected"
+
+frozen-share: $(FROZEN_START) $(FROZEN_ECO) frozen-share-cases
+	@test -n "$(FROZEN_ECO)" || { echo "frozen-share: set FROZEN_ECO to the DEF after the ECO"; exit 1; }
+	$(FROZEN_SHARE) $(FROZEN_START) $(FROZEN_ECO)
+
+# One moved macro must fail the macro check alone, and 4% of the cells moved by
+# one site must fail the kept share alone.
+frozen-share-cases: $(FINAL_DEF)
+	mkdir -p $(LAYOUT_CASES)
+	python3 tests/cases/macro_moved.py $(FINAL_DEF) $(LAYOUT_CASES)/macro_moved.def
+	status=0; $(FROZEN_SHARE) $(FINAL_DEF) $(LAYOUT_CASES)/macro_moved.def \
+	    > $(LAYOUT_CASES)/macro_moved.out || status=$$?; test $$status -eq 1
+	grep -q '^FAIL macros: g_way\[7\]\.u_way\.u_data\.u_macro fakeram_256x64 at ' $(LAYOUT_CASES)/macro_moved.out
+	grep -q '^PASS kept_location: ' $(LAYOUT_CASES)/macro_moved.out
+	python3 tests/cases/cells_shifted.py $(FINAL_DEF) $(LAYOUT_CASES)/cells_shifted.def
+	status=0; $(FROZEN_SHARE) $(FINAL_DEF) $(LAYOUT_CASES)/cells_shifted.def \
+	    > $(LAYOUT_CASES)/cells_shifted.out || status=$$?; test $$status -eq 1
+	grep -q '^FAIL kept_location: .* (96\.[0-9]*%, at least 97\.00%)' $(LAYOUT_CASES)/cells_shifted.out
+	grep -q '^PASS macros: ' $(LAYOUT_CASES)/cells_shifted.out
+	rm -f $(LAYOUT_CASES)/macro_moved.def $(LAYOUT_CASES)/cells_shifted.def
+	@echo "frozen-share-cases: the moved macro and the shifted cells fail as expected"
+
+eco-frozen-share: $(FINAL_DEF) $(ECO_FINAL_DEF) frozen-share-cases
+	$(FROZEN_SHARE) $(FINAL_DEF) $(ECO_FINAL_DEF)
+
 ci:
 	bash .ci/run
 

@@ -119,6 +119,7 @@ class Pin:
         self.layer = ""
         self.x = None
         self.y = None
+        self.ports = []             # [placement, [shape]] with placement (status, x, y, orient)
 
 
 class Design:
@@ -142,6 +143,16 @@ def statements(text):
         words = statement.split()
         if words:
             yield words
+
+
+PORT_WORDS = ("LAYER", "POLYGON", "VIA", "PLACED", "FIXED", "COVER")
+
+
+def port_shape(words, index):
+    """A pin's LAYER, POLYGON or VIA entry as (keyword, layer or via, values)."""
+    end = next((after for after in range(index + 1, len(words)) if words[after] == "+"), len(words))
+    values = tuple(word for word in words[index + 2:end] if word not in ("(", ")"))
+    return (words[index], words[index + 1], values)
 
 
 def section(text, name):
@@ -187,7 +198,15 @@ def read_def(path):
         if words[0] != "-":
             continue
         pin = Pin(unescape(words[1]))
-        for index, word in enumerate(words):
+        port = None
+        for index, word in enumerate(words[2:], start=2):
+            if word == "PORT" or (port is None and word in PORT_WORDS):
+                port = [None, []]
+                pin.ports.append(port)
+            if word in ("LAYER", "POLYGON", "VIA"):
+                port[1].append(port_shape(words, index))
+            elif word in ("PLACED", "FIXED", "COVER"):
+                port[0] = (word, int(words[index + 2]) / units, int(words[index + 3]) / units, words[index + 5])
             if word == "NET":
                 pin.net = unescape(words[index + 1])
             elif word == "DIRECTION":
