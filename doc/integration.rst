@@ -23,31 +23,50 @@ it in the interface specification, section Integration rules.
 Hand-off views
 ==============
 
-The views are built from the repository by make into build/handoff and are
-not committed, apart from the pin order document, which make handoff writes
-from the final DEF. They are listed in the following table.
+The block is handed off as two databases, the signed-off layout and the
+layout after the security-state ECO. ``make handoff`` builds the views of both,
+each into its own folder, build/handoff/signed and build/handoff/eco, and
+``make handoff-signed`` or ``make handoff-eco`` builds one. The views of one
+database are listed in the following table.
 
-===============  ==========================================  ==================
-View             Content                                     Written by
-===============  ==========================================  ==================
-GDS              final layout with the kit's cells and the   make finish
+===============  ==========================================  =====================
+View             Content                                     File
+===============  ==========================================  =====================
+GDS              final layout with the kit's cells and the   s2tlb.gds
                  SRAM macros as instances
-DEF              final placement and wiring                  make finish
-Netlist          final Verilog netlist, scan stitched        make finish
-SPEF             parasitics extracted from the final layout  make handoff
-LEF              abstract with pins and obstructions         make handoff
-Liberty          timing model, one file for each corner      make handoff
-SDC              the constraints of each mode, copied from   make handoff
-                 constraints/
-Pin order        pins by edge, in order along the edge       make handoff
-Register map     the ring registers                          the interface
-                                                             specification
-===============  ==========================================  ==================
+DEF              final placement and wiring                  s2tlb.def
+Netlist          final Verilog netlist, scan stitched        s2tlb.v
+LEF              abstract with pins and obstructions         s2tlb.lef
+Liberty          timing model, one file for each corner      s2tlb_CORNER.lib
+SPEF             parasitics extracted from the final         s2tlb_CORNER.spef
+                 layout, one file for each corner
+SDC              stand-alone constraints, one file for       s2tlb_MODE_CORNER.sdc
+                 each mode (func, shift) and corner
+===============  ==========================================  =====================
+
+Two documents in doc/ complete the views. The pin order document
+(doc/pin_order.rst) lists the pins by edge, in order along each edge, and is
+written by ``make handoff`` from the signed-off DEF. The ECO keeps every pin,
+and the view check holds the ECO's DEF to the signed-off one. The ring
+register map, with the address, access, reset value and fields of each
+register, is given in the interface specification, section Register map.
 
 Each Liberty view is written in a session that holds only its own corner, from
 an SDC without the ports' driving cells, because a session with several
 corners gives the fast view the slow clock-to-output, which hides hold misses
-at the top.
+at the top. The model's clock-to-output arcs carry no on-chip variation, so
+the top must apply the 5% derates to the model as it does to its own cells.
+The model cannot carry the bound on rst_n and ring_rst_n, which ignores clock
+latency, so the reset paths must be judged on the flat netlist.
+
+The SDC views source no script. Each port delay is a number against the clock
+edge at the block's clock port, namely the port budget plus the mean arrival
+of the port's clock at the block's registers. That arrival is measured on the
+database at the corner of the file and named in its banner. It moves with the
+corner, so the SDC of each corner must be used with the views of the same
+corner. The block's own constraints in constraints/ count the budgets from
+one register's clock pin instead, and judge a port up to about 20 ps more
+strictly than the hand-off SDC.
 
 Outline, pins and power
 =======================

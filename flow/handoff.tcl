@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl  Abstract, parasitics and timing models for the SoC top
+# handoff.tcl  Abstract, parasitics, models and constraints for the SoC top
 # ------------------------------------------------------------------------------
 
 set design_name  s2tlb
@@ -13,13 +13,19 @@ file mkdir $out_dir
 # Libraries of the session's corner
 # ------------------------------------------------------------------------------
 
+# A view is a corner (ss, tt, ff), a mode at a corner (func_ss, shift_ff) or
+# the abstract.
+set mode   ""
+set corner $view
+regexp {^(func|shift)_(ss|tt|ff)$} $view -> mode corner
+
 # The libraries are read here and not through setup.tcl, because its corner
 # list has no typical corner.
 if {$view ne "abstract"} {
     set lib_dir [file join $platform_dir lib NLDM]
-    set tag     [string toupper $view]
+    set tag     [string toupper $corner]
 
-    define_corners $view
+    define_corners $corner
     foreach group {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_AO_${group}_${tag}_nldm_211120.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_INVBUF_${group}_${tag}_nldm_220122.lib.gz
@@ -48,6 +54,25 @@ if {$view eq "abstract"} {
 }
 
 # ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+
+# The port delays count from the mean clock arrival, which moves with the
+# corner, so each corner has its own constraints.
+if {$mode ne ""} {
+    read_spef [file join $::env(HANDOFF_VIEWS) ${design_name}_$corner.spef]
+
+    set ::clock_tree_built 1
+    set mode_sdc constraints/$mode.sdc
+    read_sdc $mode_sdc
+
+    set source_db   $::env(HANDOFF_DB)
+    set handoff_sdc $out_dir/${design_name}_$view.sdc
+    source scripts/handoff_sdc.tcl
+    return
+}
+
+# ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
@@ -71,7 +96,7 @@ read_spef $spef
 # ------------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+read_sdc $::env(HANDOFF_MODEL_SDC)
 
 write_timing_model -corner $view -library_name ${design_name}_$view \
     $out_dir/${design_name}_$view.lib

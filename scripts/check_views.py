@@ -3,7 +3,8 @@
 # check_views.py  Ports, size and corners of the hand-off views
 # ------------------------------------------------------------------------------
 """Holds the LEF abstract and the Liberty models to the RTL ports and the final
-DEF, and the models' clock-to-output arcs to their corners.
+DEF, the models' clock-to-output arcs to their corners, the pins to those of
+the signed-off DEF, and the hand-off constraints to a stand-alone form.
 
 Exit code 0 when every check passes, 1 when one fails, 2 when an input cannot
 be read.
@@ -165,6 +166,23 @@ def check_abstract(lef_path, def_path, ports):
         detail = f"{name} {entry[1]} on {sorted(set(entry[2]))}" if entry else f"no pin {name}"
         results.append((good, f"lef_supply/{name}", detail))
     return results
+
+
+def check_pins(def_path, reference_path):
+    """Every signal pin keeps its layer and centre from the reference DEF."""
+    pins = def_pin_centres(def_path)
+    reference = def_pin_centres(reference_path)
+    differ = []
+    for name in sorted(set(pins) | set(reference)):
+        if name not in pins or name not in reference:
+            differ.append(f"{name} only in {def_path if name in pins else reference_path}")
+            continue
+        (layer, x, y), (ref_layer, ref_x, ref_y) = pins[name], reference[name]
+        if layer != ref_layer or abs(x - ref_x) > TOLERANCE_UM or abs(y - ref_y) > TOLERANCE_UM:
+            differ.append(f"{name} {layer} ({x:.3f}, {y:.3f}) against {ref_layer} ({ref_x:.3f}, {ref_y:.3f})")
+    return [(not differ and bool(pins), "pins_unchanged",
+             f"{len(differ)} of {len(reference)} pins differ from {reference_path}"
+             + (f", first {differ[0]}" if differ else ""))]
 
 
 # ------------------------------------------------------------------------------
@@ -338,6 +356,89 @@ def print_figures(arcs):
 
 
 # ------------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------------
+
+def sdc_statements(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing SDC {path}")
+    with open(path) as handle:
+        text = handle.read()
+    comments = [line for line in text.splitlines() if line.startswith("#")]
+    lines = [" ".join(line.split()) for line in text.replace("\\\n", " ").splitlines()]
+    return comments, [line for line in lines if line and not line.startswith("#")]
+
+
+def glob_names(pattern, names):
+    expression = re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."))
+    return [name for name in names if expression.fullmatch(name)]
+
+
+def port_objects(statement, names):
+    """Ports named by the statement's get_ports lists."""
+    found = []
+    for braced, bare in re.findall(r"\[get_ports (?:\{([^}]*)\}|([^\s\]]+))\]", statement):
+        for pattern in (braced or bare).split():
+            found += glob_names(pattern, names)
+    return found
+
+
+def check_sdc(mode, path, ports):
+    """A stand-alone SDC with a numeric delay on each timed port."""
+    comments, statements = sdc_statements(path)
+    names = list(ports)
+
+    # Nothing sourced or computed
+    computed = [line for line in statements
+                if re.match(r"(source|set|proc|namespace|foreach|if)\b", line)
+                or re.search(r"\$|\[expr|-reference_pin|mean_arrival|mean_clock_arrival", line)]
+    results = [(not computed, f"sdc_standalone/{mode}",
+                f"{len(computed)} statements source a script or compute a value"
+                + (f", first '{computed[0][:70]}'" if computed else ""))]
+
+    # Ports that need a delay: not a clock, not held by case analysis and not
+    # bounded by a set_max_delay from the port alone
+    clocks, free = {}, set()
+    for line in statements:
+        if line.startswith("create_clock"):
+            name = re.search(r"-name (\S+)", line)
+            for port in port_objects(line, names):
+                clocks[name.group(1) if name else port] = port
+                free.add(port)
+        elif line.startswith("set_case_analysis"):
+            free.update(port_objects(line, names))
+        elif line.startswith("set_max_delay") and " -to " not in line:
+            free.update(port_objects(line.split(" -from ", 1)[-1], names))
+
+    delays = {}
+    number = r"(-?\d+(?:\.\d+)?)"
+    for line in statements:
+        match = re.match(rf"set_(input|output)_delay -clock (\S+) -(min|max) {number} (\[get_ports .*\])$", line)
+        if match:
+            for port in port_objects(match.group(5), names):
+                delays.setdefault(port, set()).add((match.group(1), match.group(3)))
+    missing = []
+    for name, direction in ports.items():
+        if name in free:
+            continue
+        kind = "input" if direction == "input" else "output"
+        if delays.get(name, set()) != {(kind, "min"), (kind, "max")}:
+            missing.append(name)
+    results.append((not missing and bool(clocks), f"sdc_ports/{mode}",
+                    f"{len(ports) - len(free) - len(missing)} of {len(ports) - len(free)} timed ports with a "
+                    f"numeric min and max delay, {len(clocks)} clocks; without {missing[:5] or 'none'}"))
+
+    # The banner names the generator and each clock's mean arrival
+    generated = any("Generated by" in line for line in comments[:6])
+    named = {name for name in clocks
+             if any(re.match(rf"#\s+{re.escape(name)}\s+-?\d+(\.\d+)? ps$", line) for line in comments)}
+    results.append((generated and named == set(clocks), f"sdc_arrival/{mode}",
+                    f"{'generated' if generated else 'no generator named'}, mean arrival named for "
+                    f"{sorted(named) or 'no clock'} of {sorted(clocks)}"))
+    return results
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -348,6 +449,9 @@ def main():
     parser.add_argument("--lef", help="LEF abstract")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="timing model of one corner (ss, tt or ff)")
+    parser.add_argument("--pins-from", help="signed-off DEF whose pins the DEF must keep")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="hand-off constraints of one mode")
     args = parser.parse_args()
 
     ports = rtl_ports(args.rtl, CELL)
@@ -364,8 +468,15 @@ def main():
         results += corner_results
     if len(arcs) > 1:
         results += check_corners(arcs)
+    if args.pins_from:
+        results += check_pins(args.def_file, args.pins_from)
+    for entry in args.sdc:
+        mode, _, path = entry.partition("=")
+        if not mode or not path:
+            raise CheckError(f"--sdc {entry}: give MODE=FILE")
+        results += check_sdc(mode, path, ports)
     if not results:
-        raise CheckError("nothing to check: give --lef or --liberty")
+        raise CheckError("nothing to check: give --lef, --liberty, --pins-from or --sdc")
 
     print_figures(arcs)
     return report(results)
