@@ -98,8 +98,15 @@ Bits       Field      Content
 51:49      s1_perm    stage-one permissions
 59:52      s1_attr    stage-one attributes
 69:60      tag        returned in the verdict
-71:70      reserved   not read (the requester's security state after the ECO)
+71:70      state      security state of the requester, 0 to 3, assigned by
+                      the SoC
 =========  =========  =========================================================
+
+The state is compared for equality only, and no code has a privilege. A client
+that has one state drives 0. A block built before the revision of the
+specification (section Revision) ignores bits 71:70, so that one entry serves
+every state. The lookup key and the meaning of the codes are given in the
+specification, section Security state.
 
 A verdict (vrd_data) has the following fields.
 
@@ -113,7 +120,8 @@ Bits       Field      Content
 55:46      tag        the request's tag
 =========  =========  =========================================================
 
-A miss (mis_data) has the following fields.
+A miss (mis_data) has the following fields. It carries the page of the key
+without the security state.
 
 =========  =========  =========================================================
 Bits       Field      Content
@@ -357,11 +365,23 @@ Hit against a fill of the same key
    when its fill arrives, so a later lookup of the key walks again.
 
 Two misses of one key
-   The second waits on the tracker of the first, so one miss is sent and both
-   requests are answered from one fill. When both wait for a tracker, the
-   retry passes that follow a release put them on one tracker. A key whose
-   tracker is closed by a walk fault, or stale, is walked again by a later
-   miss.
+   A key includes the security state. The second miss waits on the tracker
+   of the first, so one miss is sent and both requests are answered from one
+   fill. When both wait for a tracker, the retry passes that follow a release
+   put them on one tracker. A key whose tracker is closed by a walk fault, or
+   stale, is walked again by a later miss.
+
+Two misses of one page in different states
+   Each takes its own tracker and sends its own miss, so the walker receives
+   two misses with different ids and the same sid, vmid and ipa_page. It walks
+   both and may return the fills in any order. Each fill writes an entry with
+   the state of its own tracker, in its own way of the set, and answers only
+   the requests of that state. The two entries are not a multi-hit. When no
+   tracker is free, the second waits for one.
+
+Lookup against an entry of another state
+   The entry does not hit, and the lookup misses unless an entry of its own
+   state is held.
 
 Lookup and fill of other keys in one set
    A lookup of a key that a fill evicts may hit the old entry or miss. The
@@ -371,6 +391,11 @@ Lookup against a sweep of its set
    The order is free until inv_done, and after it no verdict carries a
    translation that the command removed (the specification, section
    Invalidation).
+
+Command against entries of several states
+   Commands carry no state. A command removes every entry that it matches,
+   whatever its state, and marks stale the trackers that it may cover in every
+   state.
 
 Fill against an invalidation
    A fill for a tracker that was busy at the acceptance edge and that the

@@ -55,20 +55,53 @@ Function
 Lookup
 ------
 
-A lookup carries a key (sid, vmid, ipa_page), the stage-one permissions and
-attributes, and a 10-bit tag. The block accepts at most one lookup per cycle
-and returns one verdict for each accepted request, carrying the request's tag.
-The block does not look at the tag, so a client that matches verdicts to
-requests must keep its tags unique among its outstanding requests.
+A lookup carries a key (sid, vmid, ipa_page and the security state), the
+stage-one permissions and attributes, and a 10-bit tag. The block accepts at
+most one lookup per cycle and returns one verdict for each accepted request,
+carrying the request's tag. The block does not look at the tag, so a client
+that matches verdicts to requests must keep its tags unique among its
+outstanding requests.
 
-The block holds at most 16 requests, each from its acceptance until its
-verdict leaves on vrd. A request holds a request slot until its verdict is
-pushed into the verdict queue, and a place in the queue after that. Its first
-pass reads one set in all ways. A way hits when its valid bit is
-set, neither of its words has an uncorrectable error, and the stored key equals
-the request's key in all 49 bits. A hit is combined with the request's
-stage-one fields (`Combine rules and fault codes`_) and answered. A miss is
-handed to the walk trackers (`Misses and the walker link`_).
+The block holds at most 16 requests, each from its acceptance until its verdict
+leaves on vrd. A request holds a request slot until its verdict is pushed into
+the verdict queue, and a place in the queue after that. Its first pass reads
+one set in all ways. A way hits when its valid bit is set, neither of its words
+has an uncorrectable error, and the stored key equals the request's key in all
+51 bits (`Security state`_). A hit is combined with the request's stage-one
+fields (`Combine rules and fault codes`_) and answered. A miss is handed to the
+walk trackers (`Misses and the walker link`_).
+
+Security state
+--------------
+
+The two bits req_data[71:70] carry the requester's security state. The block
+compares the state for equality only and gives no code a privilege. The codes
+are listed in the following table.
+
+======  ==================================================================
+Code    Meaning
+======  ==================================================================
+0       state 0, assigned by the SoC. A client that has one state drives 0.
+1       state 1, assigned by the SoC
+2       state 2, assigned by the SoC
+3       state 3, assigned by the SoC
+======  ==================================================================
+
+The state is part of the lookup key, which is sid, vmid, ipa_page and state
+(51 bits). A way hits only when its stored state equals the request's state,
+so an entry of another state is a miss. The 49 bits of a key without the state
+are called its page below. The walker sees only the page, because mis_data
+carries no state.
+
+One page can be held once per state, each entry in its own way of the set.
+Each entry is written by its own walk (`Misses in two states`_) and answers
+only lookups of its own state.
+
+The block built before this revision (`Revision`_) reads req_data[71:70] as
+reserved and ignores them. Its key is the page alone, it writes 0 into tag
+payload bits 50:49, and one entry serves every state. Code 0 is therefore the
+state of every request of that block, and a revised block whose clients all
+drive 0 behaves as that block does.
 
 Cache organization
 ------------------
@@ -86,10 +119,12 @@ The valid bits are kept in flip-flops, WAYS bits and one even parity bit per
 set, so that a reset or an invalidation clears entries without macro writes.
 A way's words are judged (hit, ECC status) only when its valid bit is set in
 the same pass, because a word that was never written holds random bits in
-silicon and X in simulation. A key is held in at most one way.
+silicon and X in simulation. A key is held in at most one way, so a page is
+held at most once per state.
 
 Each macro word is a (64,57) SEC-DED code word with a 57-bit payload. The two
-payloads are laid out as follows.
+payloads are laid out as follows. Zero fields are written as 0 and not
+judged.
 
 =========  ======================  ===========================================
 Word       Payload bits            Field
@@ -97,7 +132,7 @@ Word       Payload bits            Field
 Tag        10:0                    sid
 Tag        18:11                   vmid
 Tag        48:19                   ipa_page
-Tag        50:49                   security, spare, written as 0
+Tag        50:49                   security state of the filling tracker
 Tag        56:51                   zero
 Data       29:0                    pa_page
 Data       32:30                   s2_perm
@@ -119,6 +154,11 @@ all other positions    payload bits 0 to 56 in ascending order (payload bit
                        0 at position 3, 1 at 5, 2 at 6, 3 at 7, 4 at 9, and
                        so on up to bit 56 at position 63)
 =====================  ======================================================
+
+The code covers tag payload bits 50:49 as live payload. They were always
+inside the code word, written as 0 before this revision. The state is compared
+after correction, so a single error in it is corrected and a double error is
+uncorrectable, as in every other payload bit.
 
 On a read, syndrome bit i (i = 0 to 5) is the XOR of the code word positions 1
 to 63 whose position number has bit i set, and p is the XOR of all 64 bits. The
@@ -180,10 +220,10 @@ The walker link is credit based. The block holds 0 to 15 credits. A rising edge
 of clk at which mis_credit and mis_link_up are both high adds one credit, and a
 miss sent takes one. The walker must not grant a credit that would raise the
 count above 15. When a credit is held, one tracker that waits for a credit and
-is not stale sends its key as one mis_valid cycle. The trackers are served
-round robin, starting after the last id that sent a miss (at id 0 after a core
-reset), because lowest id first would let a high id wait without bound when
-there are fewer credits than waiting trackers. At most one miss leaves per
+is not stale sends the page of its key as one mis_valid cycle. The trackers are
+served round robin, starting after the last id that sent a miss (at id 0 after
+a core reset), because lowest id first would let a high id wait without bound
+when there are fewer credits than waiting trackers. At most one miss leaves per
 cycle.
 
 mis_link_up comes from a flip-flop. It is low while the core is in reset, rises
@@ -195,6 +235,23 @@ accepted, including walks in progress, and it never sends their fills after the
 link rises again. This rule is needed because the trackers are cleared by the
 reset, and an old fill for a reused id would otherwise answer a new miss with
 another key's page.
+
+Misses in two states
+--------------------
+
+A tracker stores the state with the page, and the miss check compares the
+whole key, state included. Two misses of one page in different states
+therefore take one tracker each, and each tracker sends its own miss. The
+walker receives two misses with different ids and the same sid, vmid and
+ipa_page, and it walks each of them. Each fill writes the state of its own
+tracker into tag payload bits 50:49 and is replayed only to the waiters of that
+tracker, which all have that state.
+
+A miss never waits on an open tracker of another state. It takes a tracker of
+its own, or waits for one when none is free. A page can therefore have up to
+four open trackers, one per state. Cases 2 and 3 of the miss check also
+compare the state, so an allocation or a recent write of another state is not
+matched. The walker may return the fills of the two walks in any order.
 
 Fills
 -----
@@ -219,7 +276,8 @@ walk_fault not 0         Nothing is written. The tracker closes, and each
                          waiter gets a replay with fault code walk_fault.
 Cache disabled           Nothing is written. The tracker closes, and each
                          waiter gets a replay with the result.
-Otherwise                One fill-write pass writes the victim way. A failed
+Otherwise                One fill-write pass writes the victim way with the
+                         tracker's state in tag bits 50:49. A failed
                          ownership or stream check writes a fault entry. Each
                          waiter gets a replay, before or after the write. The
                          tracker stays open until two edges after the write.
@@ -281,7 +339,8 @@ The owner checks compare with the vmid of the tracker's key, which equals the
 vmid of every request that waits on it. A cached fault is a fault entry. Its
 data word holds fault_kind and a pa_page of zero. A later hit on a fault entry
 returns the same fault code with pa_page, perm and attr zero, and it counts as
-a hit and as a fault-entry hit.
+a hit and as a fault-entry hit. A fault entry carries the state of its tracker
+like a translation, so it answers only lookups of that state.
 
 Invalidation
 ------------
@@ -301,6 +360,10 @@ op    Name                 A valid way matches when
                            fault entry holds pa_page 0)
 3     by stream            stored sid equals the command's sid
 ====  ===================  ==================================================
+
+Commands carry no state. The match ignores tag payload bits 50:49, so a
+command removes the matching entries of every state. The stale marking of
+trackers below also ignores the state.
 
 The block takes one command at a time. The sweep reads sets 0 to 255 in order,
 one sweep-read pass each, and reads both macros of every way because op 2 needs
@@ -367,8 +430,10 @@ Kind    Error               Handling
 3       valid parity        The pass sees no valid way in the set, and all the
                             set's valid bits are cleared at E4 with the parity
                             rewritten. A lookup then misses.
-4       multi-hit           The hitting ways are cleared at E5, and the lookup
-                            is treated as a miss.
+4       multi-hit           More than one way matches key and state. The
+                            hitting ways are cleared at E5, and the lookup
+                            is treated as a miss. Entries of one page in two
+                            states are not a multi-hit.
 5       stray fill          The fill is dropped (`Fills`_).
 ======  ==================  ==================================================
 
@@ -496,6 +561,10 @@ which is then written twice.
 A fill write issued just before its tracker    miss check case 3
 goes stale still lands, and a lookup that
 read the set before it walks the key again.
+A lookup hits the entry of its page that was   `Security state`_
+filled for another state.
+A miss waits on the open tracker of its page   `Misses in two states`_
+in another state and is answered from it.
 =============================================  ======================
 
 The property "at most one non-stale tracker per key" fails by design, because
@@ -516,6 +585,13 @@ The models fixed the following same-edge rules, which the design follows.
    clears it, the way stays valid, because the sweep matched the old word.
 5. With the requeue hold, a request is sent back by a stale tracker at most
    once, which bounds the delay of a re-walked request.
+
+For the security state, the two keys of the models are one page in two
+states. The walker, the remaps and the commands see the page, so a command
+covers both keys, and each key has its own tracker. Every property above holds
+with the state, and every verdict comes from an entry or a tracker of the
+request's own state. The models are also run with the two keys as two pages of
+one state, as before the revision.
 
 The models differ from the design in four points, which the models do not
 check. The pipeline model sends misses lowest id first and the message model
@@ -886,3 +962,85 @@ latency as hit_latency_max_cycles, the largest count of cycles from the
 acceptance edge to the edge at which the verdict queue head loads the hit
 verdict, over all hits with vrd_ready high. From that edge vrd_valid is high
 with the verdict's tag.
+
+
+Revision
+========
+
+Changes from the frozen design
+------------------------------
+
+The frozen design is the RTL of the freeze commit (`RTL freeze`_), from which
+the signed-off database is built. This revision adds security-state
+separation. It is kept as a patch on the frozen RTL that make applies to a
+copy, so the frozen design is still built, into the signed-off database,
+beside the revised one. The changes are listed in the following table.
+
+=========================  =========================  =========================
+Item                       Frozen design              Revision
+=========================  =========================  =========================
+req_data[71:70]            reserved, ignored          security state
+Lookup key                 sid, vmid, ipa_page        sid, vmid, ipa_page and
+                           (49 bits)                  state (51 bits)
+Tag payload bits 50:49     written as 0, not          state of the filling
+                           compared                   tracker, compared after
+                                                      correction
+Tracker key                page                       page and state
+Entries of one page        at most one                at most one per state
+Misses of one page in      share one tracker and      one tracker and one walk
+two states                 one walk                   each
+Multi-hit                  ways that match the key    ways that match key and
+                                                      state
+Invalidation               every entry that matches   unchanged, entries of
+                                                      every state
+=========================  =========================  =========================
+
+All other ports, message layouts and registers are unchanged, the ID register
+included. The revision adds no pipeline stage, so the hit latency and the
+lookup rate are those of the frozen design.
+
+ECO plan
+--------
+
+The revision is made as an ECO on the signed-off routed database. The outline,
+the pins and the macros are unchanged, and at least 97% of the frozen
+instances keep their location. New and changed logic is placed beside the
+frozen logic that it extends, as listed in the following table.
+
+==============================  ==========  ===================================
+Logic                           Flip-flops  Placed
+==============================  ==========  ===================================
+State port flip-flops           2           west strip, beside the request
+                                            port flip-flops
+State of the 16 request slots   32          west strip, beside the slots
+State of the passes at E1 to    6           west strip, beside the pass
+E3                                          pipeline
+Stored state and state compare  20, 2 per   way channel, beside the tag macro
+in each way                     way
+State of the 8 trackers and     16          beside the trackers
+the miss check compare
+State into the tag encoder of   none        beside the fill write buffer
+the fill write
+==============================  ==========  ===================================
+
+The revised RTL synthesizes to 45,813 cells, of them 10,139 flip-flops, against
+45,415 and 10,063 for the frozen design. The new flip-flops are scan flip-
+flops. Each is put on the nearest scan chain, and every chain stays at or under
+2,000 flip-flops. Each is clocked from the nearest leaf of its clock, which for
+the slot and tracker state is the clock gate of the register that it loads
+with. Timing is then repaired and the changed nets are routed incrementally.
+
+The new logic joins paths whose slack in the signed-off database is given
+below.
+
+================================  ======  ======================================
+Path                              Stage   Slack at SS before the ECO
+================================  ======  ======================================
+req_data to the port flip-flops   E0      see the run record of the margin map
+Tag macro through correction to   E2      see the run record of the margin map
+the stored key
+Pass key to the way compare       E3      see the run record of the margin map
+Pass key to the tracker compare   E3      see the run record of the margin map
+Tracker key through the tag       fill    see the run record of the margin map
+encoder to the write buffer
+================================  ======  ======================================
