@@ -19,7 +19,12 @@ MODEL_CFLAGS := -O2 -mcx16
 .PHONY: all variants clean
 .SECONDARY:
 
-all: $(BUILD)/messages.pass $(BUILD)/pipeline.pass $(BUILD)/pipeline_liveness.pass
+# The models hold one page in two security states. The two-page runs are the
+# models as they stood before the security state, for two pages of one state.
+RUNS := messages pipeline pipeline_liveness \
+        messages_two_pages pipeline_two_pages pipeline_liveness_two_pages
+
+all: $(RUNS:%=$(BUILD)/%.pass)
 
 # =============================================================================
 # Models as checked
@@ -40,6 +45,10 @@ $(BUILD)/pipeline_liveness.m: $(MODEL)/s2tlb_pipeline.m | $(BUILD)
 	grep -q '^  CHECK_LIVENESS *: true;' $@
 	grep -q '^  SLOTS *: 2;' $@
 
+$(BUILD)/%_two_pages.m: $(BUILD)/%.m
+	sed -e 's/^\(  ONE_PAGE *: \)true;/\1false;/' $< > $@
+	grep -q '^  ONE_PAGE *: false;' $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
@@ -58,19 +67,25 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 # =============================================================================
 
 # name:model:CONSTANT=value[,CONSTANT=value]
+# The rules of two pages are switched off at two pages, and those of the
+# security state at one page in two states.
 VARIANTS := \
-  messages_no_retry_array:s2tlb_messages.m:RETRY_THROUGH_ARRAY=false \
-  messages_no_requeue_hold:s2tlb_messages.m:REQUEUE_HOLD=false \
-  messages_no_hold_op2:s2tlb_messages.m:REQUEUE_HOLD=false,ONLY_OP2=true \
-  messages_no_walker_cancel:s2tlb_messages.m:WALKER_CANCELS=false \
-  messages_literal_ownership:s2tlb_messages.m:LITERAL_OWNERSHIP=true \
-  pipeline_no_retry_array:s2tlb_pipeline.m:RETRY_THROUGH_ARRAY=false \
-  pipeline_no_requeue_hold:s2tlb_pipeline.m:REQUEUE_HOLD=false \
-  pipeline_no_hold_op2:s2tlb_pipeline.m:REQUEUE_HOLD=false,ONLY_OP2=true \
-  pipeline_no_walker_cancel:s2tlb_pipeline.m:WALKER_CANCELS=false \
-  pipeline_no_forwarding:s2tlb_pipeline.m:FORWARD_ALLOCATION=false \
-  pipeline_early_release:s2tlb_pipeline.m:RELEASE_AFTER_WRITE=false \
-  pipeline_stale_write_kept:s2tlb_pipeline.m:CANCEL_STALE_WRITE=false
+  messages_no_retry_array:s2tlb_messages.m:RETRY_THROUGH_ARRAY=false,ONE_PAGE=false \
+  messages_no_requeue_hold:s2tlb_messages.m:REQUEUE_HOLD=false,ONE_PAGE=false \
+  messages_no_hold_op2:s2tlb_messages.m:REQUEUE_HOLD=false,ONLY_OP2=true,ONE_PAGE=false \
+  messages_no_walker_cancel:s2tlb_messages.m:WALKER_CANCELS=false,ONE_PAGE=false \
+  messages_literal_ownership:s2tlb_messages.m:LITERAL_OWNERSHIP=true,ONE_PAGE=false \
+  messages_no_state_in_tag:s2tlb_messages.m:STATE_IN_TAG=false \
+  messages_no_state_in_tracker:s2tlb_messages.m:STATE_IN_TRACKER=false \
+  pipeline_no_retry_array:s2tlb_pipeline.m:RETRY_THROUGH_ARRAY=false,ONE_PAGE=false \
+  pipeline_no_requeue_hold:s2tlb_pipeline.m:REQUEUE_HOLD=false,ONE_PAGE=false \
+  pipeline_no_hold_op2:s2tlb_pipeline.m:REQUEUE_HOLD=false,ONLY_OP2=true,ONE_PAGE=false \
+  pipeline_no_walker_cancel:s2tlb_pipeline.m:WALKER_CANCELS=false,ONE_PAGE=false \
+  pipeline_no_forwarding:s2tlb_pipeline.m:FORWARD_ALLOCATION=false,ONE_PAGE=false \
+  pipeline_early_release:s2tlb_pipeline.m:RELEASE_AFTER_WRITE=false,ONE_PAGE=false \
+  pipeline_stale_write_kept:s2tlb_pipeline.m:CANCEL_STALE_WRITE=false,ONE_PAGE=false \
+  pipeline_no_state_in_tag:s2tlb_pipeline.m:STATE_IN_TAG=false \
+  pipeline_no_state_in_tracker:s2tlb_pipeline.m:STATE_IN_TRACKER=false
 
 variants: | $(BUILD)
 	@set -e; for entry in $(VARIANTS); do \

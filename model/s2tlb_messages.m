@@ -12,6 +12,11 @@ const
   WALKER_CANCELS      : true;     -- the walker drops its walks when the link falls
   LITERAL_OWNERSHIP   : false;    -- check "one non-stale tracker per key" as first worded
   ONLY_OP2            : false;    -- command source sends op 2 alone
+  STATE_IN_TAG        : true;     -- the array hit compares the security state
+  STATE_IN_TRACKER    : true;     -- the miss check compares the security state
+
+  -- Keys 0 and 1 are one page in two security states, or two pages.
+  ONE_PAGE            : true;
 
   SLOTS               : 3;
   TRACKERS            : 2;
@@ -20,6 +25,7 @@ const
 
 type
   key_t     : 0..1;
+  page_t    : 0..1;
   slot_t    : scalarset(SLOTS);
   tracker_t : scalarset(TRACKERS);
   way_t     : scalarset(WAYS);
@@ -57,16 +63,18 @@ type
     value : value_t;
   end;
 
+  -- The walker sees the page alone.
   walk_r : record
     busy  : boolean;
-    key   : key_t;
+    page  : page_t;
     value : value_t;
   end;
 
-  -- op 0 is OP_ALL, ops 1 and 3 are OP_KEY, op 2 on the replaced page is OP_PAGE
+  -- op 0 is OP_ALL, ops 1 and 3 are OP_KEY, op 2 on the replaced page is
+  -- OP_PAGE. Commands carry no security state.
   command_r : record
-    op  : op_t;
-    key : key_t;
+    op   : op_t;
+    page : page_t;
   end;
 
 -- =============================================================================
@@ -91,7 +99,7 @@ var
   source_busy : boolean;
 
   -- page tables
-  remap       : array [key_t] of remap_t;
+  remap       : array [page_t] of remap_t;
 
   -- environment stops issuing requests, commands, remaps and resets
   quiet       : boolean;
@@ -99,6 +107,17 @@ var
 -- =============================================================================
 -- Helpers
 -- =============================================================================
+
+function page_of(key: key_t): page_t;
+begin
+  if ONE_PAGE then return 0; endif;
+  return key;
+end;
+
+function same_page(a: key_t; b: key_t): boolean;
+begin
+  return page_of(a) = page_of(b);
+end;
 
 function walks_busy(): credit_t;
   var n: credit_t;
@@ -118,21 +137,21 @@ end;
 
 function covers_tracker(key: key_t): boolean;
 begin
-  return command.op != OP_KEY | command.key = key;
+  return command.op != OP_KEY | command.page = page_of(key);
 end;
 
 function covers_way(w: way_r): boolean;
 begin
   switch command.op
     case OP_ALL:  return true;
-    case OP_KEY:  return command.key = w.key;
-    case OP_PAGE: return command.key = w.key & w.value != V_CURRENT;
+    case OP_KEY:  return command.page = page_of(w.key);
+    case OP_PAGE: return command.page = page_of(w.key) & w.value != V_CURRENT;
   endswitch;
 end;
 
-function covers_remap(key: key_t): boolean;
+function covers_remap(page: page_t): boolean;
 begin
-  return command.op = OP_ALL | command.key = key;
+  return command.op = OP_ALL | command.page = page;
 end;
 
 function age(value: value_t): value_t;
@@ -151,8 +170,11 @@ begin
   return value;
 end;
 
-procedure push_verdict(s: slot_t; value: value_t);
+-- The entry or tracker that answers must hold the request's key, state
+-- included.
+procedure push_verdict(s: slot_t; value: value_t; origin: key_t);
 begin
+  assert origin = slots[s].key "verdict from an entry or walk of another key";
   slots[s].state := S_ANSWERED;
   slots[s].value := value;
   slots[s].before := false;
@@ -182,7 +204,7 @@ end;
 procedure clear_walk(t: tracker_t);
 begin
   walks[t].busy := false;
-  undefine walks[t].key;
+  undefine walks[t].page;
   undefine walks[t].value;
 end;
 
@@ -214,14 +236,14 @@ begin
   endif;
 end;
 
-procedure take_fill(t: tracker_t; key: key_t; value: value_t);
+procedure take_fill(t: tracker_t; page: page_t; value: value_t);
 begin
   -- stray fill, dropped and logged
   if trackers[t].state != T_WALKING then
     return;
   endif;
 
-  assert trackers[t].key = key "fill carries another key's translation";
+  assert page_of(trackers[t].key) = page "fill carries another page's translation";
   trackers[t].state := T_FILLED;
   trackers[t].written := false;
   trackers[t].result := value;
@@ -246,7 +268,8 @@ begin
 
   for t: tracker_t do
     if !found & trackers[t].state != T_FREE & !trackers[t].closed
-       & trackers[t].key = slots[s].key then
+       & (STATE_IN_TRACKER ? (trackers[t].key = slots[s].key)
+                           : same_page(trackers[t].key, slots[s].key)) then
       slots[s].state := S_WAIT;
       slots[s].tracker := t;
       found := true;
@@ -270,27 +293,27 @@ begin
   endif;
 end;
 
--- Every copy of a translation of the key steps one age back.
-procedure age_key(key: key_t; remapping: boolean);
+-- Every copy of a translation of the page, in every state, steps one age back.
+procedure age_page(page: page_t; remapping: boolean);
 begin
   for w: way_t do
-    if ways[w].valid & ways[w].key = key then
+    if ways[w].valid & page_of(ways[w].key) = page then
       ways[w].value := remapping ? age(ways[w].value) : retire(ways[w].value);
     endif;
   endfor;
   for t: tracker_t do
-    if walks[t].busy & walks[t].key = key then
+    if walks[t].busy & walks[t].page = page then
       walks[t].value := remapping ? age(walks[t].value) : retire(walks[t].value);
     endif;
-    if earlier[t].busy & earlier[t].key = key then
+    if earlier[t].busy & earlier[t].page = page then
       earlier[t].value := remapping ? age(earlier[t].value) : retire(earlier[t].value);
     endif;
-    if trackers[t].state = T_FILLED & trackers[t].key = key then
+    if trackers[t].state = T_FILLED & page_of(trackers[t].key) = page then
       trackers[t].result := remapping ? age(trackers[t].result) : retire(trackers[t].result);
     endif;
   endfor;
   for s: slot_t do
-    if slots[s].state = S_ANSWERED & slots[s].key = key then
+    if slots[s].state = S_ANSWERED & page_of(slots[s].key) = page then
       slots[s].value := remapping ? age(slots[s].value) : retire(slots[s].value);
     endif;
   endfor;
@@ -326,11 +349,11 @@ begin
   endfor;
 
   -- an empty cache holds no translation that a command must remove
-  for k: key_t do
-    if remap[k] != R_NONE then
-      age_key(k, false);
+  for p: page_t do
+    if remap[p] != R_NONE then
+      age_page(p, false);
     endif;
-    remap[k] := R_NONE;
+    remap[p] := R_NONE;
   endfor;
 end;
 
@@ -344,8 +367,8 @@ begin
     clear_walk(t);
     earlier[t].busy := false;
   endfor;
-  for k: key_t do
-    remap[k] := R_NONE;
+  for p: page_t do
+    remap[p] := R_NONE;
   endfor;
   reset_block();
   quiet := false;
@@ -392,9 +415,11 @@ ruleset s: slot_t do
     hit := false;
     if RETRY_THROUGH_ARRAY | !slots[s].sent_back then
       for w: way_t do
-        if ways[w].valid & ways[w].key = slots[s].key then
+        if ways[w].valid
+           & (STATE_IN_TAG ? (ways[w].key = slots[s].key)
+                           : same_page(ways[w].key, slots[s].key)) then
           if !hit then
-            push_verdict(s, ways[w].value);
+            push_verdict(s, ways[w].value, ways[w].key);
           endif;
           hit := true;
         endif;
@@ -415,7 +440,7 @@ ruleset t: tracker_t do
     credits := credits - 1;
     trackers[t].state := T_WALKING;
     walks[t].busy := true;
-    walks[t].key := trackers[t].key;
+    walks[t].page := page_of(trackers[t].key);
     walks[t].value := V_CURRENT;
   endrule;
 endruleset;
@@ -429,7 +454,7 @@ ruleset t: tracker_t; fault: boolean do
     if WALKER_CANCELS then
       assert trackers[t].state = T_WALKING "fill for a tracker that is not walking";
     endif;
-    take_fill(t, walks[t].key, fault ? V_FAULT : walks[t].value);
+    take_fill(t, walks[t].page, fault ? V_FAULT : walks[t].value);
     clear_walk(t);
     if link_up then
       credits := credits + 1;
@@ -443,9 +468,9 @@ ruleset t: tracker_t do
     earlier[t].busy
   ==>
   begin
-    take_fill(t, earlier[t].key, earlier[t].value);
+    take_fill(t, earlier[t].page, earlier[t].value);
     earlier[t].busy := false;
-    undefine earlier[t].key;
+    undefine earlier[t].page;
     undefine earlier[t].value;
   endrule;
 endruleset;
@@ -472,7 +497,7 @@ ruleset t: tracker_t; s: slot_t do
     & slots[s].state = S_WAIT & slots[s].tracker = t
   ==>
   begin
-    push_verdict(s, trackers[t].result);
+    push_verdict(s, trackers[t].result, trackers[t].key);
     release_if_done(t);
   endrule;
 endruleset;
@@ -500,24 +525,24 @@ endrule;
 -- Invalidation
 -- =============================================================================
 
-ruleset op: op_t; k: key_t do
+ruleset op: op_t; p: page_t do
   rule "command"
-    !quiet & !source_busy & inv_ready() & (op != OP_KEY -> k = 0)
-    & (ONLY_OP2 -> op = OP_PAGE)
+    !quiet & !source_busy & inv_ready() & (op != OP_KEY -> p = 0)
+    & (ONLY_OP2 -> op = OP_PAGE) & (ONE_PAGE -> p = 0)
   ==>
   begin
     source_busy := true;
     active := true;
     command.op := op;
-    command.key := k;
+    command.page := p;
     if op = OP_ALL then
-      undefine command.key;
+      undefine command.page;
     endif;
     swept := false;
 
-    for key: key_t do
-      if remap[key] = R_REMAPPED & covers_remap(key) then
-        remap[key] := R_COVERED;
+    for page: page_t do
+      if remap[page] = R_REMAPPED & covers_remap(page) then
+        remap[page] := R_COVERED;
       endif;
     endfor;
 
@@ -568,10 +593,10 @@ begin
   active := false;
   undefine command;
   undefine swept;
-  for k: key_t do
-    if remap[k] = R_COVERED then
-      age_key(k, false);
-      remap[k] := R_NONE;
+  for p: page_t do
+    if remap[p] = R_COVERED then
+      age_page(p, false);
+      remap[p] := R_NONE;
     endif;
   endfor;
 endrule;
@@ -580,12 +605,13 @@ endrule;
 -- Page tables
 -- =============================================================================
 
--- Only key 0 is remapped. Key 1 shares its set and its trackers.
+-- Only page 0 is remapped. With two pages, key 1 shares its set and its
+-- trackers.
 rule "remap"
   !quiet & remap[0] = R_NONE
 ==>
 begin
-  age_key(0, true);
+  age_page(0, true);
   remap[0] := R_REMAPPED;
 endrule;
 

@@ -14,6 +14,11 @@ const
   RELEASE_AFTER_WRITE : true;     -- release waits for the fill write to pass E3
   CANCEL_STALE_WRITE  : true;     -- a write of a tracker gone stale sets no valid bit
   ONLY_OP2            : false;    -- command source sends op 2 alone
+  STATE_IN_TAG        : true;     -- the array hit compares the security state
+  STATE_IN_TRACKER    : true;     -- the miss check compares the security state
+
+  -- Keys 0 and 1 are one page in two security states, or two pages.
+  ONE_PAGE            : true;
 
   CHECK_LIVENESS      : false;    -- run at SLOTS = 2, where it ends in time
 
@@ -24,6 +29,7 @@ const
 
 type
   key_t     : 0..1;
+  page_t    : 0..1;
   slot_t    : scalarset(SLOTS);
   tracker_t : 0..TRACKERS-1;
   way_t     : 0..WAYS-1;
@@ -78,15 +84,16 @@ type
     before : boolean;
   end;
 
+  -- The walker sees the page alone, and commands carry no security state.
   walk_r : record
     busy  : boolean;
-    key   : key_t;
+    page  : page_t;
     value : value_t;
   end;
 
   command_r : record
-    op  : op_t;
-    key : key_t;
+    op   : op_t;
+    page : page_t;
   end;
 
 -- =============================================================================
@@ -123,12 +130,23 @@ var
   walks        : array [tracker_t] of walk_r;
   earlier      : array [tracker_t] of walk_r;
   granted      : credit_t;
-  remap        : array [key_t] of remap_t;
+  remap        : array [page_t] of remap_t;
   quiet        : boolean;
 
 -- =============================================================================
 -- Helpers
 -- =============================================================================
+
+function page_of(key: key_t): page_t;
+begin
+  if ONE_PAGE then return 0; endif;
+  return key;
+end;
+
+function same_page(a: key_t; b: key_t): boolean;
+begin
+  return page_of(a) = page_of(b);
+end;
 
 function age(value: value_t): value_t;
 begin
@@ -209,21 +227,21 @@ end;
 
 function covers_tracker(key: key_t): boolean;
 begin
-  return command.op != OP_KEY | command.key = key;
+  return command.op != OP_KEY | command.page = page_of(key);
 end;
 
 function covers_way(w: way_r): boolean;
 begin
   switch command.op
     case OP_ALL:  return true;
-    case OP_KEY:  return command.key = w.key;
-    case OP_PAGE: return command.key = w.key & w.value != V_CURRENT;
+    case OP_KEY:  return command.page = page_of(w.key);
+    case OP_PAGE: return command.page = page_of(w.key) & w.value != V_CURRENT;
   endswitch;
 end;
 
-function covers_remap(key: key_t): boolean;
+function covers_remap(page: page_t): boolean;
 begin
-  return command.op = OP_ALL | command.key = key;
+  return command.op = OP_ALL | command.page = page;
 end;
 
 procedure clear_pass(var p: pass_r);
@@ -258,40 +276,41 @@ begin
   undefine slots[s].tracker;
 end;
 
-procedure age_pass(var p: pass_r; key: key_t; remapping: boolean);
+procedure age_pass(var p: pass_r; page: page_t; remapping: boolean);
 begin
-  if p.kind != P_NONE & p.kind != P_SWEEP & !isundefined(p.value) & p.key = key then
+  if p.kind != P_NONE & p.kind != P_SWEEP & !isundefined(p.value) & page_of(p.key) = page then
     p.value := remapping ? age(p.value) : retire(p.value);
   endif;
 end;
 
-procedure age_key(key: key_t; remapping: boolean);
+-- Every copy of a translation of the page, in every state, steps one age back.
+procedure age_page(page: page_t; remapping: boolean);
 begin
   for w: way_t do
-    if ways[w].valid & ways[w].key = key then
+    if ways[w].valid & page_of(ways[w].key) = page then
       ways[w].value := remapping ? age(ways[w].value) : retire(ways[w].value);
     endif;
   endfor;
   for t: tracker_t do
-    if walks[t].busy & walks[t].key = key then
+    if walks[t].busy & walks[t].page = page then
       walks[t].value := remapping ? age(walks[t].value) : retire(walks[t].value);
     endif;
-    if earlier[t].busy & earlier[t].key = key then
+    if earlier[t].busy & earlier[t].page = page then
       earlier[t].value := remapping ? age(earlier[t].value) : retire(earlier[t].value);
     endif;
-    if trackers[t].state = T_FILLED & trackers[t].key = key then
+    if trackers[t].state = T_FILLED & page_of(trackers[t].key) = page then
       trackers[t].result := remapping ? age(trackers[t].result) : retire(trackers[t].result);
     endif;
   endfor;
   for i: 0..SLOTS-1 do
-    if i < queue_count & slots[queue[i].slot].key = key then
+    if i < queue_count & page_of(slots[queue[i].slot].key) = page then
       queue[i].value := remapping ? age(queue[i].value) : retire(queue[i].value);
     endif;
   endfor;
-  age_pass(p1, key, remapping);
-  age_pass(p2, key, remapping);
-  age_pass(p3, key, remapping);
-  age_pass(p4, key, remapping);
+  age_pass(p1, page, remapping);
+  age_pass(p2, page, remapping);
+  age_pass(p3, page, remapping);
+  age_pass(p4, page, remapping);
 end;
 
 procedure reset_block();
@@ -333,11 +352,11 @@ begin
     clear_walk(walks[t]);
   endfor;
 
-  for k: key_t do
-    if remap[k] != R_NONE then
-      age_key(k, false);
+  for p: page_t do
+    if remap[p] != R_NONE then
+      age_page(p, false);
     endif;
-    remap[k] := R_NONE;
+    remap[p] := R_NONE;
   endfor;
 end;
 
@@ -351,8 +370,8 @@ begin
     clear_walk(walks[t]);
     clear_walk(earlier[t]);
   endfor;
-  for k: key_t do
-    remap[k] := R_NONE;
+  for p: page_t do
+    remap[p] := R_NONE;
   endfor;
   reset_block();
   quiet := false;
@@ -364,7 +383,7 @@ end;
 
 -- request: 0 none, 1 key 0, 2 key 1
 -- fill:    0 none, 1 + tracker, 1 + TRACKERS + tracker for a walk from before the link fell
--- inv:     0 none, 1 op 0, 2 and 3 op 1 on key 0 and 1, 4 op 2 on the replaced page of key 0
+-- inv:     0 none, 1 op 0, 2 and 3 op 1 on page 0 and 1, 4 op 2 on the replaced page 0
 ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
         inv: 0..4; remap_in: boolean do
   rule "clock"
@@ -374,6 +393,7 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
     & ((fill >= 1 & fill <= TRACKERS) -> walks[fill - 1].busy)
     & (fill > TRACKERS -> (earlier[fill - TRACKERS - 1].busy & !fault))
     & (inv != 0 -> (inv_ready & !quiet & (ONLY_OP2 -> inv = 4)))
+    & (ONE_PAGE -> inv != 3)
     & (remap_in -> (remap[0] = R_NONE & !quiet))
   ==>
     var read1   : pass_r;
@@ -428,7 +448,9 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
     if p1.kind = P_LOOKUP | p1.kind = P_RETRY then
       read1.hit := false;
       for w: way_t do
-        if ways[w].valid & ways[w].key = p1.key & !read1.hit then
+        if ways[w].valid & !read1.hit
+           & (STATE_IN_TAG ? (ways[w].key = p1.key) : same_page(ways[w].key, p1.key)) then
+          assert ways[w].key = p1.key "hit on an entry of another key";
           read1.hit := true;
           read1.value := ways[w].value;
         endif;
@@ -464,6 +486,7 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
         if next1.kind = P_NONE & replay_pending(t) then
           for s: slot_t do
             if next1.kind = P_NONE & slots[s].state = S_WAIT & slots[s].tracker = t then
+              assert trackers[t].key = slots[s].key "replay from a tracker of another key";
               next1.kind := P_REPLAY;
               next1.slot := s;
               next1.key := slots[s].key;
@@ -505,7 +528,7 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
     if (p2.kind = P_LOOKUP | p2.kind = P_RETRY) & !p2.hit then
       for t: tracker_t do
         if !decided & trackers[t].state != T_FREE & !trackers[t].closed
-           & trackers[t].key = p2.key
+           & (STATE_IN_TRACKER ? (trackers[t].key = p2.key) : same_page(trackers[t].key, p2.key))
            & (FORWARD_ALLOCATION | isundefined(last_alloc) | t != last_alloc) then
           decided := true;
           target := t;
@@ -607,7 +630,7 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
 
       -- a fill for a tracker that is not walking is dropped and logged
       if trackers[filled].state = T_WALKING then
-        assert trackers[filled].key = fwalk.key "fill carries another key's translation";
+        assert page_of(trackers[filled].key) = fwalk.page "fill carries another page's translation";
         trackers[filled].state := T_FILLED;
         trackers[filled].result := fwalk.value;
         trackers[filled].written := false;
@@ -632,7 +655,7 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
         if !sent & trackers[t].state = T_WAIT_CREDIT & !(alloc & t = target) then
           assert !walks[t].busy "miss for an id the walker holds";
           walks[t].busy := true;
-          walks[t].key := trackers[t].key;
+          walks[t].page := page_of(trackers[t].key);
           walks[t].value := V_CURRENT;
           trackers[t].state := T_WALKING;
           credits := credits - 1;
@@ -675,10 +698,10 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
       undefine command;
     elsif done_ok then
       phase := W_DONE;
-      for k: key_t do
-        if remap[k] = R_COVERED then
-          age_key(k, false);
-          remap[k] := R_NONE;
+      for p: page_t do
+        if remap[p] = R_COVERED then
+          age_page(p, false);
+          remap[p] := R_NONE;
         endif;
       endfor;
     endif;
@@ -686,13 +709,13 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
     if inv != 0 then
       phase := W_PENDING;
       command.op := inv = 1 ? OP_ALL : (inv = 4 ? OP_PAGE : OP_KEY);
-      command.key := inv = 3 ? 1 : 0;
+      command.page := inv = 3 ? 1 : 0;
       if inv = 1 then
-        undefine command.key;
+        undefine command.page;
       endif;
-      for k: key_t do
-        if remap[k] = R_REMAPPED & covers_remap(k) then
-          remap[k] := R_COVERED;
+      for p: page_t do
+        if remap[p] = R_REMAPPED & covers_remap(p) then
+          remap[p] := R_COVERED;
         endif;
       endfor;
       for t: tracker_t do
@@ -729,7 +752,7 @@ ruleset request: 0..2; vrd_ready: boolean; fill: 0..2*TRACKERS; fault: boolean;
     endif;
 
     if remap_in then
-      age_key(0, true);
+      age_page(0, true);
       remap[0] := R_REMAPPED;
     endif;
 
