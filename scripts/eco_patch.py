@@ -21,7 +21,16 @@ import random
 import re
 import sys
 
-WIDTH = 1024
+# Each value holds four blocks of patterns. In the first every bit is random.
+# In the others a leaf takes the base value of its group and flips each bit
+# with a chance of 1/16, 1/64 or 1/256. Bits of one index ([5] of any bus)
+# share a base, so that wide equality compares of two buses (a 51-bit key, a
+# syndrome of zero) come out true in a share of the patterns, while single
+# controls keep bases of their own. With uniform values alone such a compare
+# is always false, and a changed compare would look unchanged.
+BLOCK = 512
+FLIP_ANDS = (None, 4, 6, 8)
+WIDTH = BLOCK * len(FLIP_ANDS)
 MASK = (1 << WIDTH) - 1
 
 
@@ -255,6 +264,29 @@ def port_bits(netlist, names):
 # Simulation on random values
 # ------------------------------------------------------------------------------
 
+_BASES = {}
+
+
+def leaf_value(key):
+    """Random value of one leaf, biased towards its group's base in blocks 2 to 4."""
+    index = re.search(r"\[(\d+)\\?\]$", key)
+    group = "bit:" + index.group(1) if index else key
+    if group not in _BASES:
+        _BASES[group] = random.getrandbits(WIDTH)
+    base = _BASES[group]
+    value = 0
+    for block_index, ands in enumerate(FLIP_ANDS):
+        if ands is None:
+            block = random.getrandbits(BLOCK)
+        else:
+            flips = (1 << BLOCK) - 1
+            for _ in range(ands):
+                flips &= random.getrandbits(BLOCK)
+            block = ((base >> (block_index * BLOCK)) & ((1 << BLOCK) - 1)) ^ flips
+        value |= block << (block_index * BLOCK)
+    return value
+
+
 def register_key(name):
     """Register name without the cell-type suffix that synthesis appends."""
     return re.sub(r"\$_\w+_$", "", name)
@@ -263,12 +295,15 @@ def register_key(name):
 class Model:
     """Drivers, loads and simulated values of one netlist."""
 
-    def __init__(self, netlist, cells, seeds, constants):
+    def __init__(self, netlist, cells, seeds, constants, known_leaves=None):
         self.netlist = netlist
         self.cells = cells
         self.driver = {}        # net -> (instance, pin) or ("port", name)
         self.loads = {}         # net -> [(instance, pin)]
         self.value = {}
+        self.support = {}       # net -> 1 when it depends on a new leaf
+        self.leaf_keys = set()
+        self.known_leaves = known_leaves
         self.functions = {}
         self.registers = {}     # key -> instance
         self.endpoints = {}     # key -> (instance, pin, net)
@@ -293,9 +328,16 @@ class Model:
         self.constants = constants
         self.collect_endpoints()
 
+    def leaf_bit(self, key):
+        """1 for a leaf that the routed netlist lacks, such as a new register."""
+        self.leaf_keys.add(key)
+        if self.known_leaves is None:
+            return 0
+        return 0 if key in self.known_leaves else 1
+
     def leaf(self, key, complement=False):
         if key not in self.seeds:
-            self.seeds[key] = random.getrandbits(WIDTH)
+            self.seeds[key] = leaf_value(key)
         value = self.seeds[key]
         return value ^ MASK if complement else value
 
@@ -308,6 +350,7 @@ class Model:
                 continue
             if current.startswith("const:"):
                 self.value[current] = MASK if current.endswith("1") else 0
+                self.support[current] = 0
                 stack.pop()
                 continue
             source = self.driver.get(current)
@@ -317,19 +360,23 @@ class Model:
                 name = source[1]
                 if name in self.constants:
                     self.value[current] = MASK if self.constants[name] else 0
+                    self.support[current] = 0
                 else:
                     self.value[current] = self.leaf("port:" + name)
+                    self.support[current] = self.leaf_bit("port:" + name)
                 stack.pop()
                 continue
             inst, pin = source
             cell = self.cells[inst.master]
             if cell.macro or cell.clock_gate:
                 self.value[current] = self.leaf(f"out:{inst.name}:{pin}")
+                self.support[current] = self.leaf_bit(f"out:{inst.name}:{pin}")
                 stack.pop()
                 continue
             if cell.sequential:
                 complement = "N" in pin.upper() and pin.upper() != "Q"
                 self.value[current] = self.leaf("reg:" + register_key(inst.name), complement)
+                self.support[current] = self.leaf_bit("reg:" + register_key(inst.name))
                 stack.pop()
                 continue
             inputs = [inst.pins[name][0] if name in inst.pins else None for name in cell.inputs]
@@ -339,6 +386,7 @@ class Model:
                 continue
             function = self.function(cell, pin)
             self.value[current] = function([self.value[net] if net is not None else 0 for net in inputs])
+            self.support[current] = max((self.support[name] for name in inputs if name is not None), default=0)
             stack.pop()
         return self.value[net]
 
@@ -391,14 +439,16 @@ def net_preference(model, net):
 
 def find_patch(routed, changed, groups):
     """Cells, connections and removals that take the routed netlist to the changed one."""
+    # A net of the changed netlist matches a routed net with the same values,
+    # unless it depends on a leaf that the routed netlist lacks.
     signature = {}
     for net in routed.driver:
         if net.startswith("const:"):
             continue
-        value = routed.evaluate(net)
-        best = signature.get(value)
+        key = routed.evaluate(net)
+        best = signature.get(key)
         if best is None or net_preference(routed, net) < net_preference(routed, best):
-            signature[value] = net
+            signature[key] = net
 
     added = {}              # new instance name -> Instance of the changed netlist
     resolved = {}           # changed net -> ("old" | "new", name)
@@ -412,7 +462,7 @@ def find_patch(routed, changed, groups):
         source = changed.driver.get(net)
         if net.startswith("const:"):
             resolved[net] = ("const", net[-1])
-        elif value in signature:
+        elif value in signature and not changed.support[net]:
             resolved[net] = ("old", signature[value])
         elif source is None or source[0] == "port":
             raise PatchError(f"changed net {net} comes from a port that the routed netlist lacks")
@@ -432,7 +482,8 @@ def find_patch(routed, changed, groups):
 
     for key, (inst, pin, net) in sorted(changed.endpoints.items()):
         routed_end = routed.endpoints.get(key)
-        if routed_end is not None and routed.evaluate(routed_end[2]) == changed.evaluate(net):
+        if routed_end is not None and routed.evaluate(routed_end[2]) == changed.evaluate(net) \
+                and not changed.support[net]:
             continue
         group = group_of(groups, key)
         if key.startswith("port:"):
@@ -674,7 +725,9 @@ def main():
         groups = read_groups(args.groups)
         seeds = {}
         routed = Model(routed_netlist, cells, seeds, constants)
-        changed = Model(changed_netlist, cells, seeds, constants)
+        for net in list(routed.driver):
+            routed.evaluate(net)
+        changed = Model(changed_netlist, cells, seeds, constants, routed.leaf_keys)
         added, resolved, moved, new_registers, removed = find_patch(routed, changed, groups)
         if not moved:
             raise PatchError("the changed netlist alters no endpoint")
