@@ -264,7 +264,7 @@ ring_rst_n does not change them.
 ======  ===================  ======  ============  ==============================
 Addr    Name                 Access  Reset         Content
 ======  ===================  ======  ============  ==============================
-0x00    ID                   RO      0x5332_010A   "S2" (0x5332), version 1,
+0x00    ID                   RO      0x5332_020A   "S2" (0x5332), version 2,
                                                    WAYS in bits 7:0
 0x01    CTRL                 RW      0x0000_0003   bit 0 cache_enable, bit 1
                                                    counter_enable
@@ -463,3 +463,10 @@ These rules bind the blocks around the s2tlb block.
    the fourth rising edge of ring_clk after ring_rst_n rises.
 6. ring_node is tied to a value that is unique on the ring.
 7. scan_mode and scan_en are held at 0 in func mode.
+8. Every client drives its security state on req_data[71:70], and a client
+   with one state ties them to 0. A client built for the frozen block, which
+   left the bits free, must be changed, because random bits split one page
+   into up to four entries and walks.
+9. The walker answers every miss with one fill of its id and merges no walks,
+   also when another miss of the same sid, vmid and ipa_page is outstanding.
+   Its result for a page does not depend on the security state.

@@ -145,6 +145,18 @@ diff -ruN a/rtl/s2tlb.v b/rtl/s2tlb.v
          .tracker_results       (tracker_results),
          .store_valid           (store_valid),
          .store_id              (store_id),
+diff -ruN a/rtl/s2tlb_core_regs.v b/rtl/s2tlb_core_regs.v
+--- a/rtl/s2tlb_core_regs.v
++++ b/rtl/s2tlb_core_regs.v
+@@ -63,7 +63,7 @@
+     localparam [7:0] ADDR_COUNTER_FIRST  = 8'h10;
+     localparam       COUNTERS            = 9;
+ 
+-    localparam [31:0] ID_VALUE = 32'h5332_0100 | WAYS;
++    localparam [31:0] ID_VALUE = 32'h5332_0200 | WAYS;
+ 
+     wire write_strobe = access && access_write;
+ 
 diff -ruN a/rtl/s2tlb_fill.v b/rtl/s2tlb_fill.v
 --- a/rtl/s2tlb_fill.v
 +++ b/rtl/s2tlb_fill.v
