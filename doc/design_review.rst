@@ -201,3 +201,114 @@ and their coverage are listed in the following table.
      - The ring master may have one unanswered request per node. The node
        answers any other at once with a busy error and does not perform it.
      - bench run test=ring
+
+
+Revision review
+===============
+
+The revision adds security-state separation to the lookup key and is made as
+an ECO on the signed-off database (the specification, section Revision). Its
+specification and ECO plan were reviewed in the same way, against the frozen
+design and the signed-off database. Slacks were recomputed by static timing of
+that database at SS with its extracted parasitics.
+
+The following cases were worked through without a fault: misses of one page
+in two states back to back (miss check case 2), a fill write of one state
+against a lookup of the other (case 3), replays, retries and stale trackers
+with requeue in both states, a command against entries and trackers of every
+state, multi-hit with one page held in two states, single and double errors
+at code word positions 56 and 57 (tag payload bits 49 and 50), the cache
+disabled, each reset alone and scan. The compare stays in E3, so the hit
+latency and the lookup rate are those of the frozen design. The 76 new
+flip-flops bring the longest clk chain to at most 1,489 of 2,000, and each
+way channel keeps 312 to 367 um2 of rows free of logic cells and taps.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The slack table of the ECO plan gives no figures and leaves out the
+       pass request select into E1, which the state of the slots and passes
+       joins. That select ends at e1_request with +19.1 ps, and all 70 of its
+       endpoints lie within +19 to +70 ps, while the named paths keep
+       +60.0 ps (port flip-flops), +83.9 ps (stored key at E2), +137.8 ps
+       (way compare), +103.4 ps (tracker compare) and +72.2 ps (tag encoder).
+       Each new bit loads select nets that already drive 70 bits through
+       buffers of fanout 21, and that delay comes out of the 19.1 ps.
+     - medium
+     - The plan states these slacks and adds the E1 row. The two new bits
+       take their select from their own buffers, so that the frozen select
+       nets keep their load.
+     - sign-off timing of the ECO database at SS, with the e1_request
+       endpoints reported against +19.1 ps (to be written)
+   * - E2
+     - The signed-off timing model gives req_data[71:70] 0.0094 fF and no
+       setup or hold arc, because the frozen block leaves them unconnected.
+       A SoC top closed against it has never timed them, and they sit at
+       y = 116.1 um, 47 um south of the other request pins (163.6 to
+       176.0 um). After the ECO they feed port flip-flops under the 578 ps
+       budget, and the ECO plan lists no new hand-off views.
+     - medium
+     - The ECO plan adds the hand-off views of the ECO database, and the
+       integration notes say that the SoC top must be timed again against
+       them, with the west budget on req_data[71:70].
+     - make handoff on the ECO database, with a check that every input read
+       by a flip-flop has setup and hold arcs (to be written)
+   * - E3
+     - The frozen interface left req_data[71:70] unread, and its testbench,
+       a client built to it, drives them at random. On the revised block
+       such a client splits one page into up to four entries and four walks,
+       a lookup that hit before now misses, and the testbench fails its own
+       walker check on a page walked twice. No integration rule makes a
+       client drive its state or 0.
+     - medium
+     - An integration rule: every client drives its security state on
+       req_data[71:70], a client with one state ties them to 0, and the SoC
+       top connects them for the ECO database.
+     - bench run test=states (to be written), with a fixed state for each
+       client, and test=workload with every state 0
+   * - E4
+     - Two states of one page now send two misses of the same sid, vmid and
+       ipa_page in ordinary traffic. A walker that merges outstanding walks
+       of one page answers only id 0, so tracker 1 stays walking and its
+       waiters keep their slots without a verdict. The walker cannot see the
+       state either, so every state of a page gets one translation. Neither
+       is an integration rule.
+     - medium
+     - Integration rules: the walker answers every miss with exactly one
+       fill of its id and merges no walks, and its result for a page does
+       not depend on the state. No fix for per-state tables, because
+       mis_data has no spare bit and the pins are fixed.
+     - bench run test=states (to be written), whose walker returns the two
+       fills of one page in both orders, under the liveness watchdog
+   * - E5
+     - The 97% rule does not say which instances count. The signed-off
+       layout holds 55,638 cells, 20 macros, 6,383 taps and 95,781 filler
+       and decap cells. An ECO that takes out the filler and decap cells for
+       room and refills the rows keeps 39.3% of all instances but every
+       cell, so it fails by one reading and passes by the other. A cell
+       resized in place is not covered either.
+     - medium
+     - The plan counts the 55,638 cells and the 20 macros. An instance keeps
+       its location when one of its name has the same origin and
+       orientation, whatever its size, and a removed one counts as moved, so
+       at most 1,669 may move.
+     - the frozen-share check of the ECO database against the signed-off
+       DEF (to be written)
+   * - E6
+     - ID stays 0x5332_010A, so software cannot tell the signed-off
+       database, in which one entry serves every state, from the ECO
+       database. A SoC built from the wrong GDS passes every register check
+       and every test that drives state 0.
+     - low
+     - The revision sets the version field of ID to 2 (0x5332_020A), a
+       change of tie cells in the ECO.
+     - bench run test=ring, reading ID on the revised RTL (to be written)

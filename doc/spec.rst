@@ -253,6 +253,12 @@ four open trackers, one per state. Cases 2 and 3 of the miss check also
 compare the state, so an allocation or a recent write of another state is not
 matched. The walker may return the fills of the two walks in any order.
 
+The walker must answer each miss with one fill of its id, and it must not merge
+two outstanding walks of one page, because each tracker waits for its own
+fill. The walker's result cannot depend on the state, which the link does not
+carry. A SoC with separate stage-two tables for each state therefore cannot use
+this link.
+
 Fills
 -----
 
@@ -993,19 +999,27 @@ Multi-hit                  ways that match the key    ways that match key and
                                                       state
 Invalidation               every entry that matches   unchanged, entries of
                                                       every state
+ID register version        1 (0x5332_010A)            2 (0x5332_020A)
 =========================  =========================  =========================
 
-All other ports, message layouts and registers are unchanged, the ID register
-included. The revision adds no pipeline stage, so the hit latency and the
-lookup rate are those of the frozen design.
+All other ports, message layouts and registers are unchanged. The ID version
+lets software tell the two builds apart. The revision adds no pipeline stage,
+so the hit latency and the lookup rate are those of the frozen design.
 
 ECO plan
 --------
 
 The revision is made as an ECO on the signed-off routed database. The outline,
 the pins and the macros are unchanged, and at least 97% of the frozen
-instances keep their location. New and changed logic is placed beside the
-frozen logic that it extends, as listed in the following table.
+instances keep their location. The frozen instances are the 55,638 standard
+cells of the signed-off database other than taps, filler and decap cells, and
+its 20 macros. An instance keeps its location when the instance of its name has
+the same origin and orientation, whatever its size. A removed instance counts
+as moved, so at most 1,669 of the 55,658 may move or be removed. Filler and
+decap cells are taken out under the new cells and put back elsewhere.
+
+New and changed logic is placed beside the frozen logic that it extends, as
+listed in the following table.
 
 ==============================  ==========  ===================================
 Logic                           Flip-flops  Placed
@@ -1029,6 +1043,10 @@ flops. Each is put on the nearest scan chain, and every chain stays at or under
 2,000 flip-flops. Each is clocked from the nearest leaf of its clock, which for
 the slot and tracker state is the clock gate of the register that it loads
 with. Timing is then repaired and the changed nets are routed incrementally.
+
+The hand-off views (Liberty for each corner, SDC, netlist, LEF) are written
+again from the ECO database. req_data[71:70] gain setup and hold arcs there, so
+the SoC top must be timed again against the new views.
 
 The new logic joins paths whose slack in the signed-off database is given
 below.

@@ -27,12 +27,12 @@ start  = "$build/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the security-state ECO keeps the outline, the pins and their order, and the ports"
 
-# At least 97% of the frozen instances keep their location. The signed-off
-# DEF holds 62,041 instances besides filler and decap cells (macros and taps
-# included), which the sign-off does not count as moved or removed.
+# At least 97% of the frozen instances keep their location. The frozen
+# instances are the 55,638 standard cells of the signed-off DEF other than
+# taps, filler and decap, and its 20 macros.
 [[goal]]
 figure = "frozen_instances_moved_or_removed_pct"
-value  = "100.0 * (cells_moved + cells_removed) / 62041.0"
+value  = "100.0 * (cells_moved + cells_removed) / 55658.0"
 max    = 3.0
 
 # ------------------------------------------------------------------------------
