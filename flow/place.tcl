@@ -174,6 +174,37 @@ detailed_placement
 # placer's spread.
 estimate_parasitics -placement
 repair_timing -setup
+
+# Rebuffering can leave buffers and inverters whose outputs reach nothing, 455
+# of them in the first signed-off layout. They serve no function, so they go
+# before legalization, and the buffers that fed only them after them.
+set unloaded 1
+set removed  0
+while {$unloaded > 0} {
+    set unloaded 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr unloaded
+    }
+    incr removed $unloaded
+}
+puts "place: $removed buffers and inverters without loads removed"
+
 detailed_placement
 improve_placement
 check_placement
