@@ -82,7 +82,7 @@ include tools/eco.mk
 # stops there.
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts route finish model bench eqcheck signoff ci clean
+.PHONY: all synth floorplan place cts route finish model bench equivalence signoff ci clean
 
 all: finish
 
@@ -103,7 +103,7 @@ model:
 
 bench: bench-rtl
 
-eqcheck: eqcheck-placed
+equivalence: eqcheck-placed
 
 # The project's own checks run after sign-off, also when it fails, so that one
 # run shows every miss.
@@ -170,6 +170,53 @@ frozen-share-cases: $(FINAL_DEF)
 
 eco-frozen-share: $(FINAL_DEF) $(ECO_FINAL_DEF) frozen-share-cases
 	$(FROZEN_SHARE) $(FINAL_DEF) $(ECO_FINAL_DEF)
+
+# ------------------------------------------------------------------------------
+# Slack by path class on the final layout
+# ------------------------------------------------------------------------------
+MARGIN_DIR    := $(BUILD)/margins
+MARGIN_TIMING := $(MARGIN_DIR)/signoff
+MARGIN_SPEF   := $(MARGIN_TIMING)/parasitics/SS.spef
+
+# The map runs in the timer that sign-off runs. The router's own session sets
+# the port budgets through the other branch of the procedures that sign-off
+# gives the SDC, and its slack on vrd_valid was 32 ps off the sign-off figure.
+MARGIN_MAP := DESIGN_SDC=$(SDC_FUNC) MARGIN_TIMING=$(MARGIN_TIMING) \
+              openroad -no_splash -no_init -threads $(THREADS) -exit scripts/margin_map.tcl
+
+.PHONY: margin-map margin-map-cases
+
+# The sign-off slack check extracts the wires and writes the timing sessions
+# that the map reads. The map is wanted most when a slack fails, so the
+# check's verdict is not judged here, only its output.
+$(MARGIN_SPEF): $(FINAL_DEF)
+	mkdir -p $(MARGIN_DIR)
+	signoff run $(SIGNOFF) -j $(THREADS) --only slack --out $(MARGIN_TIMING) -D build=$(BUILD) \
+	    > $(MARGIN_DIR)/signoff.log 2>&1 || true
+	test -f $@ || { tail -20 $(MARGIN_DIR)/signoff.log; exit 1; }
+
+margin-map: $(MARGIN_SPEF) margin-map-cases
+	for corner in SS FF; do \
+	    MARGIN_CORNER=$$corner MARGIN_REPORT=$(MARGIN_DIR)/margins_$$corner.rpt $(MARGIN_MAP) \
+	        > $(MARGIN_DIR)/margins_$$corner.log 2>&1 || { tail -5 $(MARGIN_DIR)/margins_$$corner.log; \
+	        cat $(MARGIN_DIR)/margins_$$corner.rpt; exit 1; }; \
+	    cat $(MARGIN_DIR)/margins_$$corner.rpt; \
+	done
+
+# A SPEF without the nets of the fill tag buffer must fail the map for that
+# reason, with exit code 1.
+margin-map-cases: $(MARGIN_SPEF)
+	mkdir -p $(MARGIN_DIR)/cases
+	python3 tests/cases/spef_nets_dropped.py $(MARGIN_SPEF) $(MARGIN_DIR)/cases/nets_dropped.spef
+	status=0; MARGIN_CORNER=SS MARGIN_SPEF=$(MARGIN_DIR)/cases/nets_dropped.spef \
+	    MARGIN_REPORT=$(MARGIN_DIR)/cases/nets_dropped.rpt $(MARGIN_MAP) \
+	    > $(MARGIN_DIR)/cases/nets_dropped.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q '^FAIL parasitics: [0-9]* loaded nets without extracted wires' $(MARGIN_DIR)/cases/nets_dropped.rpt
+	rm -f $(MARGIN_DIR)/cases/nets_dropped.spef
+	@echo "margin-map-cases: the SPEF without the fill tag buffer nets fails as expected"
+
+
+CLEAN_DIRS += $(MARGIN_DIR)
 
 ci:
 	bash .ci/run
