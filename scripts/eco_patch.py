@@ -302,6 +302,7 @@ class Model:
         self.loads = {}         # net -> [(instance, pin)]
         self.value = {}
         self.support = {}       # net -> 1 when it depends on a new leaf
+        self.leaves = {}        # net -> the leaves of its cone, as bits of an int
         self.leaf_keys = set()
         self.known_leaves = known_leaves
         self.functions = {}
@@ -328,9 +329,13 @@ class Model:
         self.constants = constants
         self.collect_endpoints()
 
-    def leaf_bit(self, key):
-        """1 for a leaf that the routed netlist lacks, such as a new register."""
+    def leaf_bit(self, key, net):
+        """Sets the net's leaf set, and flags a leaf that the routed netlist lacks."""
         self.leaf_keys.add(key)
+        index = self.seeds.setdefault("#index", {})
+        if key not in index:
+            index[key] = len(index)
+        self.leaves[net] = 1 << index[key]
         if self.known_leaves is None:
             return 0
         return 0 if key in self.known_leaves else 1
@@ -351,6 +356,7 @@ class Model:
             if current.startswith("const:"):
                 self.value[current] = MASK if current.endswith("1") else 0
                 self.support[current] = 0
+                self.leaves[current] = 0
                 stack.pop()
                 continue
             source = self.driver.get(current)
@@ -361,22 +367,23 @@ class Model:
                 if name in self.constants:
                     self.value[current] = MASK if self.constants[name] else 0
                     self.support[current] = 0
+                    self.leaves[current] = 0
                 else:
                     self.value[current] = self.leaf("port:" + name)
-                    self.support[current] = self.leaf_bit("port:" + name)
+                    self.support[current] = self.leaf_bit("port:" + name, current)
                 stack.pop()
                 continue
             inst, pin = source
             cell = self.cells[inst.master]
             if cell.macro or cell.clock_gate:
                 self.value[current] = self.leaf(f"out:{inst.name}:{pin}")
-                self.support[current] = self.leaf_bit(f"out:{inst.name}:{pin}")
+                self.support[current] = self.leaf_bit(f"out:{inst.name}:{pin}", current)
                 stack.pop()
                 continue
             if cell.sequential:
                 complement = "N" in pin.upper() and pin.upper() != "Q"
                 self.value[current] = self.leaf("reg:" + register_key(inst.name), complement)
-                self.support[current] = self.leaf_bit("reg:" + register_key(inst.name))
+                self.support[current] = self.leaf_bit("reg:" + register_key(inst.name), current)
                 stack.pop()
                 continue
             inputs = [inst.pins[name][0] if name in inst.pins else None for name in cell.inputs]
@@ -387,6 +394,11 @@ class Model:
             function = self.function(cell, pin)
             self.value[current] = function([self.value[net] if net is not None else 0 for net in inputs])
             self.support[current] = max((self.support[name] for name in inputs if name is not None), default=0)
+            leaves = 0
+            for name in inputs:
+                if name is not None:
+                    leaves |= self.leaves[name]
+            self.leaves[current] = leaves
             stack.pop()
         return self.value[net]
 
@@ -445,7 +457,7 @@ def find_patch(routed, changed, groups):
     for net in routed.driver:
         if net.startswith("const:"):
             continue
-        key = routed.evaluate(net)
+        key = (routed.evaluate(net), routed.leaves[net])
         best = signature.get(key)
         if best is None or net_preference(routed, net) < net_preference(routed, best):
             signature[key] = net
@@ -462,8 +474,8 @@ def find_patch(routed, changed, groups):
         source = changed.driver.get(net)
         if net.startswith("const:"):
             resolved[net] = ("const", net[-1])
-        elif value in signature and not changed.support[net]:
-            resolved[net] = ("old", signature[value])
+        elif (value, changed.leaves[net]) in signature and not changed.support[net]:
+            resolved[net] = ("old", signature[(value, changed.leaves[net])])
         elif source is None or source[0] == "port":
             raise PatchError(f"changed net {net} comes from a port that the routed netlist lacks")
         else:
