@@ -69,6 +69,17 @@ name  = "fakeram_256x64"
 model = ["rtl/model/fakeram_256x64.v"]
 
 # ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+# Every slot outcome that is not a push is a search miss, and the trackers
+# turn each miss into exactly one of attach, wait or retry, so the else after
+# outcome_retry is never taken (runs/r06_bench_closure.rst).
+[[coverage.exclude]]
+module = "s2tlb_front"
+text   = ["end else if (outcome_retry) begin"]
+reason = "a slot outcome that is not a push is a miss, which the trackers always turn into attach, wait or retry"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]

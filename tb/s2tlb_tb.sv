@@ -191,6 +191,7 @@ module s2tlb_tb;
     key_t     script_request_key[longint];
     longint   script_request_serial[longint];
     key_t     script_fill_key[longint];
+    int       script_stray_id[longint];
     command_t script_command[longint];
 
     // =========================================================================
@@ -601,6 +602,10 @@ module s2tlb_tb;
         end
 
         // a fill for an id that has no walk
+        if (script_stray_id.exists(stamp)) begin
+            stray_fill_id      = script_stray_id[stamp];
+            stray_fill_request = 1'b1;
+        end
         if (stray_fill_request && !id_open(stray_fill_id)) begin
             fill_t stray;
             stray              = model.walk_result(pool.size() > 0 ? pool[0] : '0);
@@ -1523,11 +1528,12 @@ module s2tlb_tb;
         stale_every_tracker(2'd3, 8'd0, 11'h555);
         stale_every_tracker(2'd3, 8'd0, 11'h2aa);
 
-        // no set keeps or regains an entry after op 0
-        every_set_cleared();
+        // a fill into every set of every valid-bit group
+        fill_every_set();
 
-        // every bit of every way's match, at both bounds
-        range_boundaries();
+        // every way at both bounds of ops 1 and 2, and the fields of ops 1 and 3
+        range_bounds();
+        command_fields();
 
         // a 600-cycle walk outstanding at acceptance
         review_slow_walk_and_invalidation();
@@ -1595,94 +1601,212 @@ module s2tlb_tb;
         wait_idle(4000);
     endtask
 
-    // One key in every set, then op 0. Valid bits are clocked in groups of 16
-    // sets, so two fresh keys go into each group (set 15 of the group, then
-    // set 14) before every old key must walk again.
-    task automatic every_set_cleared();
-        key_t   keys[$];
-        longint walks_before;
+    // Every set takes a fill while the other sets of its group hold removed
+    // entries in the way that is written. The valid bits are clocked by group
+    // of 16 sets, so a set that also took the write would show its removed
+    // entry again. The first set filled in a group can't show it, so the
+    // positions are filled in rising order in one pass and falling in another.
+    task automatic fill_every_set();
+        localparam logic [10:0] SID_REMOVED = 11'h3c5;
+        key_t kept[$];
+        key_t removed[$];
+        key_t fresh[$];
         walker_latency_low  = 1;
         walker_latency_high = 8;
         walker_capacity     = 15;
-        for (int set = 0; set < SETS; set++)
-            keys.push_back(key_for_set(set, 11'(1000 + set % 7), 8'd140, 30'h20_0000 + 30'(set << 10)));
 
-        // every key in way 0 of an empty set
-        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
-        wait_command_done(1000);
-        foreach (keys[index])
-            void'(issue(keys[index]));
-        wait_idle(6000);
-        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
-        wait_command_done(1000);
-        for (int last = 15; last >= 14; last--) begin
-            for (int group = 0; group < SETS / 16; group++)
-                void'(issue(key_for_set(group * 16 + last, 11'd1010, 8'd141, 30'h30_0000)));
-            wait_idle(3000);
+        // rest of the set clear, removed key in way 0
+        for (int pass = 0; pass < 2; pass++) begin
+            removed.delete();
+            send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+            wait_command_done(1000);
+            for (int set = 0; set < SETS; set++) begin
+                removed.push_back(key_for_set(set, 11'(1000 + set % 7), 8'(140 + pass), 30'h20_0000 + 30'(set << 10)));
+                void'(issue(removed[set]));
+            end
+            wait_idle(6000);
+            send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+            wait_command_done(1000);
+            fill_by_position(pass == 1, 11'd1010, 8'(142 + pass), fresh);
+            expect_walks(fresh, 0, "keys written into empty sets");
+            expect_walks(removed, SETS, "keys removed by op 0");
         end
+
+        // rest of the set full, way (group mod WAYS) removed by stream
+        kept.delete();
+        removed.delete();
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(1000);
+        for (int way = 0; way < ways; way++) begin
+            for (int set = 0; set < SETS; set++) begin
+                key_t key;
+                if (way == (set / 16) % ways) begin
+                    key = key_for_set(set, SID_REMOVED, 8'd144, 30'h40_0000);
+                    removed.push_back(key);
+                end else begin
+                    key = key_for_set(set, 11'(1100 + way), 8'd144, 30'h40_0000);
+                    kept.push_back(key);
+                end
+                void'(issue(key));
+            end
+            wait_idle(8000);
+        end
+        send_command(2'd3, 8'd0, SID_REMOVED, 30'd0, 30'd0);
+        wait_command_done(1000);
+        fill_by_position(1'b1, 11'd1020, 8'd145, fresh);
+        expect_walks(fresh, 0, "keys written into the one free way");
+        expect_walks(kept, 0, "entries beside the written way");
+        expect_walks(removed, SETS, "keys removed by op 3");
+    endtask
+
+    // One new key into each set, a position of all 16 groups at a time
+    task automatic fill_by_position(bit falling, logic [10:0] sid, logic [7:0] vmid, output key_t keys[$]);
+        keys.delete();
+        for (int step = 0; step < 16; step++) begin
+            int position;
+            position = falling ? 15 - step : step;
+            for (int group = 0; group < SETS / 16; group++) begin
+                keys.push_back(key_for_set(group * 16 + position, sid, vmid, 30'h30_0000));
+                void'(issue(keys[$]));
+            end
+            wait_idle(2000);
+        end
+    endtask
+
+    // Looks every key up once and expects the given count of walks
+    task automatic expect_walks(key_t keys[$], longint walks, string what);
+        longint walks_before;
         walks_before = misses_received;
         foreach (keys[index])
             void'(issue(keys[index]));
-        wait_idle(6000);
-        if (misses_received - walks_before != SETS)
-            fail($sformatf("%0d of %0d keys walked again after op 0", misses_received - walks_before, SETS));
+        wait_idle(3 * keys.size() + 2000);
+        if (misses_received - walks_before != walks)
+            fail($sformatf("%s: %0d of %0d keys walked, expected %0d", what, misses_received - walks_before,
+                           keys.size(), walks));
     endtask
 
-    // Key of a given set and input page, with the stream chosen to reach the set
-    function automatic key_t key_for_page(int set, logic [29:0] page, logic [7:0] vmid);
+    // Key of a given set, page and VMID, with the stream chosen to reach the
+    // set. Variants 0 to 7 give distinct keys of one page in one set.
+    function automatic key_t key_in_set(int set, logic [29:0] page, logic [7:0] vmid, int variant);
         logic [7:0] fold;
         fold = page[7:0] ^ page[15:8] ^ page[23:16] ^ {2'b00, page[29:24]};
-        return make_key({3'b000, fold ^ set[7:0]}, vmid, page);
+        return make_key({3'(variant), fold ^ set[7:0] ^ 8'(variant)}, vmid, page);
     endfunction
 
-    // Entries in every way whose pages lie one bit away from each bound, so
-    // that every bit of every way's range compare decides one of them.
-    task automatic range_boundaries();
-        localparam logic [29:0] FIRST = 30'h1555_5555;
-        localparam logic [29:0] LAST  = 30'h2aaa_aaaa;
-        localparam logic [7:0]  VMID  = 8'h5a;
-        localparam logic [10:0] SID   = 11'h4d3;
-        key_t keys[$];
+    // Bounds that end in ones or in zeros up to bit d, so that the page one
+    // below or one above a bound differs from it first at bit d or at bit 0.
+    // Every d from 0 to 29 is taken with both kinds at each bound, and the
+    // bits above d alternate. Each range takes 12 empty sets.
+    task automatic range_bounds();
+        localparam logic [29:0] LOW  = 30'h1555_5555;
+        localparam logic [29:0] HIGH = 30'h2aaa_aaaa;
+        logic [29:0] firsts[$];
+        logic [29:0] lasts[$];
+        int          next_set;
+
+        for (int d = 0; d < 30; d++) begin
+            logic [29:0] bit_d;
+            logic [29:0] ones;
+            logic [29:0] above;
+            bit_d = 30'd1 << d;
+            ones  = bit_d - 30'd1;
+            above = ~(ones | bit_d);
+
+            // first ends 0 then ones, last ends 1 then zeros
+            firsts.push_back((LOW & above) | ones);
+            lasts.push_back((HIGH & above) | bit_d);
+
+            // first ends 1 then zeros, last ends 0 then ones; at bit 29 one
+            // bound at a time, since no higher bit keeps first below last
+            if (d < 29) begin
+                firsts.push_back((LOW & above) | bit_d);
+                lasts.push_back((HIGH & above) | ones);
+            end else begin
+                firsts.push_back(bit_d);
+                lasts.push_back(30'h3fff_ffff);
+                firsts.push_back(30'd0);
+                lasts.push_back(ones);
+            end
+        end
 
         walker_latency_low  = 1;
         walker_latency_high = 8;
         walker_capacity     = 15;
+        next_set            = SETS;
+        foreach (firsts[index]) begin
+            if (next_set + 12 > SETS) begin
+                send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+                wait_command_done(1000);
+                next_set = 0;
+            end
+            bound_pages(firsts[index], lasts[index], next_set);
+            next_set += 12;
+        end
+    endtask
 
-        // input and output pages near the bounds, set k holds bit k
-        for (int bound = 0; bound < 2; bound++)
-            for (int k = 0; k < 30; k++)
-                for (int way = 0; way < ways; way++) begin
-                    logic [29:0] edge_page;
-                    logic [29:0] near;
-                    key_t        key;
-                    edge_page = bound ? LAST : FIRST;
-                    near      = edge_page ^ (30'd1 << k);
-                    key       = key_for_page(bound * 30 + k, near ^ 30'(way << (k < 15 ? 16 : 0)) ^ 30'(way), VMID);
-                    if (way == 0)
-                        key = key_for_page(bound * 30 + k, near, VMID);
-                    model.page_of[key] = near;
-                    keys.push_back(key);
-                end
+    // Entries in every way at first - 1, first, first + 1, last - 1, last and
+    // last + 1, in six sets for op 1 by input page and six for op 2 by output
+    // page. Way w of row r holds page (r + w) mod 6, and its other page is
+    // taken three places on, so that an op that compares the wrong page is
+    // seen. The op 2 entries have another VMID, so that op 1 keeps them.
+    task automatic bound_pages(logic [29:0] first, logic [29:0] last, int first_set);
+        localparam logic [7:0] VMID       = 8'h5a;
+        localparam logic [7:0] VMID_OTHER = 8'h5b;
+        logic [29:0] pages[6];
+        key_t        keys[2][$];
+        pages = '{first - 30'd1, first, first + 30'd1, last - 30'd1, last, last + 30'd1};
 
-        // streams and VMIDs one bit away from the command's
+        // the lowest invalid way is the victim, so round w fills way w
+        for (int way = 0; way < ways; way++) begin
+            for (int row = 0; row < 12; row++) begin
+                int          op;
+                logic [29:0] compared;
+                logic [29:0] other;
+                key_t        key;
+                op       = (row < 6) ? 1 : 2;
+                compared = pages[(row + way) % 6];
+                other    = pages[(row + way + 3) % 6];
+                key      = key_in_set(first_set + row, (op == 1) ? compared : other,
+                                      (op == 1) ? VMID : VMID_OTHER, way / 6);
+                model.page_of[key] = (op == 2) ? compared : other;
+                keys[op - 1].push_back(key);
+                void'(issue(key));
+            end
+            wait_idle(2000);
+        end
+
+        for (int op = 1; op <= 2; op++) begin
+            send_command(2'(op), VMID, 11'd0, first, last);
+            wait_command_done(1000);
+            foreach (keys[op - 1][index])
+                void'(issue(keys[op - 1][index]));
+            wait_idle(4000);
+        end
+    endtask
+
+    // Streams and VMIDs one bit away from the command's, in every way
+    task automatic command_fields();
+        localparam logic [7:0]  VMID = 8'h5a;
+        localparam logic [10:0] SID  = 11'h4d3;
+        key_t keys[$];
+        walker_latency_low  = 1;
+        walker_latency_high = 8;
+        walker_capacity     = 15;
+
+        send_command(2'd0, 8'd0, 11'd0, 30'd0, 30'd0);
+        wait_command_done(1000);
         for (int k = -1; k < 11; k++)
             for (int way = 0; way < ways; way++)
                 keys.push_back(key_for_set(60 + k + 1, (k < 0) ? SID : SID ^ 11'(1 << k), 8'h11, 30'h4000 + 30'(way << 12)));
         for (int k = -1; k < 8; k++)
             for (int way = 0; way < ways; way++)
-                keys.push_back(key_for_set(80 + k + 1, 11'(1200 + way), (k < 0) ? VMID : VMID ^ 8'(1 << k), FIRST + 30'(way << 12)));
-
+                keys.push_back(key_for_set(80 + k + 1, 11'(1200 + way), (k < 0) ? VMID : VMID ^ 8'(1 << k),
+                                           30'h1555_5555 + 30'(way << 12)));
         foreach (keys[index])
             void'(issue(keys[index]));
         wait_idle(20000);
 
-        send_command(2'd2, 8'd0, 11'd0, FIRST, LAST);
-        wait_command_done(1000);
-        foreach (keys[index])
-            void'(issue(keys[index]));
-        wait_idle(20000);
-
-        send_command(2'd1, VMID, 11'd0, FIRST, LAST);
+        send_command(2'd1, VMID, 11'd0, 30'd0, 30'h3fff_ffff);
         wait_command_done(1000);
         foreach (keys[index])
             void'(issue(keys[index]));
@@ -1723,6 +1847,43 @@ module s2tlb_tb;
             fail($sformatf("%s: lookup sent %0d walks, expected %0d", what, misses_received - walks_before, walks));
     endtask
 
+    // Every set holds an entry while a fill into one set of its group of 16
+    // carries a valid parity flip. The group's valid bits share one clock,
+    // so only the set written may report the error and lose its entries.
+    task automatic parity_in_every_group();
+        key_t resident[$];
+        for (int set = 0; set < SETS; set++) begin
+            resident.push_back(key_for_set(set, 11'd520, 8'd99, 30'h9_0000));
+            void'(issue(resident[set]));
+        end
+        wait_idle(6000);
+
+        for (int position = 0; position < 16; position += 15) begin
+            for (int group = 0; group < SETS / 16; group++) begin
+                int target;
+                target = group * 16 + position;
+                ring_write(REG_ERRLOG, 32'd0);
+                inject(3'b100, 64'd0);
+                lookup_walks(key_for_set(target, 11'd521, 8'd99, 30'h9_1000), 1, "fill with a parity flip");
+                model.damage_set(target);
+
+                // The target is read last, because its parity clear rewrites
+                // the stored parity of the whole group.
+                for (int set = group * 16; set < group * 16 + 16; set++)
+                    if (set != target)
+                        lookup_walks(resident[set], 0, $sformatf("set %0d after a parity flip in set %0d", set, target));
+                lookup_walks(resident[target], 1, $sformatf("set %0d after its parity flip", target));
+                model.log_event(model.log_word(ERROR_PARITY, 8'(target), 4'd0, 1'b0, 7'd0, 3'd0));
+                check_log($sformatf("parity flip in set %0d", target));
+            end
+        end
+        ring_write(REG_ERRLOG, 32'd0);
+
+        // the later cases expect their entries in way 0
+        send_command(2'd3, 8'd0, 11'd520, 30'd0, 30'd0);
+        wait_command_done(1000);
+    endtask
+
     function automatic logic [31:0] corrected_log(corrected_entry_t entry);
         return model.log_word(ERROR_CORRECTED, 8'(entry.set), 4'(entry.way), entry.macro, entry.syndrome, 3'd0);
     endfunction
@@ -1754,6 +1915,10 @@ module s2tlb_tb;
         lookup_walks(key, 0, "hit on the other key");
         check_counters("refill of one way");
         check_log("refill of one way");
+
+        // a parity flip on a fill into the first and the last set of every
+        // group, before any entry holds a corrected word
+        parity_in_every_group();
 
         // single error in a tag word, on an ipa_page bit
         key      = key_for_set(20, 11'd501, 8'd91, 30'h2_3456);
@@ -1862,6 +2027,37 @@ module s2tlb_tb;
         model.log_event(model.log_word(ERROR_CORRECTED, 8'd80, 4'd0, 1'b0, {1'b1, 6'd17}, 3'd0));
         check_counters("two corrected words in one pass");
         check_log("two corrected words in one pass");
+
+        // A stray fill at each edge around a pass that corrects a word. The
+        // holder keeps the fill while the pass error is reported, so both
+        // errors reach the log, whichever comes first.
+        for (int offset = -2; offset <= 10; offset++) begin
+            longint      start;
+            int          id;
+            logic [31:0] value;
+            logic [31:0] corrected_word;
+            logic [31:0] stray_word;
+            logic [31:0] corrected_mask;
+            logic [31:0] stray_mask;
+            ring_write(REG_ERRLOG, 32'd0);
+            id    = (offset + 8) % 8;
+            start = cycle + 12;
+            script_request_key[start]       = key;
+            script_stray_id[start + offset] = id;
+            wait_cycles(24);
+            wait_idle(2000);
+            model.expect_ecc(1'b0, 1);
+            ring_read(REG_ERRLOG, value);
+            corrected_word = model.log_word(ERROR_CORRECTED, 8'd80, 4'd0, 1'b0, {1'b1, 6'd17}, 3'd0) | 32'h10;
+            stray_word     = model.log_word(ERROR_STRAY_FILL, 8'd0, 4'd0, 1'b0, 7'd0, 3'(id)) | 32'h10;
+            corrected_mask = model.log_mask(ERROR_CORRECTED) | 32'hf000_0000;
+            stray_mask     = model.log_mask(ERROR_STRAY_FILL) | 32'hf000_0000;
+            if (((value ^ corrected_word) & corrected_mask) != 0 && ((value ^ stray_word) & stray_mask) != 0)
+                fail($sformatf("stray fill %0d edges after a corrected lookup: ERRLOG reads %h, expected %h or %h with overflow",
+                               offset, value, corrected_word, stray_word));
+        end
+        ring_write(REG_ERRLOG, 32'd0);
+        check_counters("stray fills around corrected passes");
 
         // a tag code word turned into another key's makes a multi-hit
         begin
@@ -2788,18 +2984,18 @@ module s2tlb_tb;
     // ---------------------------------------------------------------------
     task automatic run_test();
         case (test_name)
-            "workload":     begin run_limit = 12000; run_workload();     end
-            "misses":       begin run_limit = 16000; run_misses();       end
-            "faults":       begin run_limit = 16000; run_faults();       end
-            "invalidate":   begin run_limit = 40000; run_invalidate();   end
-            "ecc":          begin run_limit = 30000; run_ecc();          end
-            "backpressure": begin run_limit = 14000; run_backpressure(); end
-            "ring":         begin run_limit = 30000; run_ring();         end
-            "reset_core":   begin run_limit = 14000; run_reset_core();   end
-            "reset_ring":   begin run_limit = 14000; run_reset_ring();   end
-            "review":       begin run_limit = 30000; run_review();       end
-            "random":       begin run_limit = 24000; run_random();       end
-            "traces":       begin run_limit = 60000; run_traces();       end
+            "workload":     begin run_limit =  12000; run_workload();     end
+            "misses":       begin run_limit =  16000; run_misses();       end
+            "faults":       begin run_limit =  16000; run_faults();       end
+            "invalidate":   begin run_limit = 160000; run_invalidate();   end
+            "ecc":          begin run_limit =  45000; run_ecc();          end
+            "backpressure": begin run_limit =  14000; run_backpressure(); end
+            "ring":         begin run_limit =  30000; run_ring();         end
+            "reset_core":   begin run_limit =  14000; run_reset_core();   end
+            "reset_ring":   begin run_limit =  14000; run_reset_ring();   end
+            "review":       begin run_limit =  30000; run_review();       end
+            "random":       begin run_limit =  24000; run_random();       end
+            "traces":       begin run_limit =  60000; run_traces();       end
             default:        fail($sformatf("unknown run %s", test_name));
         endcase
     endtask
