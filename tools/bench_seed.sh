@@ -1,10 +1,10 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# bench_poppy.sh  Every bench run in Poppy, four-state
+# bench_seed.sh  Every bench run in Poppy, four-state
 # -----------------------------------------------------------------------------
-# Usage, from the project root: tools/bench_poppy.sh [SEED] [RUN ...]
+# Usage, from the project root: tools/bench_seed.sh [SEED] [RUN ...]
 # Runs the RTL with a chosen seed and, optionally, only the named runs (make
-# bench runs all of them through bench.sh). Logs go to build/bench_poppy/.
+# bench runs all of them through bench.sh). Logs go to build/bench_seed/.
 # Exits 1 unless every run ends in BENCH PASS.
 
 set -u
@@ -13,23 +13,23 @@ seed=${1:-1}
 shift || true
 
 if ! command -v poppy > /dev/null; then
-    echo "bench_poppy: poppy not found" >&2
+    echo "bench_seed: poppy not found" >&2
     exit 1
 fi
 if [ ! -f design.json ]; then
-    echo "bench_poppy: run from the project root" >&2
+    echo "bench_seed: run from the project root" >&2
     exit 1
 fi
 
 # The clock gate wrapper instantiates a kit cell, whose model comes from the platform
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 if [ ! -f "$cell_model" ]; then
-    echo "bench_poppy: $cell_model not found" >&2
+    echo "bench_seed: $cell_model not found" >&2
     exit 1
 fi
 
-mkdir -p build/bench_poppy
-files=build/bench_poppy/files.f
+mkdir -p build/bench_seed
+files=build/bench_seed/files.f
 python3 - > "$files" << 'PYTHON' || exit 1
 import json
 design = json.load(open("design.json"))
@@ -47,7 +47,7 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 
 failed=0
 for run in $runs; do
-    log=build/bench_poppy/$run.log
+    log=build/bench_seed/$run.log
     start=$(date +%s.%N)
     poppy sim -f "$files" -v "$cell_model" --top s2tlb_tb --timescale 1ns/1ps --seed "$seed" \
         +test="$run" +seed="$seed" +period_ns="$period" > "$log" 2>&1
