@@ -194,9 +194,40 @@ eco-clock-report: $(ECO_FINAL_DEF) $(PNR_RAM_FF) clock-report-cases
 
 .PHONY: eco-scan-shift eco-reset-sim eco-clock-report
 
-eco-own-checks: eco eco-scan-shift eco-reset-sim eco-clock-report eco-frozen-share
+eco-own-checks: eco eco-scan-shift eco-reset-sim eco-clock-report eco-frozen-share eco-equivalence
 	python3 scripts/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef $(ECO_FINAL_DEF)
 	python3 scripts/utilization.py --lef-dir $(PLATFORM_DIR)/lef $(ECO_FINAL_DEF)
 	python3 scripts/chain_lengths.py $(ECO_CHAINS)
 
 CLEAN_DIRS += $(ECO_DIR)
+
+# ------------------------------------------------------------------------------
+# eqcheck of the ECO netlist against the revised RTL
+# ------------------------------------------------------------------------------
+# The same job as the placed-netlist proof, with the revised RTL as reference
+# and the revised synthesis stages as hints. The patch joins frozen logic to
+# new cones, so this proof is the one that the random match in the patch
+# generator rests on.
+ECO_EQ_DIR := $(EQ_DIR)/eco
+
+.PHONY: eco-equivalence
+
+eco-equivalence: $(ECO_EQ_DIR)/passed
+
+$(ECO_EQ_DIR)/passed: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(EQ_JOB) tools/drop_ports.py
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in/lib
+	for lib in $(EQ_LIBS); do \
+	    if [ -f $(EQ_KIT_LIB)/$$lib.gz ]; then zcat $(EQ_KIT_LIB)/$$lib.gz; else cat $(EQ_KIT_LIB)/$$lib; fi \
+	        > $(ECO_EQ_DIR)/in/lib/$$lib; \
+	done
+	gatesyn ref --top s2tlb -G WAYS=$(WAYS) $(foreach lib,$(EQ_LIBS),--lib $(ECO_EQ_DIR)/in/lib/$(lib)) \
+	    --remove-port scan_out --findings $(ECO_EQ_DIR)/in/ref.findings -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) \
+	    > $(ECO_EQ_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/ref.log; exit 1; }
+	python3 tools/drop_ports.py s2tlb scan_out $(ECO_FINAL_NETLIST) $(ECO_EQ_DIR)/in/net.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
+	cp $(EQ_JOB) $(ECO_EQ_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	grep 'Verdict:' $(ECO_EQ_DIR)/run.log
+	touch $@
