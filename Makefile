@@ -107,8 +107,11 @@ equivalence: eqcheck-placed
 
 # The project's own checks run after sign-off, also when it fails, so that one
 # run shows every miss.
+# SIGNOFF_FLAGS passes --record or --release to the command.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
-	status=0; signoff run -j $(THREADS) $(SIGNOFF) || status=$$?; \
+	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF) || status=$$?; \
 	$(MAKE) THREADS=$(THREADS) own-checks || status=1; \
 	exit $$status
 
