@@ -170,7 +170,7 @@ eco-bench: $(ECO_DESIGN)
 	DESIGN_JSON=$(ECO_DESIGN) tools/bench.sh $(ECO_DIR)/bench $(THREADS) $(ECO_RTL) $(MACRO_MODEL)
 
 eco-signoff: eco
-	status=0; signoff run -j $(THREADS) $(ECO_SIGNOFF) || status=$$?; \
+	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=$$?; \
 	$(MAKE) THREADS=$(THREADS) eco-own-checks || status=1; \
 	exit $$status
 
