@@ -1011,11 +1011,11 @@ ECO plan
 
 The revision is made as an ECO on the signed-off routed database. The outline,
 the pins and the macros are unchanged, and at least 97% of the frozen
-instances keep their location. The frozen instances are the 55,638 standard
+instances keep their location. The frozen instances are the 55,775 standard
 cells of the signed-off database other than taps, filler and decap cells, and
 its 20 macros. An instance keeps its location when the instance of its name has
 the same origin and orientation, whatever its size. A removed instance counts
-as moved, so at most 1,669 of the 55,658 may move or be removed. Filler and
+as moved, so at most 1,673 of the 55,795 may move or be removed. Filler and
 decap cells are taken out under the new cells and put back elsewhere.
 
 New and changed logic is placed beside the frozen logic that it extends, as

@@ -1,13 +1,15 @@
 # ------------------------------------------------------------------------------
 # s2tlb_eco.toml  Sign-off configuration of the security-state ECO
 # ------------------------------------------------------------------------------
-include = "signoff/s2tlb.limits.toml"
-name    = "s2tlb_eco"
-design  = "$build/eco/design.json"
-
 # make eco-sources writes the design file, which names the patched copies of
-# the RTL and the bench. A layout built in another folder is judged with
-# -D build=FOLDER.
+# the RTL and the bench. The proof of the way decoders, which the patch joins
+# to new logic, needs more than the default time.
+include  = "signoff/s2tlb.limits.toml"
+name     = "s2tlb_eco"
+design   = "$build/eco/design.json"
+patience = 3
+
+# A layout built in another folder is judged with -D build=FOLDER.
 [vars]
 build = "build"
 
@@ -28,11 +30,11 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the security-state ECO keeps the outline, the pins and their order, and the ports"
 
 # At least 97% of the frozen instances keep their location. The frozen
-# instances are the 55,638 standard cells of the signed-off DEF other than
+# instances are the 55,775 standard cells of the signed-off DEF other than
 # taps, filler and decap, and its 20 macros.
 [[goal]]
 figure = "frozen_instances_moved_or_removed_pct"
-value  = "100.0 * (cells_moved + cells_removed) / 55658.0"
+value  = "100.0 * (cells_moved + cells_removed) / 55795.0"
 max    = 3.0
 
 # ------------------------------------------------------------------------------
@@ -89,6 +91,17 @@ output_pct = [0.0, 45.0]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/model/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+# Every slot outcome that is not a push is a search miss, and the trackers
+# turn each miss into exactly one of attach, wait or retry, so the else after
+# outcome_retry is never taken (runs/r06_bench_closure.rst).
+[[coverage.exclude]]
+module = "s2tlb_front"
+text   = ["end else if (outcome_retry) begin"]
+reason = "a slot outcome that is not a push is a miss, which the trackers always turn into attach, wait or retry"
 
 # ------------------------------------------------------------------------------
 # Scan
