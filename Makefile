@@ -221,6 +221,14 @@ margin-map-cases: $(MARGIN_SPEF)
 
 CLEAN_DIRS += $(MARGIN_DIR)
 
+# ------------------------------------------------------------------------------
+# Picture of the ECO layout
+# ------------------------------------------------------------------------------
+doc/layout_eco.png: $(ECO_FINAL_DEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_LAYOUT=$@ PICTURE_ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO_PNR_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }
+
 ci:
 	bash .ci/run
 
