@@ -5,12 +5,19 @@ Run r07: margin map of the signed-off layout
 .. sectnum::
    :suffix: .
 
-The signed-off layout of r05 was timed by path class, setup at SS and hold at
-FF, in func mode on the parasitics that sign-off extracts. The map gives the
-room that the security-state ECO has at the tag compare, the tracker key
-compare and the fill path. The run also looked into the empty area of the west
-strip below the request and verdict pins. A fix for it was tried in three
-variants and dropped.
+The signed-off layout was timed by path class, setup at SS and hold at FF, in
+func mode on the parasitics that sign-off extracts. The map gives the room
+that the security-state ECO has at the tag compare, the tracker key compare and
+the fill path. The run also looked into the empty area of the west strip below
+the request and verdict pins. A fix for it was tried in three variants and
+dropped.
+
+The map was made twice. The first map was of the layout of r05, and its
+tables are kept under First map. The flow then began to remove the buffers
+that placement repair leaves without loads (commit e27122e), which gave a new
+signed-off database (run r10). The ECO starts from that database, so the
+tables below and the room for the compare are from it, made with
+``make margin-map`` at commit b09b254.
 
 Method
 ======
@@ -32,8 +39,9 @@ against +14.1 ps. Internal classes agreed to within 1 ps, except the crossing
 into ring_clk (3.2 ps). The timer used here agrees with the sign-off report to
 0.1 ps wherever both give a figure.
 
-The layout was a rebuild of the signed-off database in another folder, and
-its final DEF and GDS are byte for byte the same as those of ``build``. Register
+The first map ran on a rebuild of the layout of r05 in another folder, whose
+final DEF and GDS were byte for byte those of r05. The second ran on the
+database of run r10 in ``build``. Register
 names below leave out the cell suffix that synthesis appends (``$_DFF_P_`` and
 the like). Slack on any path that touches an SRAM pin is an estimate, because
 the SRAM has a typical view only.
@@ -42,87 +50,100 @@ Setup at SS
 ===========
 
 The worst setup slack of each class at SS is listed in the following table.
+The ring crossings are held to one core period by ``set_max_delay``, and their
+slack is taken against that bound.
 
-======================  ========  ==========================================================================
+======================  ========  =================================================================================
 Class                   Slack ps  Worst path
-======================  ========  ==========================================================================
-west input              +14.1     vrd_ready to u_queue.head_data[26]/D
-west output             +96.8     u_queue.head_valid/QN to vrd_valid
-east input              +190.4    fil_data[20] to u_fill.fill_data_q[20]/D
-east output             +159.3    u_trackers.send_data[8]/QN to mis_data[8]
-north input             +254.6    inv_valid to u_sweep.accept_q/D
-north output            +294.3    u_sweep.done_q/QN to inv_done
-south input             +1952.3   ring_node[3] to u_regs.u_ring_node.ring_out_data[5]/D
-south output            +2579.9   u_regs.u_ring_node.ring_out_data[31]/QN to ring_out_data[31]
-scan input              +209.2    scan_in[2] to u_valid.g_group[15].g_set[11].valid[9]/SI
-scan output             +230.3    u_valid.g_group[15].g_set[11].valid[0]/QN to scan_out[2]
-register to register    +14.2     u_trackers.g_tracker[1].state[0]/QN to u_trackers.send_data[13]/D
-register to macro       +32.7     u_front.g_slot[15].tracker[0]/QN to g_way[0].u_way.u_tag.u_macro/addr_in[6]
-macro read E1 to E2     +24.2     g_way[8].u_way.u_data.u_macro/rd_out[46] to g_way[8].u_way.data_e2[36]/D
-tag read E1 to E2       +83.9     g_way[3].u_way.u_tag.u_macro/rd_out[47] to g_way[3].u_way.stored_key_e2[45]/D
-way 0 tag compare, hit  +157.9    u_arbiter.e2_request[45]/QN to g_way[0].u_way.hit_e3/D
-way 1 tag compare, hit  +154.4    u_arbiter.e2_request[3]/QN to g_way[1].u_way.hit_e3/D
-way 2 tag compare, hit  +146.9    u_arbiter.e2_request[28]/QN to g_way[2].u_way.hit_e3/D
-way 3 tag compare, hit  +151.2    u_arbiter.e2_request[44]/QN to g_way[3].u_way.hit_e3/D
-way 4 tag compare, hit  +150.5    u_arbiter.e2_request[43]/QN to g_way[4].u_way.hit_e3/D
-way 5 tag compare, hit  +153.5    u_arbiter.e2_request[43]/QN to g_way[5].u_way.hit_e3/D
-way 6 tag compare, hit  +166.8    u_arbiter.e2_request[8]/QN to g_way[6].u_way.hit_e3/D
-way 7 tag compare, hit  +156.1    u_arbiter.e2_request[43]/QN to g_way[7].u_way.hit_e3/D
-way 8 tag compare, hit  +137.8    u_arbiter.e2_request[13]/QN to g_way[8].u_way.hit_e3/D
-way 9 tag compare, hit  +160.8    u_arbiter.e2_request[13]/QN to g_way[9].u_way.hit_e3/D
-tracker key compare     +103.4    u_arbiter.e2_request[26]/QN to u_trackers.match_e3[7]/D
-ring crossing to clk    +143.5    u_regs.u_bridge_ring.held_addr[7]/QN to u_regs.u_bridge_core.held_read_data[1]/D
-ring crossing from clk  +596.0    u_regs.u_bridge_core.held_status[0]/QN to u_regs.u_bridge_ring.response_data[1]/D
-======================  ========  ==========================================================================
-
-The ring crossings are held to one core period by ``set_max_delay``, and
-their slack is taken against that bound. The fill classes are given under
-Fill path.
+======================  ========  =================================================================================
+west input              +35.2     req_data[14] to u_front.request_q[14]/D
+west output             +106.3    u_queue.head_valid/QN to vrd_valid
+east input              +161.6    fil_data[45] to u_fill.fill_data_q[45]/D
+east output             +156.3    u_trackers.send_data[13]/QN to mis_data[13]
+north input             +268.0    inv_valid to u_sweep.accept_q/D
+north output            +284.3    u_sweep.done_q/QN to inv_done
+south input             +1964.8   ring_node[3] to u_regs.u_ring_node.ring_out_data[6]/D
+south output            +2575.6   u_regs.u_ring_node.ring_out_data[20]/QN to ring_out_data[20]
+scan input              +218.3    scan_in[5] to u_valid.g_group[13].g_set[10].valid[0]/SI
+scan output             +241.7    u_valid.g_group[15].g_set[11].valid[0]/QN to scan_out[2]
+register to register    +43.1     u_front.g_slot[15].tracker[0]/QN to u_arbiter.e1_request[64]/D
+register to macro       +61.2     u_trackers.g_tracker[4].state[1]/QN to g_way[5].u_way.u_data.u_macro/addr_in[5]
+macro read E1 to E2     +66.0     g_way[0].u_way.u_tag.u_macro/rd_out[14] to g_way[0].u_way.stored_key_e2[47]/D
+tag read E1 to E2       +66.0     g_way[0].u_way.u_tag.u_macro/rd_out[14] to g_way[0].u_way.stored_key_e2[47]/D
+way 0 tag compare, hit  +127.8    u_arbiter.e2_request[45]/QN to g_way[0].u_way.hit_e3/D
+way 1 tag compare, hit  +138.8    u_arbiter.e2_request[25]/QN to g_way[1].u_way.hit_e3/D
+way 2 tag compare, hit  +102.8    u_arbiter.e2_request[47]/QN to g_way[2].u_way.hit_e3/D
+way 3 tag compare, hit  +135.0    u_arbiter.e2_request[47]/QN to g_way[3].u_way.hit_e3/D
+way 4 tag compare, hit  +159.9    u_arbiter.e2_request[42]/QN to g_way[4].u_way.hit_e3/D
+way 5 tag compare, hit  +135.9    u_arbiter.e2_request[36]/QN to g_way[5].u_way.hit_e3/D
+way 6 tag compare, hit  +118.2    u_arbiter.e2_request[40]/QN to g_way[6].u_way.hit_e3/D
+way 7 tag compare, hit  +129.6    u_arbiter.e2_request[43]/QN to g_way[7].u_way.hit_e3/D
+way 8 tag compare, hit  +155.0    u_arbiter.e2_request[28]/QN to g_way[8].u_way.hit_e3/D
+way 9 tag compare, hit  +159.1    u_arbiter.e2_request[22]/QN to g_way[9].u_way.hit_e3/D
+fill data in            +161.6    fil_data[45] to u_fill.fill_data_q[45]/D
+fill result store       +121.5    u_fill.fill_data_q[2]/QN to u_trackers.g_tracker[5].result[15]/D
+fill tag word           +62.7     u_trackers.g_tracker[2].write_pending/QN to u_fill.buffer_tag_word[0]/D
+fill data word          +71.7     u_trackers.g_tracker[0].write_pending/QN to u_fill.buffer_data_word[0]/D
+fill write data         +205.4    u_fill.buffer_data_word[0]/QN to g_way[5].u_way.u_data.u_macro/wd_in[0]
+fill write strobe       +81.2     u_fill.buffer_set[6]/QN to g_way[8].u_way.u_tag.u_macro/we_in
+tracker key compare     +137.7    u_arbiter.e2_request[42]/QN to u_trackers.match_e3[1]/D
+ring crossing to clk    +155.4    u_regs.u_bridge_ring.held_addr[7]/QN to u_regs.u_bridge_core.held_read_data[14]/D
+ring crossing from clk  +594.5    u_regs.u_bridge_core.held_status[0]/QN to u_regs.u_bridge_ring.response_data[0]/D
+======================  ========  =================================================================================
 
 Hold at FF
 ==========
 
-The worst hold slack of each class at FF is listed in the following table. The
-classes of one function end at D pins. Scan shift paths, which end at SI
-pins, fall under register to register.
+The worst hold slack of each class at FF is listed in the following table.
+Scan shift paths, which end at SI pins, fall under register to register.
 
-======================  ========  ====================================================================
+======================  ========  =============================================================================
 Class                   Slack ps  Worst path
-======================  ========  ====================================================================
-west input              +19.0     req_data[15] to u_front.request_q[15]/D
-west output             +40.9     u_queue.head_data[20]/QN to vrd_data[20]
-east input              +20.1     fil_data[18] to u_fill.fill_data_q[18]/D
-east output             +62.2     u_trackers.send_data[51]/QN to mis_data[51]
-north input             +25.2     inv_data[55] to u_sweep.command[55]/D
-north output            +55.3     u_sweep.ready_q/QN to inv_ready
-south input             +15.0     ring_in_data[33] to u_regs.u_ring_node.command_data[17]/D
-south output            +47.9     u_regs.u_ring_node.ring_out_data[18]/QN to ring_out_data[18]
-scan input              +21.6     scan_in[7] to u_regs.u_ring_node.ring_out_data[8]/SI
-scan output             +52.2     g_way[5].u_way.data_e2[2]/QN to scan_out[6]
-register to register    +13.0     u_arbiter.e2_request[38]/QN to u_arbiter.e2_request[43]/SI
-register to macro       +30.0     u_fill.buffer_tag_word[3]/QN to g_way[9].u_way.u_tag.u_macro/wd_in[3]
-macro read E1 to E2     +166.5    g_way[8].u_way.u_tag.u_macro/rd_out[46] to g_way[8].u_way.stored_key_e2[39]/D
-tag read E1 to E2       +166.5    as macro read
-way 0 tag compare, hit  +63.8     g_way[0].u_way.uncorrectable_tag_e2/QN to g_way[0].u_way.hit_e3/D
-way 1 tag compare, hit  +63.4     g_way[1].u_way.stored_key_e2[48]/QN to g_way[1].u_way.hit_e3/D
-way 2 tag compare, hit  +60.0     g_way[2].u_way.uncorrectable_tag_e2/QN to g_way[2].u_way.hit_e3/D
-way 3 tag compare, hit  +72.0     g_way[3].u_way.stored_key_e2[21]/QN to g_way[3].u_way.hit_e3/D
-way 4 tag compare, hit  +79.8     g_way[4].u_way.uncorrectable_data_e2/QN to g_way[4].u_way.hit_e3/D
-way 5 tag compare, hit  +67.4     g_way[5].u_way.stored_key_e2[13]/QN to g_way[5].u_way.hit_e3/D
-way 6 tag compare, hit  +63.6     g_way[6].u_way.stored_key_e2[13]/QN to g_way[6].u_way.hit_e3/D
-way 7 tag compare, hit  +59.2     g_way[7].u_way.stored_key_e2[18]/QN to g_way[7].u_way.hit_e3/D
-way 8 tag compare, hit  +94.2     u_arbiter.e2_kind[2]/QN to g_way[8].u_way.hit_e3/D
-way 9 tag compare, hit  +67.8     u_arbiter.e2_kind[2]/QN to g_way[9].u_way.hit_e3/D
-tracker key compare     +57.7     u_arbiter.e3_request[48]/QN to u_trackers.previous_key_equal/D
-ring crossings          none      no hold check between the asynchronous clocks
-======================  ========  ====================================================================
+======================  ========  =============================================================================
+west input              +22.9     vrd_ready to u_queue.head_data[32]/D
+west output             +47.7     u_front.ready_q/QN to req_ready
+east input              +30.3     fil_valid to u_fill.fill_q/D
+east output             +64.3     u_trackers.send_data[35]/QN to mis_data[35]
+north input             +25.3     inv_data[23] to u_sweep.command[23]/D
+north output            +57.2     u_sweep.ready_q/QN to inv_ready
+south input             +16.8     ring_in_data[22] to u_regs.u_ring_node.command_data[6]/D
+south output            +47.5     u_regs.u_ring_node.ring_out_data[3]/QN to ring_out_data[3]
+scan input              +13.5     scan_in[3] to u_valid.g_group[14].g_set[14].valid[0]/SI
+scan output             +51.5     u_regs.u_ring_node.ring_out_data[47]/QN to scan_out[7]
+register to register    +12.9     u_queue.head_data[52]/QN to u_front.request_q[11]/SI
+register to macro       +30.1     u_fill.buffer_tag_word[59]/QN to g_way[2].u_way.u_tag.u_macro/wd_in[59]
+macro read E1 to E2     +168.1    g_way[8].u_way.u_tag.u_macro/rd_out[45] to g_way[8].u_way.stored_key_e2[38]/D
+tag read E1 to E2       +168.1    g_way[8].u_way.u_tag.u_macro/rd_out[45] to g_way[8].u_way.stored_key_e2[38]/D
+way 0 tag compare, hit  +65.3     g_way[0].u_way.uncorrectable_tag_e2/QN to g_way[0].u_way.hit_e3/D
+way 1 tag compare, hit  +69.0     g_way[1].u_way.stored_key_e2[43]/QN to g_way[1].u_way.hit_e3/D
+way 2 tag compare, hit  +63.3     g_way[2].u_way.uncorrectable_data_e2/QN to g_way[2].u_way.hit_e3/D
+way 3 tag compare, hit  +64.4     g_way[3].u_way.stored_key_e2[21]/QN to g_way[3].u_way.hit_e3/D
+way 4 tag compare, hit  +81.8     g_way[4].u_way.stored_key_e2[11]/QN to g_way[4].u_way.hit_e3/D
+way 5 tag compare, hit  +79.9     g_way[5].u_way.stored_key_e2[13]/QN to g_way[5].u_way.hit_e3/D
+way 6 tag compare, hit  +78.5     g_way[6].u_way.stored_key_e2[36]/QN to g_way[6].u_way.hit_e3/D
+way 7 tag compare, hit  +69.7     g_way[7].u_way.stored_key_e2[21]/QN to g_way[7].u_way.hit_e3/D
+way 8 tag compare, hit  +82.0     g_way[8].u_way.stored_key_e2[13]/QN to g_way[8].u_way.hit_e3/D
+way 9 tag compare, hit  +84.9     u_arbiter.e2_kind[1]/QN to g_way[9].u_way.hit_e3/D
+fill data in            +31.7     fil_data[29] to u_fill.fill_data_q[29]/D
+fill result store       +30.2     u_fill.fill_data_q[28]/QN to u_trackers.g_tracker[6].result[21]/D
+fill tag word           +28.6     u_regs.u_core_regs.mask_high[27]/QN to u_fill.buffer_tag_word[59]/D
+fill data word          +26.8     u_regs.u_core_regs.mask_high[21]/QN to u_fill.buffer_data_word[53]/D
+fill write data         +30.1     u_fill.buffer_tag_word[59]/QN to g_way[2].u_way.u_tag.u_macro/wd_in[59]
+fill write strobe       +47.6     u_fill.lfsr[0]/QN to g_way[0].u_way.u_tag.u_macro/we_in
+tracker key compare     +38.1     u_arbiter.e3_request[48]/QN to u_trackers.previous_key_equal/D
+ring crossing to clk    none      no hold check
+ring crossing from clk  none      no hold check
+======================  ========  =============================================================================
 
 Fill path
 =========
 
 The fill path runs from fil_data through the port flops to the tracker
 result, then through the write buffer to the write of the victim way's
-macros. Its stages at SS and FF are listed in the following table.
+macros. On the rebuilt database its worst stage at SS is the tag word at
++62.7 ps, then the data word at +71.7 ps and the write strobe at +81.2 ps
+(tables above). The first map traced the stages in more detail, as listed in
+the following table.
 
 =================  ======  ======  =====================================================================
 Stage              SS ps   FF ps   Worst path at SS
@@ -135,8 +156,8 @@ write data         +230.7  +30.0   u_fill.buffer_tag_word[22]/QN to g_way[0].u_w
 write strobe       +41.8   +42.4   u_fill.buffer_set[4]/QN to g_way[3].u_way.u_tag.u_macro/we_in
 =================  ======  ======  =====================================================================
 
-The worst fill-path slack at SS is +29.2 ps, on the data word. The tag word,
-which the ECO changes, has +72.2 ps. Both word paths start at the choice of the
+In the first map the worst fill-path slack at SS was +29.2 ps, on the data
+word, and the tag word, which the ECO changes, had +72.2 ps. Both word paths start at the choice of the
 pending tracker, whose select drives 47 and then 45 loads, and end in the
 SEC-DED encoder, whose XOR tree takes 21 to 70 ps a level at SS. The write
 data has most room at the macros of the south row. The farthest macro from the
@@ -156,19 +177,20 @@ stored_key_e2. The slack that the change may take is the worst of each class
 at SS. Hold only gains from the longer paths.
 
 ===================  ========  ========  ======================================================
-Compare              Setup SS  Hold FF   Reduction on the worst path
+Compare              Setup SS  Hold FF   Reduction on the worst path (first map)
 ===================  ========  ========  ======================================================
-tag compare, hit     +137.8    +59.2     XOR2 72 ps, then OR5, OR3, OR4 at 56 to 73 ps each
-tracker key compare  +103.4    +57.7     XOR2 52 ps, three AO221 at 48 ps, OR5, OR4
-tag read E1 to E2    +83.9     +166.5    decode of tag bits 50:49, as for every payload bit
-fill tag word        +72.2     +25.1     two more payload bits into the encoder's XOR trees
+tag compare, hit     +102.8    +63.3     XOR2 72 ps, then OR5, OR3, OR4 at 56 to 73 ps each
+tracker key compare  +137.7    +38.1     XOR2 52 ps, three AO221 at 48 ps, OR5, OR4
+tag read E1 to E2    +66.0     +168.1    decode of tag bits 50:49, as for every payload bit
+fill tag word        +62.7     +28.6     two more payload bits into the encoder's XOR trees
 ===================  ========  ========  ======================================================
 
-The security-state compare may therefore take up to 137.8 ps at the tag
-compare (way 8) and 103.4 ps at the tracker key compare. The two new bits
-feed the existing reduction trees. If a tree needs one more level, that
-costs one OR or AO stage, 40 to 75 ps at SS, so at least 60 ps stays at the
-tag compare and at least 28 ps at the trackers. The new key bits must reach all
+The security-state compare may therefore take up to 102.8 ps at the tag
+compare (way 2, the least of the ten ways) and 137.7 ps at the tracker key
+compare. The two new bits feed the existing reduction trees. If a tree needs
+one more level, that costs one OR or AO stage, 40 to 75 ps at SS, so at least
+28 ps stays at the tag compare and at least 62 ps at the trackers. In the first
+map the figures were 137.8 ps and 103.4 ps. The new key bits must reach all
 ten ways, as e2_request[13] does through five buffers and inverters that take
 315 ps between the flop and the XOR.
 
@@ -233,11 +255,50 @@ was dropped and ``flow/floorplan.tcl`` is unchanged. The worst input path
 would gain from a later clock at the queue flops. The window allows 44.4 ps,
 and the outputs of those flops have +96.8 ps.
 
+First map
+=========
+
+The first map, of the layout of r05, is kept here for comparison. Its setup
+slack at SS is listed in the following table.
+
+======================  ========  ==========================================================================
+Class                   Slack ps  Worst path
+======================  ========  ==========================================================================
+west input              +14.1     vrd_ready to u_queue.head_data[26]/D
+west output             +96.8     u_queue.head_valid/QN to vrd_valid
+east input              +190.4    fil_data[20] to u_fill.fill_data_q[20]/D
+east output             +159.3    u_trackers.send_data[8]/QN to mis_data[8]
+north input             +254.6    inv_valid to u_sweep.accept_q/D
+north output            +294.3    u_sweep.done_q/QN to inv_done
+south input             +1952.3   ring_node[3] to u_regs.u_ring_node.ring_out_data[5]/D
+south output            +2579.9   u_regs.u_ring_node.ring_out_data[31]/QN to ring_out_data[31]
+scan input              +209.2    scan_in[2] to u_valid.g_group[15].g_set[11].valid[9]/SI
+scan output             +230.3    u_valid.g_group[15].g_set[11].valid[0]/QN to scan_out[2]
+register to register    +14.2     u_trackers.g_tracker[1].state[0]/QN to u_trackers.send_data[13]/D
+register to macro       +32.7     u_front.g_slot[15].tracker[0]/QN to g_way[0].u_way.u_tag.u_macro/addr_in[6]
+macro read E1 to E2     +24.2     g_way[8].u_way.u_data.u_macro/rd_out[46] to g_way[8].u_way.data_e2[36]/D
+tag read E1 to E2       +83.9     g_way[3].u_way.u_tag.u_macro/rd_out[47] to g_way[3].u_way.stored_key_e2[45]/D
+way 0 tag compare, hit  +157.9    u_arbiter.e2_request[45]/QN to g_way[0].u_way.hit_e3/D
+way 1 tag compare, hit  +154.4    u_arbiter.e2_request[3]/QN to g_way[1].u_way.hit_e3/D
+way 2 tag compare, hit  +146.9    u_arbiter.e2_request[28]/QN to g_way[2].u_way.hit_e3/D
+way 3 tag compare, hit  +151.2    u_arbiter.e2_request[44]/QN to g_way[3].u_way.hit_e3/D
+way 4 tag compare, hit  +150.5    u_arbiter.e2_request[43]/QN to g_way[4].u_way.hit_e3/D
+way 5 tag compare, hit  +153.5    u_arbiter.e2_request[43]/QN to g_way[5].u_way.hit_e3/D
+way 6 tag compare, hit  +166.8    u_arbiter.e2_request[8]/QN to g_way[6].u_way.hit_e3/D
+way 7 tag compare, hit  +156.1    u_arbiter.e2_request[43]/QN to g_way[7].u_way.hit_e3/D
+way 8 tag compare, hit  +137.8    u_arbiter.e2_request[13]/QN to g_way[8].u_way.hit_e3/D
+way 9 tag compare, hit  +160.8    u_arbiter.e2_request[13]/QN to g_way[9].u_way.hit_e3/D
+tracker key compare     +103.4    u_arbiter.e2_request[26]/QN to u_trackers.match_e3[7]/D
+ring crossing to clk    +143.5    u_regs.u_bridge_ring.held_addr[7]/QN to u_regs.u_bridge_core.held_read_data[1]/D
+ring crossing from clk  +596.0    u_regs.u_bridge_core.held_status[0]/QN to u_regs.u_bridge_ring.response_data[1]/D
+======================  ========  ==========================================================================
+
 What was not checked
 ====================
 
 - The map covers func mode only. Shift mode and the TT corner were not mapped.
 - The tree variants were timed in func mode only, and none went through the
   other sign-off checks (DRC, IR drop, power).
-- 455 buffers named rebuffer drive no load in the placed and final DEFs.
-  Placement repair leaves them behind, and the map does not count them.
+- The first map's layout held 455 buffers named rebuffer that drove no load.
+  The flow now removes them after placement repair (commit e27122e), and the
+  rebuilt database has none.
