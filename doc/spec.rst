@@ -1049,16 +1049,21 @@ again from the ECO database. req_data[71:70] gain setup and hold arcs there, so
 the SoC top must be timed again against the new views.
 
 The new logic joins paths whose slack in the signed-off database is given
-below.
+in the following table, at SS from the margin map of that database (run r07).
 
 ================================  ======  ======================================
 Path                              Stage   Slack at SS before the ECO
 ================================  ======  ======================================
-req_data to the port flip-flops   E0      see the run record of the margin map
-Tag macro through correction to   E2      see the run record of the margin map
+req_data to the port flip-flops   E0      +35.2 ps
+Pass request select into E1       E1      +43.1 ps (worst register path)
+Tag macro through correction to   E2      +66.0 ps
 the stored key
-Pass key to the way compare       E3      see the run record of the margin map
-Pass key to the tracker compare   E3      see the run record of the margin map
-Tracker key through the tag       fill    see the run record of the margin map
+Pass key to the way compare       E3      +102.8 ps (way 2, least of ten)
+Pass key to the tracker compare   E3      +137.7 ps
+Tracker key through the tag       fill    +62.7 ps
 encoder to the write buffer
 ================================  ======  ======================================
+
+The pass request select into E1 drives 70 bits already. The load of the two
+state bits of E1 is left to the ECO's timing repair, which buffers the select
+where the slack needs it.
