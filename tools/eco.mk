@@ -17,6 +17,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/s2tlb.v
 ECO_PNR_DIR       := $(ECO_DIR)/pnr
 ECO_PATCH         := eco/s2tlb_security.tcl
 ECO_GROUPS        := eco/groups.tsv
+ECO_WHOLE         := eco/whole.tsv
 ECO_CHAINS        := $(ECO_PNR_DIR)/eco_place/scan_chains.tsv
 
 ECO_FINAL_ODB     := $(ECO_PNR_DIR)/eco_finish/s2tlb.odb
@@ -89,10 +90,10 @@ ECO_LIBERTY := $(foreach vt,LVT RVT SLVT, \
 
 ECO_PATCH_BUILT := $(ECO_DIR)/patch/s2tlb_security.tcl
 
-$(ECO_PATCH_BUILT): $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) $(ECO_GROUPS) scripts/eco_patch.py
+$(ECO_PATCH_BUILT): $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) $(ECO_GROUPS) $(ECO_WHOLE) scripts/eco_patch.py
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --routed $(FINAL_NETLIST) --changed $(ECO_SYNTH_NETLIST) \
-	    --liberty $(ECO_LIBERTY) --macro fakeram_256x64 --groups $(ECO_GROUPS) \
+	    --liberty $(ECO_LIBERTY) --macro fakeram_256x64 --groups $(ECO_GROUPS) --whole $(ECO_WHOLE) \
 	    --hold scan_en=0 --hold scan_mode=0 --title $(notdir $@) -o $@.new
 	mv $@.new $@
 
@@ -169,7 +170,7 @@ eco-finish: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST)
 eco-bench: $(ECO_DESIGN)
 	DESIGN_JSON=$(ECO_DESIGN) tools/bench.sh $(ECO_DIR)/bench $(THREADS) $(ECO_RTL) $(MACRO_MODEL)
 
-eco-signoff: eco
+eco-signoff: eco eco-views
 	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF) || status=$$?; \
 	$(MAKE) THREADS=$(THREADS) eco-own-checks || status=1; \
 	exit $$status

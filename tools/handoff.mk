@@ -7,7 +7,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 # The ECO database, named by tools/eco.mk
-ECO_FINAL_ODB     ?= $(BUILD)/eco/pnr/finish/s2tlb.odb
+ECO_FINAL_ODB     ?= $(BUILD)/eco/pnr/eco_finish/s2tlb.odb
 ECO_FINAL_GDS     ?= $(BUILD)/eco/pnr/final.gds
 ECO_FINAL_NETLIST ?= $(BUILD)/eco/pnr/final.v
 ECO_FINAL_DEF     ?= $(BUILD)/eco/pnr/final.def
