@@ -449,7 +449,7 @@ def net_preference(model, net):
     return 0
 
 
-def find_patch(routed, changed, groups):
+def find_patch(routed, changed, groups, exact):
     """Cells, connections and removals that take the routed netlist to the changed one."""
     # A net of the changed netlist matches a routed net with the same values,
     # unless it depends on a leaf that the routed netlist lacks.
@@ -467,14 +467,18 @@ def find_patch(routed, changed, groups):
     moved = []              # (group, key, routed instance or port, pin, new net)
     new_registers = []
 
-    def resolve(net):
+    def resolve(net, whole=False):
         if net in resolved:
             return resolved[net]
         value = changed.evaluate(net)
         source = changed.driver.get(net)
+        logic = source is not None and source[0] != "port" and not (
+            changed.cells[source[0].master].sequential or changed.cells[source[0].master].macro
+            or changed.cells[source[0].master].clock_gate)
         if net.startswith("const:"):
             resolved[net] = ("const", net[-1])
-        elif (value, changed.leaves[net]) in signature and not changed.support[net]:
+        elif (value, changed.leaves[net]) in signature and not changed.support[net] \
+                and not (whole and logic):
             resolved[net] = ("old", signature[(value, changed.leaves[net])])
         elif source is None or source[0] == "port":
             raise PatchError(f"changed net {net} comes from a port that the routed netlist lacks")
@@ -489,15 +493,20 @@ def find_patch(routed, changed, groups):
             added[inst.name] = inst
             for pin in cell.inputs:
                 if pin in inst.pins:
-                    resolve(inst.pins[pin][0])
+                    resolve(inst.pins[pin][0], whole)
         return resolved[net]
 
-    for key, (inst, pin, net) in sorted(changed.endpoints.items()):
+    # Endpoints listed as whole take their cones from the changed netlist down
+    # to registers, ports and SRAM outputs, and go first, so that the other
+    # endpoints share those cones.
+    ordered = sorted(changed.endpoints.items(), key=lambda entry: (not in_groups(exact, entry[0]), entry[0]))
+    for key, (inst, pin, net) in ordered:
         routed_end = routed.endpoints.get(key)
+        whole = in_groups(exact, key)
         if routed_end is not None and routed.evaluate(routed_end[2]) == changed.evaluate(net) \
-                and not changed.support[net]:
+                and not changed.support[net] and not whole:
             continue
-        group = group_of(groups, key)
+        group = group_of(exact + groups, key)
         if key.startswith("port:"):
             raise PatchError(f"output {key} changes, which the patch does not carry")
         if routed_end is None:
@@ -505,7 +514,7 @@ def find_patch(routed, changed, groups):
                 raise PatchError(f"endpoint {key} is new and is not a register")
             new_registers.append((group, inst))
             added[inst.name] = inst
-        resolve(net)
+        resolve(net, whole)
         moved.append((group, key, routed_end, pin, net))
 
     # Clock pins of new registers join the routed clock net of the same source
@@ -577,6 +586,14 @@ def read_groups(path):
     return groups
 
 
+def in_groups(groups, key):
+    try:
+        group_of(groups, key)
+    except PatchError:
+        return False
+    return True
+
+
 def group_of(groups, key):
     """First group whose pattern, with * as the only wildcard, matches the key."""
     plain = key.replace("\\", "")
@@ -635,7 +652,9 @@ def write_patch(path, title, groups, routed, changed, added, resolved, moved, ne
         owner[inst.name] = group
 
     cell_names = {}
-    order = [name for _, group, _ in groups for name in sorted(added) if owner.get(name) == group]
+    order = []
+    for group in dict.fromkeys(group for _, group, _ in groups):
+        order.extend(name for name in sorted(added) if owner.get(name) == group)
     for name in order:
         inst = added[name]
         if changed.cells[inst.master].sequential:
@@ -656,6 +675,8 @@ def write_patch(path, title, groups, routed, changed, added, resolved, moved, ne
                  f"{len(moved)} endpoints moved, {len(removed)} cells removed")
 
     for pattern, group, reason in groups:
+        if any(group == earlier for _, earlier, _ in groups[:groups.index((pattern, group, reason))]):
+            continue
         members = sorted(name for name in added if owner.get(name) == group)
         endpoints = [entry for entry in moved if entry[0] == group]
         if not members and not endpoints:
@@ -717,6 +738,7 @@ def main():
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files of every cell")
     parser.add_argument("--macro", action="append", default=[], help="macro cell names")
     parser.add_argument("--groups", required=True, help="endpoint groups with their reasons")
+    parser.add_argument("--whole", help="endpoint groups whose cones are copied whole, with reasons")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("-o", "--output", required=True)
@@ -740,13 +762,16 @@ def main():
         for net in list(routed.driver):
             routed.evaluate(net)
         changed = Model(changed_netlist, cells, seeds, constants, routed.leaf_keys)
-        added, resolved, moved, new_registers, removed = find_patch(routed, changed, groups)
+        exact = read_groups(args.whole) if args.whole else []
+        added, resolved, moved, new_registers, removed = find_patch(routed, changed, groups, exact)
         if not moved:
             raise PatchError("the changed netlist alters no endpoint")
         sources = [("routed", digest(args.routed)), ("changed", digest(args.changed)),
                    ("groups", digest(args.groups))]
-        write_patch(args.output, args.title or os.path.basename(args.output), groups, routed, changed, added, resolved, moved, new_registers,
-                    removed, sources)
+        if args.whole:
+            sources.append(("whole", digest(args.whole)))
+        write_patch(args.output, args.title or os.path.basename(args.output), exact + groups, routed, changed,
+                    added, resolved, moved, new_registers, removed, sources)
     except (PatchError, OSError) as error:
         print(f"FAIL eco_patch: {error}")
         return 1
