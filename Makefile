@@ -229,6 +229,29 @@ doc/layout_eco.png: $(ECO_FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO_PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }
 
+# ------------------------------------------------------------------------------
+# Committed views of the ECO database
+# ------------------------------------------------------------------------------
+# views/ holds the small hand-off views of the ECO database, the one handed
+# off. Sign-off of the ECO proves them equal to the ones that make handoff-eco
+# writes, and make views-update copies them in.
+ECO_VIEW_DIR   := $(HANDOFF_DIR)/eco
+ECO_PIN_ORDER  := $(ECO_VIEW_DIR)/s2tlb_pin_order.rst
+ECO_SMALL_VIEWS = $(ECO_VIEW_DIR)/s2tlb.lef $(wildcard $(ECO_VIEW_DIR)/s2tlb_*.lib) \
+                  $(wildcard $(ECO_VIEW_DIR)/s2tlb_*.sdc) $(ECO_PIN_ORDER)
+
+$(ECO_PIN_ORDER): $(ECO_FINAL_DEF) scripts/pin_order.py scripts/layout_data.py
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py $(ECO_FINAL_DEF) -o $@
+
+.PHONY: eco-views views-update
+
+eco-views: handoff-eco $(ECO_PIN_ORDER)
+
+views-update: eco-views
+	mkdir -p views
+	cp $(ECO_SMALL_VIEWS) views/
+
 ci:
 	bash .ci/run
 

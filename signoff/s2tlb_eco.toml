@@ -2,12 +2,10 @@
 # s2tlb_eco.toml  Sign-off configuration of the security-state ECO
 # ------------------------------------------------------------------------------
 # make eco-sources writes the design file, which names the patched copies of
-# the RTL and the bench. The proof of the way decoders, which the patch joins
-# to new logic, needs more than the default time.
-include  = "signoff/s2tlb.limits.toml"
-name     = "s2tlb_eco"
-design   = "$build/eco/design.json"
-patience = 3
+# the RTL and the bench.
+include = "signoff/s2tlb.limits.toml"
+name    = "s2tlb_eco"
+design  = "$build/eco/design.json"
 
 # A layout built in another folder is judged with -D build=FOLDER.
 [vars]
@@ -91,6 +89,26 @@ output_pct = [0.0, 45.0]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/model/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+# make handoff-eco and the pin order rule write them before the run.
+[[rebuilt]]
+committed = "views/s2tlb.lef"
+built     = "$build/handoff/eco/s2tlb.lef"
+
+[[rebuilt]]
+committed = "views/s2tlb_*.lib"
+built     = "$build/handoff/eco/s2tlb_*.lib"
+
+[[rebuilt]]
+committed = "views/s2tlb_*.sdc"
+built     = "$build/handoff/eco/s2tlb_*.sdc"
+
+[[rebuilt]]
+committed = "views/s2tlb_pin_order.rst"
+built     = "$build/handoff/eco/s2tlb_pin_order.rst"
 
 # ------------------------------------------------------------------------------
 # Coverage
