@@ -244,11 +244,11 @@ The findings are listed in the following table.
        Each new bit loads select nets that already drive 70 bits through
        buffers of fanout 21, and that delay comes out of the 19.1 ps.
      - medium
-     - The plan states these slacks and adds the E1 row. The two new bits
-       take their select from their own buffers, so that the frozen select
-       nets keep their load.
-     - sign-off timing of the ECO database at SS, with the e1_request
-       endpoints reported against +19.1 ps (to be written)
+     - The plan states the slacks of the rebuilt signed-off database (run
+       r07), the E1 select among them at +43.1 ps, and leaves the load of
+       the new bits to the ECO's timing repair.
+     - sign-off timing of the ECO database at SS and FF (run r11), and the
+       margin map of the signed-off database (run r07)
    * - E2
      - The signed-off timing model gives req_data[71:70] 0.0094 fF and no
        setup or hold arc, because the frozen block leaves them unconnected.
@@ -260,8 +260,9 @@ The findings are listed in the following table.
      - The ECO plan adds the hand-off views of the ECO database, and the
        integration notes say that the SoC top must be timed again against
        them, with the west budget on req_data[71:70].
-     - make handoff on the ECO database, with a check that every input read
-       by a flip-flop has setup and hold arcs (to be written)
+     - make handoff-validate-eco, which fails when a port is timed in the
+       flat layout and not in the model (run r08), and the views of the ECO
+       database committed under views/ and proved rebuilt (run r11)
    * - E3
      - The frozen interface left req_data[71:70] unread, and its testbench,
        a client built to it, drives them at random. On the revised block
@@ -297,12 +298,13 @@ The findings are listed in the following table.
        cell, so it fails by one reading and passes by the other. A cell
        resized in place is not covered either.
      - medium
-     - The plan counts the 55,638 cells and the 20 macros. An instance keeps
-       its location when one of its name has the same origin and
-       orientation, whatever its size, and a removed one counts as moved, so
-       at most 1,669 may move.
-     - the frozen-share check of the ECO database against the signed-off
-       DEF (to be written)
+     - The plan counts the standard cells and the macros of the signed-off
+       database (55,795 once it was rebuilt without unloaded buffers). An
+       instance keeps its location when one of its name has the same origin
+       and orientation, whatever its size, and a removed one counts as
+       moved, so at most 1,673 may move.
+     - make eco-frozen-share (scripts/frozen_share.py) and the goal on
+       cells_moved and cells_removed in signoff/s2tlb_eco.toml (run r11)
    * - E6
      - ID stays 0x5332_010A, so software cannot tell the signed-off
        database, in which one entry serves every state, from the ECO
