@@ -68,6 +68,27 @@ corner. The block's own constraints in constraints/ count the budgets from
 one register's clock pin instead, and judge a port up to about 20 ps more
 strictly than the hand-off SDC.
 
+Security state
+==============
+
+The ECO database takes the requester's security state on req_data[71:70]. The
+top must drive those bits from each client with the state of the request, and
+a client with one state ties them to 0. A client built for the signed-off
+database, which left the bits free, must be changed, because free bits split
+one page into up to four entries and walks. The walker must answer every miss
+with one fill of its id and merge no walks of one page, and its result for a
+page cannot depend on the state, which the link does not carry (interface
+specification, Integration rules 8 and 9).
+
+A block built before the ECO, the signed-off database, reads req_data[71:70]
+as reserved. It leaves the pins unconnected, ignores the state, and lets one
+entry serve every state, so a request of one state can hit an entry that a
+walk of another state wrote. Its ID register reads version 1 (0x5332_010A),
+and the ECO database reads version 2 (0x5332_020A), so that software can tell
+the two apart. In the signed-off views the two pins have no timing arcs. The
+ECO database times them with the west budget, so the top must be timed again
+with the views of the ECO database, which are committed under views/.
+
 Outline, pins and power
 =======================
 
