@@ -111,9 +111,82 @@ do. The block's own constraints count from the clock pin of
 u_queue.g_entry[9].entry_data[9], whose late arrival at SS is 259.7 ps, so
 the flat west inputs read +30.9 ps here and +14.1 ps in the sign-off run r05.
 
+Release databases
+=================
+
+The tables above are of the layout of r05. Both release databases, the
+rebuilt signed-off one of run r10 and the ECO one of run r11, were validated
+again with ``make handoff-validate`` at commit 4a5220c, on the views that
+``make handoff`` wrote from them. The signed-off database gave the following
+table.
+
+=============  =============  =======  ======  ============  =======  ====
+Port group     SS setup flat  model    diff    FF hold flat  model    diff
+=============  =============  =======  ======  ============  =======  ====
+west inputs    +53.8          +53.7    -0.1    +34.6         +32.2    -2.4
+west outputs   +83.4          +83.9    +0.4    +37.4         +36.5    -0.9
+east inputs    +190.3         +186.6   -3.7    +43.3         +43.4    +0.1
+east outputs   +123.1         +122.5   -0.6    +53.3         +53.0    -0.2
+north inputs   +285.3         +279.0   -6.4    +37.4         +37.2    -0.2
+north outputs  +265.2         +265.1   -0.2    +46.7         +46.5    -0.2
+ring inputs    +1965.1        +1964.9  -0.2    +23.5         +23.2    -0.4
+ring outputs   +2564.8        +2564.4  -0.4    +41.1         +41.4    +0.3
+scan inputs    +236.3         +236.4   +0.2    +25.8         +25.6    -0.2
+scan outputs   +220.6         +220.1   -0.5    +45.3         +45.6    +0.3
+resets         +490.6         +767.4   +276.7  untimed       untimed  n/a
+=============  =============  =======  ======  ============  =======  ====
+
+The ECO database gave the following table.
+
+=============  =============  =======  ======  ============  =======  ====
+Port group     SS setup flat  model    diff    FF hold flat  model    diff
+=============  =============  =======  ======  ============  =======  ====
+west inputs    +49.2          +49.3    +0.1    +35.6         +35.4    -0.2
+west outputs   +82.6          +83.0    +0.4    +37.2         +36.3    -0.9
+east inputs    +188.3         +183.7   -4.6    +42.7         +42.9    +0.2
+east outputs   +121.0         +120.4   -0.6    +54.3         +54.1    -0.2
+north inputs   +285.1         +279.7   -5.4    +39.8         +39.6    -0.2
+north outputs  +257.9         +257.6   -0.3    +46.9         +46.7    -0.2
+ring inputs    +1965.1        +1964.9  -0.2    +23.5         +23.2    -0.4
+ring outputs   +2564.8        +2564.4  -0.4    +41.1         +41.4    +0.3
+scan inputs    +235.0         +235.2   +0.2    +29.1         +28.7    -0.4
+scan outputs   +221.8         +221.3   -0.5    +45.3         +45.6    +0.3
+resets         +490.6         +768.4   +277.8  untimed       untimed  n/a
+=============  =============  =======  ======  ============  =======  ====
+
+The differences over 5 ps in the ECO database are of the kinds of findings 3
+to 5, and every one lies on the stricter side of the model except the resets.
+They are listed below.
+
+- resets, 277.8 ps at SS and 160.1 ps at FF (finding 3)
+- clk inputs, 5.2 to 6.4 ps (vrd_ready, fil_data[33], inv_valid), as in
+  finding 4
+- ring_in_data[20] hold, 14.9 ps at SS and 7.7 ps at FF, the ring input of
+  finding 5 in this layout
+
+req_data[71:70] are timed in the model and in the flat layout of the ECO
+database alike, since the comparison fails on a port that only one side
+times.
+
+The files of the two databases are identified in the following table. Both
+are rebuilt by make to the same bytes (run r09 for the signed-off one).
+
+=========  ==========================  ================================================================
+Database   File                        sha256
+=========  ==========================  ================================================================
+signed     build/pnr/finish/s2tlb.odb  1fff1b83ce1b63baeea493b199b92e96f9dea6e66e897a5f1c5911d8966615fd
+signed     build/pnr/final.gds         6e8464e1e9d552f758e68f09843cbb4af66764256186280c52f8acaec2812226
+signed     build/pnr/final.def         b1dfa7d90f230fc6a149bf617cef21a47a399e47a3b0bafc2acc2632323f2ee3
+signed     build/pnr/final.v           6028bf3eda946148767738d4edc2ee4ba8b7cc3fff3912c158fa8a69379189db
+ECO        build/eco/pnr/eco_finish/   0eebf348520294e60eb1edb50d3bda1ce1cf7133157f61ed65a780e6da7d8020
+           s2tlb.odb
+ECO        build/eco/pnr/final.gds     e452ca7dbb11f286dceab0421c29314c4572b3aa36f72aa7f7d12e96a9e73854
+ECO        build/eco/pnr/final.def     c2224898cf82e662823846dd3809e5172d69c71b0385f51176fbded411220e97
+ECO        build/eco/pnr/final.v       8ae0bb2f79bb1155bc998f5c4ae3f7f2770b6610c0f6fe8b2f7530cfaea2cb57
+=========  ==========================  ================================================================
+
 Not run
 =======
 
-The ECO database has not been built, so its views were not compared. TT and
-shift mode were not compared. The top passes the ports straight through, so
+TT and shift mode were not compared. The top passes the ports straight through, so
 the model was not tried against the wires and drivers of the SoC top.
