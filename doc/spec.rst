@@ -1044,6 +1044,12 @@ flops. Each is put on the nearest scan chain, and every chain stays at or under
 the slot and tracker state is the clock gate of the register that it loads
 with. Timing is then repaired and the changed nets are routed incrementally.
 
+The patch is found by comparing the synthesized revised RTL with the routed
+netlist, and reuses every frozen net whose function the revised logic needs.
+Only the tag decoders of ways 0 and 1 are taken whole from the revised
+synthesis, because synthesis builds them differently there and the sign-off's
+equivalence proof could not join them to the frozen ones (run r11).
+
 The hand-off views (Liberty for each corner, SDC, netlist, LEF) are written
 again from the ECO database. req_data[71:70] gain setup and hold arcs there, so
 the SoC top must be timed again against the new views.
