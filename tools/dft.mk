@@ -33,13 +33,14 @@ $(NETLIST_CELLS): $(KIT_CELL_MODELS)
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
-# $(call scan_shift,NETLIST,RUN_DIR) flushes every chain of NETLIST in shift
-# mode and leaves the exit code in RUN_DIR/status. The chain table comes from
-# placement, since later stages keep the chains.
+# $(call scan_shift,NETLIST,RUN_DIR[,CHAINS]) flushes every chain of NETLIST in
+# shift mode and leaves the exit code in RUN_DIR/status. The chain table comes
+# from placement, since later stages keep the chains, unless CHAINS names
+# another (the ECO's).
 define scan_shift
 	rm -rf $(2)
 	mkdir -p $(2)
-	python3 scripts/scan_shift_args.py --chains $(SCAN_CHAINS) --netlist $(1) --output $(2)/chains.args
+	python3 scripts/scan_shift_args.py --chains $(if $(3),$(3),$(SCAN_CHAINS)) --netlist $(1) --output $(2)/chains.args
 	status=0; TIMEFORMAT="scan shift on $(1): %1R s"; \
 	time { $(NETLIST_SIM) --top scan_shift_tb $(1) $(SCAN_BENCH) -f $(2)/chains.args \
 	    > $(2)/sim.log 2>&1 || status=$$?; }; \

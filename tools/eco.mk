@@ -175,9 +175,8 @@ eco-signoff: eco eco-views
 	$(MAKE) THREADS=$(THREADS) eco-own-checks || status=1; \
 	exit $$status
 
-eco-scan-shift: SCAN_CHAINS := $(ECO_CHAINS)
 eco-scan-shift: $(ECO_FINAL_NETLIST) $(NETLIST_CELLS) scan-shift-cases
-	$(call scan_shift,$(ECO_FINAL_NETLIST),$(DFT_DIR)/scan_eco)
+	$(call scan_shift,$(ECO_FINAL_NETLIST),$(DFT_DIR)/scan_eco,$(ECO_CHAINS))
 	$(call scan_passed,$(DFT_DIR)/scan_eco)
 
 eco-reset-sim: $(ECO_DESIGN) $(ECO_FINAL_NETLIST) $(NETLIST_CELLS) reset-sim-cases
