@@ -14,3 +14,19 @@ s2tlb,setup_slack_ns,0.035224
 s2tlb,synth_cells,45395
 s2tlb,timed_endpoints,43730
 s2tlb,wire_length_um,560235
+s2tlb_eco,bench_hit_latency_max_cycles,5
+s2tlb_eco,bench_lookup_rate_pct,100
+s2tlb_eco,cell_area_um2,8720.58
+s2tlb_eco,core_area_um2,41435.7
+s2tlb_eco,die_area_um2,43319.7
+s2tlb_eco,excepted_endpoints,8848
+s2tlb_eco,exceptions,20
+s2tlb_eco,frozen_instances_moved_or_removed_pct,1.97867
+s2tlb_eco,hold_slack_ns,0.010768
+s2tlb_eco,max_delays_ns,15.8888
+s2tlb_eco,period_ns,0.8888
+s2tlb_eco,power_mw,137.525
+s2tlb_eco,setup_slack_ns,0.029279
+s2tlb_eco,synth_cells,45704
+s2tlb_eco,timed_endpoints,44034
+s2tlb_eco,wire_length_um,609978
