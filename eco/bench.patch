@@ -462,15 +462,16 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          warm_pool();
  
          client_rate = 100;
-@@ -1384,6 +1406,7 @@
+@@ -1384,6 +1406,8 @@
          wait_idle(4000);
          review_nine_keys();
          full_set_refills();
 +        states_misses();
++        hits_beside_fills();
          final_checks("misses");
      endtask
  
-@@ -1567,6 +1590,7 @@
+@@ -1567,6 +1591,7 @@
              wait_command_done(4000);
          end
          client_rate = 0;
@@ -478,7 +479,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          final_checks("invalidate");
      endtask
  
-@@ -2105,6 +2129,7 @@
+@@ -2105,6 +2130,7 @@
          check_counters("lookups and a sweep over old words");
          check_log("lookups and a sweep over old words");
  
@@ -486,7 +487,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          final_checks("ecc");
      endtask
  
-@@ -2677,6 +2702,7 @@
+@@ -2677,6 +2703,7 @@
          bit stray_logged;
          stray_logged = 1'b0;
          build_pool(random_range(40, 200), random_range(8, 64), random_range(0, 255));
@@ -494,7 +495,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          for (int index = 0; index < pool.size() / 8; index++) begin
              int pick;
              pick = $urandom % pool.size();
-@@ -2698,6 +2724,7 @@
+@@ -2698,6 +2725,7 @@
                  sink_mode = 2;
              walker_latency_low  = random_range(0, 20);
              walker_latency_high = walker_latency_low + random_range(0, 200);
@@ -502,7 +503,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              if (chance(40))
                  for (int index = 0; index < 8; index++)
                      model.remap(pool[$urandom % pool.size()]);
-@@ -2976,26 +3003,414 @@
+@@ -2976,26 +3004,438 @@
          for (int request_offset = -4; request_offset <= 6; request_offset++)
              trace_wake_up(request_offset);
          trace_old_fill();
@@ -691,6 +692,30 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
 +        states_in_flight();
 +        states_tracker_wait();
 +        states_fill_under_traffic();
++    endtask
++
++    // A hit must leave its way valid while fill writes update other sets of
++    // its valid-bit group. Each set in turn takes a stream of hits while two
++    // new keys are filled beside it, and its key must hit again afterwards.
++    task automatic hits_beside_fills();
++        walker_latency_low  = 0;
++        walker_latency_high = 2;
++        walker_capacity     = 15;
++        for (int set = 0; set < SETS; set++) begin
++            key_t hot;
++            hot = key_for_set(set, 11'd1900, 8'd230, 30'h7d_0000);
++            lookup_walks(hot, 1, "key of the hit stream");
++            pool.delete();
++            pool.push_back(hot);
++            void'(issue(key_for_set(set ^ 1, 11'd1901, 8'd231, 30'h7e_0000 + 30'(set << 8))));
++            void'(issue(key_for_set(set ^ 8, 11'd1902, 8'd231, 30'h7e_0000 + 30'(set << 8))));
++            client_rate = 100;
++            wait_cycles(40);
++            client_rate = 0;
++            wait_idle(1000);
++            lookup_walks(hot, 0, "hit after fills beside its set");
++        end
++        pool.delete();
 +    endtask
 +
 +    // Every op removes the entries of every state that it matches and keeps
@@ -904,7 +929,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          case (test_name)
              "workload":     begin run_limit =  12000; run_workload();     end
 -            "misses":       begin run_limit =  16000; run_misses();       end
-+            "misses":       begin run_limit =  28000; run_misses();       end
++            "misses":       begin run_limit =  58000; run_misses();       end
              "faults":       begin run_limit =  16000; run_faults();       end
 -            "invalidate":   begin run_limit = 160000; run_invalidate();   end
 -            "ecc":          begin run_limit =  45000; run_ecc();          end
@@ -921,7 +946,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              default:        fail($sformatf("unknown run %s", test_name));
          endcase
      endtask
-@@ -3096,6 +3511,7 @@
+@@ -3096,6 +3536,7 @@
              open_key[id]        = '0;
          end
          walker_replay_old   = 1'b0;
@@ -929,7 +954,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          fill_check_expected = 1'b0;
          fill_check_fired    = 0;
  
-@@ -3156,7 +3572,7 @@
+@@ -3156,7 +3597,7 @@
          begin
              logic [31:0] identity;
              ring_read(REG_ID, identity);
