@@ -61,4 +61,10 @@ gives the rules for the SoC top, among them how to drive req_data[71:70].
 Open items
 ==========
 
-OPEN_ITEMS
+The items below are open, and each is listed in the README with its run.
+
+- One mutant of the revised RTL survives the revised bench.
+- The timing models differ from the flat layout by more than 5 ps on the
+  resets and a few inputs, always on the stricter side except the resets,
+  which must be timed flat.
+- The west strip keeps an empty area below the request and verdict pins.

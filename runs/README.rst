@@ -15,6 +15,13 @@ r03    13e2ae1   bench            n/a     n/a      n/a      n/a       n/a  n/a  
 r04    3e13422   global place     0.0     0.0      n/a      0         n/a  50,574  8,339
 r05a   n/a       sign-off         +24     0        +10.6    0         0    n/a     n/a
 r05b   3e13422   sign-off         +14.1   0        +13.0    0         0    55,638  8,612
+r06    b9121c3   bench            n/a     n/a      n/a      n/a       n/a  n/a     n/a
+r07    c94674e   margin map       +35.2   0        +12.9    n/a       n/a  n/a     n/a
+r08    c6a6aee   timing model     n/a     n/a      n/a      n/a       n/a  n/a     n/a
+r09    77b9a1e   rebuild          n/a     n/a      n/a      n/a       n/a  55,775  n/a
+r10    77b9a1e   sign-off         +35.2   0        +12.9    0         0    55,775  8,619
+r11    8327006   ECO sign-off     +29.3   0        +10.8    0         0    56,704  8,721
+r12    RELEASE   release          see r12 n/a      n/a      0         0    n/a     n/a
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -24,6 +31,10 @@ the first run of r05, whose commit and report were not kept. The DRC count is
 sign-off's count of judged violations, which leaves out the markers that stock
 blocks have too.
 
-``signoff.csv`` holds the main figures of the last full sign-off run. It is
-written by ``signoff run signoff/s2tlb.toml --record`` and compared by the
-sign-off's record check on every later run.
+r06 to r09 decided the closure of the signed-off database, r10 signed off the
+database that the ECO starts from, r11 is the ECO and r12 the release runs of
+both. The area of r10 and r11 is the sign-off's cell area.
+
+``signoff.csv`` holds the main figures of the last full sign-off run of each
+configuration (s2tlb and s2tlb_eco). It is written by ``signoff run ...
+--record`` and compared by the sign-off's record check on every later run.
