@@ -194,7 +194,7 @@ eco-clock-report: $(ECO_FINAL_DEF) $(PNR_RAM_FF) clock-report-cases
 
 .PHONY: eco-scan-shift eco-reset-sim eco-clock-report
 
-eco-own-checks: eco eco-scan-shift eco-reset-sim eco-clock-report eco-frozen-share eco-equivalence
+eco-own-checks: eco eco-scan-shift eco-reset-sim eco-clock-report eco-frozen-share eco-equivalence eco-bench-cases
 	python3 scripts/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef $(ECO_FINAL_DEF)
 	python3 scripts/utilization.py --lef-dir $(PLATFORM_DIR)/lef $(ECO_FINAL_DEF)
 	python3 scripts/chain_lengths.py $(ECO_CHAINS)
@@ -231,3 +231,30 @@ $(ECO_EQ_DIR)/passed: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) $(
 	    || { tail -20 run.log; exit 1; }
 	grep 'Verdict:' $(ECO_EQ_DIR)/run.log
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Failing case of the revision's bench
+# ------------------------------------------------------------------------------
+# The misses run must fail on the revised RTL with each way's state compare
+# taken out (tests/cases/eco_state_compare_off.patch), at the first lookup of
+# a page in a second state.
+ECO_CASE_DIR   := $(ECO_DIR)/bench-case
+ECO_CASE_PATCH := tests/cases/eco_state_compare_off.patch
+ECO_CASE_FAIL  := ^BENCH FAIL .*lookup beside entries of other states: lookup sent 0 walks, expected 1
+
+.PHONY: eco-bench-cases
+
+eco-bench-cases: $(ECO_DESIGN)
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_CASE_DIR)/
+	patch -s -p1 -d $(ECO_CASE_DIR) --no-backup-if-mismatch < $(ECO_CASE_PATCH)
+	poppy sim $(addprefix $(ECO_CASE_DIR)/,$(RTL)) $(MACRO_MODEL) $(ECO_SRC)/model/s2tlb_ref.sv $(ECO_SRC)/tb/s2tlb_tb.sv \
+	    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    --top s2tlb_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS) --cache $(ECO_CASE_DIR)/cache \
+	    +test=misses +seed=1 +period_ns=$(KIT_SRAM_PERIOD) > $(ECO_CASE_DIR)/misses.log 2>&1 || true
+	grep '^BENCH' $(ECO_CASE_DIR)/misses.log | head -3 || true
+	if grep -q '^BENCH PASS' $(ECO_CASE_DIR)/misses.log || ! grep -q '$(ECO_CASE_FAIL)' $(ECO_CASE_DIR)/misses.log; then \
+	    echo "eco-bench-cases: misses did not fail without the state compare"; exit 1; \
+	fi
+	echo "eco-bench-cases: misses fails without the state compare, as expected"
