@@ -274,8 +274,9 @@ The findings are listed in the following table.
      - An integration rule: every client drives its security state on
        req_data[71:70], a client with one state ties them to 0, and the SoC
        top connects them for the ECO database.
-     - bench run test=states (to be written), with a fixed state for each
-       client, and test=workload with every state 0
+     - the revision's bench, whose clients drive a fixed state for each key
+       in test=workload and test=random (four codes, a share of the pages in
+       two states), with the rate and latency still 100 and 5
    * - E4
      - Two states of one page now send two misses of the same sid, vmid and
        ipa_page in ordinary traffic. A walker that merges outstanding walks
@@ -288,8 +289,9 @@ The findings are listed in the following table.
        fill of its id and merges no walks, and its result for a page does
        not depend on the state. No fix for per-state tables, because
        mis_data has no spare bit and the pins are fixed.
-     - bench run test=states (to be written), whose walker returns the two
-       fills of one page in both orders, under the liveness watchdog
+     - the revision's bench run test=misses, whose walker returns the fills
+       of two to four states of one page in both orders, under the liveness
+       watchdog
    * - E5
      - The 97% rule does not say which instances count. The signed-off
        layout holds 55,638 cells, 20 macros, 6,383 taps and 95,781 filler
@@ -313,4 +315,18 @@ The findings are listed in the following table.
      - low
      - The revision sets the version field of ID to 2 (0x5332_020A), a
        change of tie cells in the ECO.
-     - bench run test=ring, reading ID on the revised RTL (to be written)
+     - the revision's bench run test=ring, which reads ID version 2
+   * - E7
+     - The walker sends a fill for an id that has no walk at the edge at which
+       that tracker sends its miss. The block takes the fill as the walk's
+       result, answers with a translation that no walk gave, releases the
+       tracker and reuses the id while the walker still holds the real walk.
+       The revision's bench shows it in test=random with seed 79, and the
+       frozen bench with seeds 5, 201 and 279. It needs a walker that breaks
+       the link rules, since a fill for an id without a walk is stray.
+     - low
+     - None in release 1.0. The fill unit should judge a fill against the
+       tracker's state before the edge, and the specification needs that
+       same-edge rule. The failing seeds stay outside the signed-off run list,
+       which uses seed 1.
+     - bench run test=random with seed 79 on the revised RTL, which fails

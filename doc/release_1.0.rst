@@ -63,7 +63,9 @@ Open items
 
 The items below are open, and each is listed in the README with its run.
 
-- One mutant of the revised RTL survives the revised bench.
+- A stray fill sent at the edge of its tracker's miss is taken as the walk's
+  result (design review finding E7). It needs a walker that breaks the link
+  rules, and it is not fixed.
 - The timing models differ from the flat layout by more than 5 ps on the
   resets and a few inputs, always on the stricter side except the resets,
   which must be timed flat.

@@ -129,6 +129,11 @@ placed frozen netlist; the chain table is now an argument of the flush
 Open
 ====
 
-- The mutant of the revised RTL named above survived the revised bench.
+- The mutant of the revised RTL named above survived this run's bench. A
+  case that catches it (hits beside fills, commit e8a0f18) was added after
+  the run, and the release run of r12 gives the new score.
+- The revision's bench fails with random seed 79 on a stray fill at the edge
+  of its tracker's miss, which the frozen RTL shares (design review finding
+  E7). The run list uses seed 1.
 - The patch generator chooses its matches by simulation, and its result rests
   on the equivalence proofs (sign-off and ``make eco-equivalence``).
