@@ -255,6 +255,37 @@ was dropped and ``flow/floorplan.tcl`` is unchanged. The worst input path
 would gain from a later clock at the queue flops. The window allows 44.4 ps,
 and the outputs of those flops have +96.8 ps.
 
+Free area
+=========
+
+The free placement area that the floorplan kept for the ECO was measured on
+the rebuilt signed-off database by ``make free-area`` (scripts/free_area.py,
+which fails on a channel without rows, its case). Free area is row area not
+covered by logic cells or taps; filler and decap cells count as free. The
+figures are listed in the following table.
+
+===============  ========  ========  ==========
+Region           Rows um2  Free um2  Free share
+===============  ========  ========  ==========
+way 0 channel    495.6     335.0     67.6%
+way 1 channel    496.1     344.0     69.3%
+way 2 channel    495.6     341.3     68.9%
+way 3 channel    496.1     319.8     64.5%
+way 4 channel    494.4     318.5     64.4%
+way 5 channel    495.6     338.3     68.3%
+way 6 channel    496.1     365.6     73.7%
+way 7 channel    495.6     360.8     72.8%
+way 8 channel    496.1     355.5     71.6%
+way 9 channel    494.4     363.4     73.5%
+west strip       10,104.3  4,878.3   48.3%
+north band       5,486.7   4,671.3   85.1%
+south band       5,482.4   4,232.6   77.2%
+total            26,028.9  17,224.2  66.2%
+===============  ========  ========  ==========
+
+The ten channels hold 3,442.1 um2 free, at least 318.5 um2 each, against the
+patch's 1,321 cells (run r11).
+
 First map
 =========
 
