@@ -24,8 +24,9 @@ doc/interface.rst.
 Databases
 =========
 
-Two databases are released, both built by make from commit RELEASE_COMMIT.
-The following table lists them.
+Two databases are released, both built by make from this checkout. The
+release runs built them at commits 7bf29ae and 4aee79b, and the later commits
+change documents only. The following table lists them.
 
 ==============  =====================================  ==========================
 Database        Content                                Built by
@@ -42,9 +43,9 @@ bytes (run r09). Its ID register reads version 1 and that of the ECO database
 version 2.
 
 Both passed sign-off against the locked limits in the release runs of
-runs/r12_release.rst: SIGNOFF PASS for signoff/s2tlb.toml and for
-signoff/s2tlb_eco.toml, with the project's own checks passing on the same
-layouts.
+runs/r12_release.rst: SIGNOFF PASS for signoff/s2tlb.toml (commit 7bf29ae) and
+for signoff/s2tlb_eco.toml (commit 4aee79b), with the project's own checks
+passing on the same layouts.
 
 Hand-off views
 ==============

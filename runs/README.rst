@@ -21,7 +21,7 @@ r08    c6a6aee   timing model     n/a     n/a      n/a      n/a       n/a  n/a  
 r09    77b9a1e   rebuild          n/a     n/a      n/a      n/a       n/a  55,775  n/a
 r10    77b9a1e   sign-off         +35.2   0        +12.9    0         0    55,775  8,619
 r11    8327006   ECO sign-off     +29.3   0        +10.8    0         0    56,704  8,721
-r12    RELEASE   release          see r12 n/a      n/a      0         0    n/a     n/a
+r12    4aee79b   release          +29.3   0        +10.8    0         0    56,704  8,721
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -33,7 +33,9 @@ blocks have too.
 
 r06 to r09 decided the closure of the signed-off database, r10 signed off the
 database that the ECO starts from, r11 is the ECO and r12 the release runs of
-both. The area of r10 and r11 is the sign-off's cell area.
+both. The r12 row gives the ECO database, whose release run was at 4aee79b;
+the signed-off database's release run at 7bf29ae gave the figures of r10. The
+area of r10 to r12 is the sign-off's cell area.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 configuration (s2tlb and s2tlb_eco). It is written by ``signoff run ...
