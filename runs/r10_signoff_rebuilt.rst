@@ -49,7 +49,7 @@ Setup, func SS                   +14.1 ps        +35.2 ps
 Hold, func FF                    +13.0 ps        +12.9 ps
 Worst west output (vrd_valid)    +96.8 ps        +106.3 ps
 Port registers from mean, SS     13.3 ps         11.3 ps (limit 44.4)
-Clock skew at SS, own report     34.6 ps         31.3 ps       
+Clock skew at SS, own report     34.6 ps         31.3 ps
 Static IR drop VDD / VSS         1.85% / 1.70%   1.85% / 1.89%
 Power, workload at TT            136.4 mW        136.5 mW
 Cell area                        8,612 um2       8,618.5 um2
