@@ -50,3 +50,7 @@ $(eval $(call eqcheck_run,synth,$(SYNTH_NETLIST)))
 $(eval $(call eqcheck_run,placed,$(PLACED_NETLIST)))
 
 CLEAN_DIRS += $(EQ_DIR)
+
+# make equivalence proves the placed netlist
+.PHONY: equivalence
+equivalence: eqcheck-placed
