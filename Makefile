@@ -103,7 +103,6 @@ model:
 
 bench: bench-rtl
 
-equivalence: eqcheck-placed
 
 # The project's own checks run after sign-off, also when it fails, so that one
 # run shows every miss.

@@ -27,7 +27,8 @@ equality is never true on uniform values; the values are now biased so that
 wide compares come out true in a share of the patterns. The second joined four
 registers (the E1 state and two ID bits) to nets of equal values but other
 functions, which sign-off's equivalence check found; a net now matches only
-when its cone reads the same leaves. The third passed eqcheck but left 57
+when its cone reads the same leaves. The third passed the equivalence
+checker (make eco-equivalence) but left 57
 registers of the tag decoders of ways 0 and 1 undecided in sign-off's proof,
 also with three and ten times its default time, because synthesis of the
 revised RTL builds those two decoders differently from the frozen ones. The
@@ -119,7 +120,8 @@ same sha256 in the clone and in the working build) and passed: scan flush of
 all 8 chains of the ECO netlist, the four-state reset check on the revised RTL
 and the ECO netlist, the clock report (clk at SS mean 252.5 ps and skew
 31.8 ps, at FF 148.0 ps and 23.7 ps), the frozen share (98.02%, macros,
-outline and 479 pins unchanged), eqcheck of the ECO netlist against the
+outline and 479 pins unchanged), the equivalence checker's proof of the ECO
+netlist against the
 revised RTL (equivalent), SLVT 5.8% (3,279 of 56,704 cells), utilization 55.4%
 and the longest chain of 1,444 flops. The first make call of the clone stopped
 in the scan flush's failing case, which took the ECO chain table with the

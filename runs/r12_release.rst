@@ -50,7 +50,7 @@ the same build; it was run again alone in a new clone.
 
 The own checks that followed passed: scan flush of the 8 ECO chains, the
 four-state reset on the revised RTL and the ECO netlist, the clock report
-(clk SS mean 252.5 ps, skew 31.8 ps), the frozen share (98.02%), eqcheck of the
+(clk SS mean 252.5 ps, skew 31.8 ps), the frozen share (98.02%), the equivalence checker's proof of the
 ECO netlist against the revised RTL (equivalent), the failing case of the
 revision's bench, SLVT 5.8% and the longest chain of 1,444 flops. The ECO
 database had the sha256 of run r08 (DEF c2224898..., GDS e452ca7d...). With
