@@ -26,7 +26,8 @@ Databases
 
 Two databases are released, both built by make from this checkout. The
 release runs built them at commits 7bf29ae and 4aee79b, and the later commits
-change documents only. The following table lists them.
+change documents and move the rule of make equivalence into tools/. The
+following table lists them.
 
 ==============  =====================================  ==========================
 Database        Content                                Built by
