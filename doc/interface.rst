@@ -208,9 +208,10 @@ Credit link
 The walker link has no ready. A miss is one cycle of mis_valid with mis_data,
 sent only while the block holds a credit, at most one per cycle. The walker
 returns one credit as one cycle of mis_credit. A fill is one cycle of fil_valid
-with fil_data, and the block never refuses it. Credits, fills and the role of
-mis_link_up are specified in the specification, sections Misses and the
-walker link, and Fills.
+with fil_data, and the block never refuses it. A fill answers a miss only when
+it arrives at or after the edge that transfers that miss on mis_valid. Credits,
+fills and the role of mis_link_up are specified in the specification, sections
+Misses and the walker link, and Fills.
 
 
 Ring protocol
@@ -264,7 +265,7 @@ ring_rst_n does not change them.
 ======  ===================  ======  ============  ==============================
 Addr    Name                 Access  Reset         Content
 ======  ===================  ======  ============  ==============================
-0x00    ID                   RO      0x5332_020A   "S2" (0x5332), version 2,
+0x00    ID                   RO      0x5332_030A   "S2" (0x5332), version 3,
                                                    WAYS in bits 7:0
 0x01    CTRL                 RW      0x0000_0003   bit 0 cache_enable, bit 1
                                                    counter_enable

@@ -263,11 +263,46 @@ Fills
 -----
 
 A fill is never refused. A rising edge of clk with fil_valid high delivers one
-fill. A fill whose id names a walking tracker is accepted, and the tracker
-holds the result. Any other fill, for a tracker that is free, still waiting for
-a credit or already filled, is a stray fill. It is dropped, never written, and
-logged as error kind 5. A fill that arrives while the core is in reset is
-dropped without a log entry.
+fill at that edge, its arrival edge. A fill is accepted when its id names a
+tracker that is walking for it, and the tracker then holds the result. Any
+other fill is a stray fill. It is dropped, never written, and logged as error
+kind 5 with its id in fill_id. A stray fill changes no tracker, credit or
+counter. A fill that arrives while the core is in reset is dropped without a
+log entry.
+
+A tracker is walking for a fill from the edge that transfers its miss, which
+is the first edge at which mis_valid is high with the tracker's id. The walker
+may answer at that edge. The tracker enters its walking state one edge
+earlier, at the edge that sends the miss, after which mis_valid is high. A
+fill that arrives at the edge that sends its tracker's miss was sent before
+the walker had the miss, so it is stray, although the tracker already walks.
+The fill carries no security state. It is judged by its id alone, and an
+accepted fill answers the tracker's own key and state.
+
+The outcome of a fill at each phase of its tracker's life is given in the
+following table. Edge M sends the tracker's miss, and edge M + 1 transfers it.
+
+===============================  ==============================================
+Tracker at the arrival edge      Outcome of the fill
+===============================  ==============================================
+Free                             Stray.
+Waiting for a credit             Stray. The tracker sends its miss when a
+                                 credit is held, as before.
+Sending its miss (edge M)        Stray. The tracker walks on and takes the
+                                 walker's fill of that miss.
+Walking (edge M + 1 or later)    Accepted, and handled by the next table.
+Filled                           Stray. The tracker keeps its first result.
+Stale and walking                Accepted, and handled as stale by the next
+                                 table.
+Stale before its miss was sent   Stray, since the tracker is released at
+                                 once and is free.
+Core in reset                    Dropped without a log entry. After the reset
+                                 every tracker is free, and the walker has
+                                 cancelled every walk.
+===============================  ==============================================
+
+Both databases built before release 1.1 (`Release 1.1`_) accept a fill that
+arrives at edge M as the walk's result (design review, finding E7).
 
 An accepted fill is handled by the first row of the following table that
 applies to its tracker.
@@ -1073,3 +1108,41 @@ encoder to the write buffer
 The pass request select into E1 drives 70 bits already. The load of the two
 state bits of E1 is left to the ECO's timing repair, which buffers the select
 where the slack needs it.
+
+Release 1.1
+-----------
+
+Release 1.1 drops a fill that arrives at the edge at which its tracker sends
+its miss (`Fills`_). It is a third layer, a patch on the RTL of release 1.0,
+and it is made as an ECO on the routed database of release 1.0, which the SoC
+integrates. The changes are listed in the following table.
+
+================================  ========================  ========================
+Item                              Release 1.0               Release 1.1
+================================  ========================  ========================
+Fill at the edge that sends its   accepted as the walk's    stray, dropped and
+tracker's miss                    result                    logged as kind 5
+ID register version               2 (0x5332_020A)           3 (0x5332_030A)
+================================  ========================  ========================
+
+Ports, message layouts, registers other than ID, the pipeline, the hit latency
+and the lookup rate are unchanged. The fill unit compares the fill's id with
+mis_data[2:0] while mis_valid is high, and a match keeps the fill from being
+accepted. Both are outputs of the miss port flip-flops, so the change adds a
+3-bit compare and one gate term and no flip-flop.
+
+The ECO plan of release 1.1 keeps the outline, the pins and their order, the
+ports and the macros of the 1.0 database. At most 1% of the 1.0 database's
+instances may move or be removed, and at least 97% of the frozen instances of
+the signed-off database must stay in place, as for release 1.0. The compare is
+placed beside the fill port flip-flops at the east edge, between the miss port
+flip-flops and the fill acceptance logic. The patch is found by comparing the
+synthesized 1.1 RTL with the routed 1.0 netlist, as for release 1.0. The 1.0
+database has no spare cells, so the patch adds cells and changes the base
+layers. The changed nets are routed incrementally, and timing is repaired on
+extracted wires.
+
+The acceptance of a fill feeds the tracker state, the tracker result clock
+gates, the fill event counters and the stray fill holder, one cycle after the
+fill port flip-flops. The new compare runs in parallel with the tracker state
+select, so it adds at most one gate level to these paths.
