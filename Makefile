@@ -71,9 +71,11 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Tool rules
 # ------------------------------------------------------------------------------
-# The ECO rules build on the stage results of the others, so they come last.
-include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk)))
+# The ECO rules build on the stage results of the others, so they come last,
+# and the second ECO builds on the first.
+include $(sort $(filter-out tools/eco.mk tools/fill_eco.mk,$(wildcard tools/*.mk)))
 include tools/eco.mk
+include tools/fill_eco.mk
 
 # ------------------------------------------------------------------------------
 # Targets
