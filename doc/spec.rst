@@ -271,7 +271,8 @@ counter. A fill that arrives while the core is in reset is dropped without a
 log entry.
 
 A tracker is walking for a fill from the edge that transfers its miss, which
-is the first edge at which mis_valid is high with the tracker's id. The walker
+is the first edge after the miss is sent at which mis_valid is high with the
+tracker's id. The walker
 may answer at that edge. The tracker enters its walking state one edge
 earlier, at the edge that sends the miss, after which mis_valid is high. A
 fill that arrives at the edge that sends its tracker's miss was sent before
@@ -294,8 +295,7 @@ Walking (edge M + 1 or later)    Accepted, and handled by the next table.
 Filled                           Stray. The tracker keeps its first result.
 Stale and walking                Accepted, and handled as stale by the next
                                  table.
-Stale before its miss was sent   Stray, since the tracker is released at
-                                 once and is free.
+Stale before its miss was sent   Stray, since the tracker never walks.
 Core in reset                    Dropped without a log entry. After the reset
                                  every tracker is free, and the walker has
                                  cancelled every walk.
@@ -419,9 +419,12 @@ tracker takes no waiters and its result is neither written nor delivered
 (`Fills`_). Its waiters that have not had a replay get retry passes and are
 marked requeued, at its fill when it is walking, and at once when it is filled
 or has not sent its miss. A
-stale tracker that has not sent its miss never sends it and is released. These
-rules keep a walk that started before the command from delivering a
-translation that the command removed.
+stale tracker that has not sent its miss never sends it and is released. A
+tracker that sends its miss at the edge at which the mark takes effect has sent
+it. It walks stale, and its fill is handled as stale, so the miss costs a walk
+and its waiters get their retry passes at the fill. These rules keep a walk
+that started before the command from delivering a translation that the
+command removed.
 
 While any requeued request has no verdict in the verdict queue, inv_ready stays
 low, also after the current inv_done. Without this hold, a stream of commands
@@ -490,7 +493,9 @@ A pass reports at most one error. Its first error in the order parity,
 uncorrectable, multi-hit, correctable is reported, and an ECC error is reported
 for the lowest way, the tag word before the data word. A stray fill waits in a
 one-entry holder while pass errors are reported, and a second stray fill that
-arrives meanwhile is not reported.
+arrives meanwhile is not reported. The holder takes a new stray fill at the
+edge at which it hands the last one to the error log, so stray fills at
+successive edges without pass errors are both logged, the second as overflow.
 
 The INJECT registers flip chosen code word bits of the next fill write, or the
 stored parity of the next valid-bit update of a fill, so that every error kind
@@ -806,10 +811,11 @@ gives five rows, with ways 0 to 4 in the west pair and ways 5 to 9 in the east
 pair. The results of the east pair cross over the west pair on M5 to M7, since
 the macros block M1 to M4.
 
-The bands north and south of the array hold the rest. The walk trackers and
-the fill engine lie next to their east pins, the sweep engine lies under the
-north pins, and the ring node, register block and scan logic lie in the south
-band.
+The bands north and south of the array hold the rest. Placement puts the walk
+trackers and the fill engine in the west half of the north band, next to the
+pass pipeline that they serve, with the miss and fill port flip-flops between
+them and the east pins. The sweep engine lies under the north pins, and the
+ring node, register block and scan logic lie in the south band.
 
 Pins
 ----
@@ -1122,6 +1128,9 @@ Item                              Release 1.0               Release 1.1
 ================================  ========================  ========================
 Fill at the edge that sends its   accepted as the walk's    stray, dropped and
 tracker's miss                    result                    logged as kind 5
+Stray fill at the edge at which   lost, without overflow    logged, as overflow
+the stray holder hands one to                               when the log is full
+the error log
 ID register version               2 (0x5332_020A)           3 (0x5332_030A)
 ================================  ========================  ========================
 
@@ -1129,14 +1138,17 @@ Ports, message layouts, registers other than ID, the pipeline, the hit latency
 and the lookup rate are unchanged. The fill unit compares the fill's id with
 mis_data[2:0] while mis_valid is high, and a match keeps the fill from being
 accepted. Both are outputs of the miss port flip-flops, so the change adds a
-3-bit compare and one gate term and no flip-flop.
+3-bit compare and one gate term and no flip-flop. The stray fill holder also
+loads when it is emptied, which changes the load enables of its four
+flip-flops (design review, finding E10).
 
 The ECO plan of release 1.1 keeps the outline, the pins and their order, the
 ports and the macros of the 1.0 database. At most 1% of the 1.0 database's
 instances may move or be removed, and at least 97% of the frozen instances of
 the signed-off database must stay in place, as for release 1.0. The compare is
-placed beside the fill port flip-flops at the east edge, between the miss port
-flip-flops and the fill acceptance logic. The patch is found by comparing the
+placed beside the miss port flip-flops (send_data) and the fill acceptance
+gate, which the 1.0 placement puts in the north band about 35 um from the west
+edge, far from the east pins. The patch is found by comparing the
 synthesized 1.1 RTL with the routed 1.0 netlist, as for release 1.0. The 1.0
 database has no spare cells, so the patch adds cells and changes the base
 layers. The changed nets are routed incrementally, and timing is repaired on
