@@ -4,8 +4,8 @@
 # ------------------------------------------------------------------------------
 """Compares an ECO layout with the signed-off one, instance by instance, and
 fails when fewer of the frozen instances keep their location than --min-kept
-(97% by default), or when a macro, the die area, a core row or a pin has
-changed.
+(97% by default), when more are moved or removed than --max-lost (if given),
+or when a macro, the die area, a core row or a pin has changed.
 
 The frozen instances are the logic cells, the clock buffers and the macros of
 the start DEF. An instance keeps its location when an instance of its name has
@@ -76,6 +76,22 @@ def compare_instances(start, eco, macros):
         if name not in start.components:
             counts[instance_class(component, macros)]["added"] += 1
     return counts, lost
+
+
+def check_lost(counts, frozen, max_lost, lost):
+    """Moved, resized and moved, and removed frozen instances against a bound."""
+    count = sum(counts[name][change] for name in CLASSES for change in ("moved", "removed"))
+    count += sum(counts[name]["resized"] - counts[name]["resized_in_place"] for name in CLASSES)
+    if not frozen:
+        return (False, "moved_or_removed", "the start DEF holds no frozen instances")
+    share = count / frozen
+    # Rounded up, so that 1.004% is never shown as 1.00%
+    percent = math.ceil(10000 * share) / 100
+    print(f"FIGURE frozen_moved_or_removed_pct {percent:.2f}")
+    detail = f"{count} of {frozen} frozen instances moved or removed ({percent:.2f}%, at most {100 * max_lost:.2f}%)"
+    if share > max_lost and lost:
+        detail += ", such as " + ", ".join(lost[:3])
+    return (share <= max_lost, "moved_or_removed", detail)
 
 
 def print_counts(counts):
@@ -171,6 +187,8 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--min-kept", type=float, default=0.97,
                         help="least share of frozen instances that keep their location")
+    parser.add_argument("--max-lost", type=float,
+                        help="largest share of frozen instances that are moved or removed")
     parser.add_argument("start_def", help="signed-off DEF")
     parser.add_argument("eco_def", help="DEF after the ECO")
     args = parser.parse_args()
@@ -195,8 +213,10 @@ def main():
     if share < args.min_kept and lost:
         detail += ", such as " + ", ".join(lost[:3])
     results = [(frozen > 0 and share >= args.min_kept, "kept_location",
-                detail if frozen else "the start DEF holds no frozen instances"),
-               check_macros(start, eco, macros),
+                detail if frozen else "the start DEF holds no frozen instances")]
+    if args.max_lost is not None:
+        results.append(check_lost(counts, frozen, args.max_lost, lost))
+    results += [check_macros(start, eco, macros),
                check_outline(start, eco),
                check_pins(start, eco)]
     return report(results)

@@ -2,10 +2,10 @@
 # ------------------------------------------------------------------------------
 # cells_shifted.py  ECO DEF with 4% of the cells shifted
 # ------------------------------------------------------------------------------
-"""Copies a signed-off DEF with every 25th placed standard cell, taps, fillers
-and decaps left out, moved one site (0.054 um) east. The macros, pins and rows
-stay, so the frozen instance check must fail on the kept share alone, which
-falls to about 96%."""
+"""Copies a signed-off DEF with every 25th placed standard cell (or every
+--every), taps, fillers and decaps left out, moved one site (0.054 um) east.
+The macros, pins and rows stay, so the frozen instance check must fail on the
+kept share alone, which falls to about 96%."""
 
 import argparse
 import re
@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", help="signed-off DEF to copy")
     parser.add_argument("output", help="copy to write")
+    parser.add_argument("--every", type=int, default=EVERY, help="shift every Nth cell")
     args = parser.parse_args()
 
     cells = 0
@@ -31,7 +32,7 @@ def main():
             match = CELL.match(line)
             if match and not match.group(2).startswith(UNCOUNTED):
                 cells += 1
-                if cells % EVERY == 0:
+                if cells % args.every == 0:
                     line = f"{match.group(1)}{int(match.group(3)) + SHIFT_X}{match.group(4)}"
                     shifted += 1
             copy.write(line)
