@@ -321,12 +321,139 @@ The findings are listed in the following table.
        that tracker sends its miss. The block takes the fill as the walk's
        result, answers with a translation that no walk gave, releases the
        tracker and reuses the id while the walker still holds the real walk.
-       The revision's bench shows it in test=random with seed 79, and the
-       frozen bench with seeds 5, 201 and 279. It needs a walker that breaks
-       the link rules, since a fill for an id without a walk is stray.
+       In the seed regression of run r14 it fails test=random with seeds 26,
+       32, 141, 172 and 244 of the frozen bench and 51, 215 and 280 of the
+       revision's bench. One bad fill on the link thus becomes a wrong
+       translation for a guest, which breaks the containment that a stage-two
+       cache exists for.
+     - high
+     - Fixed in release 1.1 (eco/fill/rtl.patch). The specification states
+       from which edge a tracker is walking for a fill (section Fills), and
+       the fill unit drops a fill whose id leaves on mis_data at its arrival
+       edge. Open in the signed-off and 1.0 databases, which keep their
+       bytes.
+     - the fill phases case of bench run test=faults on the 1.1 RTL, which
+       fails with the 1.0 acceptance put back (make fill-eco-bench-cases),
+       and the 1.1 seed regression of run r14, in which every E7 seed passes
+
+
+Release 1.1 review
+==================
+
+Release 1.1 drops a fill that arrives at the edge at which its tracker sends
+its miss (the specification, sections Fills and Release 1.1). The change, the
+new rows of the specification and the ECO plan were reviewed in the same way,
+against the 1.0 RTL and the 1.0 database, with cases worked by hand and in a
+small simulation of the tracker and fill units. Slacks were recomputed by
+static timing of the 1.0 database at SS with its extracted parasitics.
+
+The following cases were worked through without a fault: fills of one id at
+M - 1, M and M + 1 around the edge M that sends its miss, fills for free,
+waiting, filled and stale trackers, one page in two states with a fill at the
+miss edge of the other state's tracker, the credit count after a dropped fill,
+a stray fill beside pass errors, with ERRLOG full and at the edge of a write
+to ERRLOG, a command at the fill's edge, a core reset during a walk and at the
+miss edge with the walker's cancel, the unreset mis_data flip-flops, and scan.
+The compare adds no flip-flop, and its paths kept at least +100.5 ps at SS in
+the 1.0 database. Row E14 was found by the seed regression of run r14 and
+worked through in the same way.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E8
+     - The 1.1 sources take the bench of release 1.0, whose start-up check
+       and model expect ID version 2. Every run of the 1.1 bench fails at
+       cycle 78 with ``ID reads 5332030a``, and no case drives a fill at the
+       edges around the miss edge.
+     - high
+     - eco/fill/bench.patch moves the ID check and the model to version 3
+       and adds the fill phases case.
+     - all 12 bench runs on the 1.1 RTL, in sign-off of the 1.1 database
+       (run r15)
+   * - E9
+     - The first sign-off configuration of 1.1 started from the signed-off
+       database, held only the 3% goal of release 1.0 and named files that no
+       rule built, so its run could not judge the 1.1 database against the
+       plan.
+     - medium
+     - signoff/s2tlb_fill_eco.toml starts from the 1.0 DEF with the goal of
+       at most 1% of the 1.0 instances moved or removed, and make builds
+       every file that it names. The 97% of the signed-off frozen instances
+       is checked by make fill-eco-own-checks.
+     - sign-off of the 1.1 database and its own checks (run r15)
+   * - E10
+     - Tracker 0 sends its miss at edge M, and stray fills of id 0 arrive at
+       M - 1 and M without pass errors. The one-entry holder is set at M and
+       handed to the log at M + 1, and the fill of edge M is ignored because
+       the holder is full. ERRLOG ends valid with kind 5 and overflow 0,
+       although the specification sets overflow for every later event. The
+       same-edge rule of 1.1 turns the fill of edge M into exactly this second
+       stray fill.
      - low
-     - None in release 1.0. The fill unit should judge a fill against the
-       tracker's state before the edge, and the specification needs that
-       same-edge rule. The failing seeds stay outside the signed-off run list,
-       which uses seed 1.
-     - bench run test=random with seed 79 on the revised RTL, which fails
+     - The holder also loads at the edge at which it is emptied (1.1 RTL),
+       and the specification says so in section Error handling. Open in the
+       signed-off and 1.0 databases.
+     - the fill phases case of bench run test=faults (stray fills at
+       successive edges), which failed on the 1.1 RTL before the fix
+   * - E11
+     - Tracker 0 waits for a credit with one waiter. A credit arrives, and an
+       op 0 command is accepted at the edge before the tracker's miss leaves.
+       The stale mark takes effect at the edge that sends the miss, so the
+       tracker walks stale, against the sentence that a stale tracker that
+       has not sent its miss never sends it. A walk and a credit are spent,
+       and the waiter gets its retry pass only at the fill.
+     - low
+     - The specification states the edge (section Invalidation): a tracker
+       that sends its miss at the edge at which the mark takes effect walks
+       stale, and its fill is handled as stale. Blocking the send would put
+       the command's compare on the miss send path. Unchanged in all three
+       databases.
+     - the stale send edge case of bench run test=faults on the 1.1 RTL
+       (ids 0, 3 and 7 in states 0 and 1, and a stray fill at the send
+       edge), which fails unless the command and the miss meet that edge
+   * - E12
+     - Two sentences of the new Fills text did not hold: a stale tracker
+       with a waiter is not released at once and stays busy, and the first
+       edge with mis_valid high for an id also matches a miss of an earlier
+       use of the id.
+     - low
+     - The text now gives "since the tracker never walks" and "the first
+       edge after the miss is sent".
+     - reading of the specification against the RTL
+   * - E13
+     - The ECO plan placed the compare at the east edge, but the 1.0
+       database has the fill port flip-flops, the acceptance gate and
+       send_data[2:0] in the north band 34 to 61 um from the west edge, 90 to
+       115 um from the east pins, and the floorplan text still put the
+       trackers and the fill engine beside the east pins.
+     - low
+     - The plan places the compare beside send_data and the acceptance gate,
+       and the floorplan text says where placement put those units.
+     - the placement of the 1.1 patch (run r15)
+   * - E14
+     - In test=misses with seed 80 all 8 trackers stay busy. The request in
+       slot 14 waits for a tracker, and each release sends it to a retry pass
+       that reaches E4 8 to 10 cycles later, by which time a newer lookup
+       that missed has taken the tracker at once. Retries also rank below
+       fill writes and replays and go to the lowest retrying slot first. The
+       request lost 74 retries in 3,000 cycles, and seeds 128, 175, 178 and
+       180 fail the same way on every version, in slots 12 to 15. The
+       specification bounds the wait for a credit but not the wait for a
+       tracker.
+     - medium
+     - None in release 1.1, which keeps its patch to the fill rule. A fix
+       must hold a released tracker for the oldest waiting request, which
+       changes the miss check and the slot arbiter and needs its own review
+       and ECO. The specification states that the wait for a tracker has no
+       bound under sustained misses, and the failing seeds stay listed.
+     - the seed regressions of run r14 (make seeds-frozen, seeds-eco and
+       seeds-fill-eco), which list these seeds as misses

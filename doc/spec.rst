@@ -211,6 +211,12 @@ A request that waits for a tracker gets a retry pass (`Retry passes`_) while
 any tracker is free. A missed request keeps its request slot while it waits. A
 key has at most one open tracker.
 
+The wait for a tracker has no bound while misses keep every tracker busy. A
+released tracker is not held for the waiting request, and a newer lookup that
+misses can take it before the waiting request's retry pass reaches E4. Under
+a walker that holds three walks at a time, requests in slots 12 to 15 waited
+more than 3,000 cycles (design review, finding E14).
+
 Case 3 arises only when a fill write is issued just before a command marks its
 tracker stale. A lookup that read the set before the write lands would
 otherwise take a new tracker for a key that the write has just cached, and the
