@@ -107,13 +107,23 @@ bench: bench-rtl
 
 
 # The project's own checks run after sign-off, also when it fails, so that one
-# run shows every miss.
+# run shows every miss. make signoff judges the signed-off database and both
+# ECO databases, and signoff-frozen, eco-signoff and fill-eco-signoff one each.
 # SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+.PHONY: signoff-frozen
+
+signoff-frozen: finish
 	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF) || status=$$?; \
 	$(MAKE) THREADS=$(THREADS) own-checks || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" signoff-frozen || status=1; \
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" eco-signoff || status=1; \
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" fill-eco-signoff || status=1; \
 	exit $$status
 
 # Targets that sign-off does not measure, on the final layout
