@@ -399,11 +399,14 @@ The findings are listed in the following table.
        same-edge rule of 1.1 turns the fill of edge M into exactly this second
        stray fill.
      - low
-     - The holder also loads at the edge at which it is emptied (1.1 RTL),
-       and the specification says so in section Error handling. Open in the
-       signed-off and 1.0 databases.
+     - None in any release. The fix lets the holder load at the edge at
+       which it is emptied, which needs the select unit's pass error. The
+       layout patch joined that to a net that equals it only where no
+       multi-hit occurs, and the sign-off's equivalence proof found the
+       difference (run r15), so the fix was taken out of release 1.1 and the
+       specification states the loss (section Error handling).
      - the fill phases case of bench run test=faults (stray fills at
-       successive edges), which failed on the 1.1 RTL before the fix
+       successive edges), whose model expects the second one to be lost
    * - E11
      - Tracker 0 waits for a credit with one waiter. A credit arrives, and an
        op 0 command is accepted at the edge before the tracker's miss leaves.

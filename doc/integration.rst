@@ -89,6 +89,20 @@ the two apart. In the signed-off views the two pins have no timing arcs. The
 ECO database times them with the west budget, so the top must be timed again
 with the views of the ECO database, which are committed under views/.
 
+Release 1.1
+===========
+
+The release 1.1 database is the ECO database with the stray-fill fix, and it
+replaces the ECO database of release 1.0 in the SoC. Its ports, pins, pin
+order, outline and macros are those of release 1.0, and its ID register reads
+version 3 (0x5332_030A). A fill that the walker sends for an id at the edge
+at which the block sends that id's miss is stray in release 1.1 and is logged
+as error kind 5, where release 1.0 took it as the walk's result. A walker that
+follows the link rules sends a fill only after it has taken the miss, so it
+sees no change. The timing views of release 1.1 are committed under
+views/1.1/, and the top must be timed again with them, because the fill and
+miss paths inside the block changed.
+
 Outline, pins and power
 =======================
 

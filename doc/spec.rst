@@ -499,9 +499,9 @@ A pass reports at most one error. Its first error in the order parity,
 uncorrectable, multi-hit, correctable is reported, and an ECC error is reported
 for the lowest way, the tag word before the data word. A stray fill waits in a
 one-entry holder while pass errors are reported, and a second stray fill that
-arrives meanwhile is not reported. The holder takes a new stray fill at the
-edge at which it hands the last one to the error log, so stray fills at
-successive edges without pass errors are both logged, the second as overflow.
+arrives meanwhile is not reported. The holder is still full at the edge after
+it takes a stray fill, so a stray fill at that edge is never reported, not
+even as overflow (design review, finding E10).
 
 The INJECT registers flip chosen code word bits of the next fill write, or the
 stored parity of the next valid-bit update of a fill, so that every error kind
@@ -1134,9 +1134,6 @@ Item                              Release 1.0               Release 1.1
 ================================  ========================  ========================
 Fill at the edge that sends its   accepted as the walk's    stray, dropped and
 tracker's miss                    result                    logged as kind 5
-Stray fill at the edge at which   lost, without overflow    logged, as overflow
-the stray holder hands one to                               when the log is full
-the error log
 ID register version               2 (0x5332_020A)           3 (0x5332_030A)
 ================================  ========================  ========================
 
@@ -1144,9 +1141,8 @@ Ports, message layouts, registers other than ID, the pipeline, the hit latency
 and the lookup rate are unchanged. The fill unit compares the fill's id with
 mis_data[2:0] while mis_valid is high, and a match keeps the fill from being
 accepted. Both are outputs of the miss port flip-flops, so the change adds a
-3-bit compare and one gate term and no flip-flop. The stray fill holder also
-loads when it is emptied, which changes the load enables of its four
-flip-flops (design review, finding E10).
+3-bit compare and one gate term and no flip-flop. A fill at edge M now loads
+the stray fill holder, as every stray fill does.
 
 The ECO plan of release 1.1 keeps the outline, the pins and their order, the
 ports and the macros of the 1.0 database. At most 1% of the 1.0 database's

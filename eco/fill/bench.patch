@@ -1,12 +1,15 @@
 diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
 --- a/model/s2tlb_ref.sv
 +++ b/model/s2tlb_ref.sv
-@@ -460,6 +460,12 @@
+@@ -460,18 +460,32 @@
          logic [31:0] log_expected;
          bit      log_free;            // any log value is accepted until the next clear
  
 +        // Edge at which the walker took the miss of each id's open walk, -1 none
 +        longint  transfer_edge[TRACKERS];
++
++        // Edge of the last stray fill that entered the one-entry holder
++        longint  stray_held_edge;
 +
 +        // Edge by which each tracker was seen waiting for a credit, -1 unknown
 +        longint  waiting_since[TRACKERS];
@@ -14,7 +17,13 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          function new(int ways, int unsigned table_seed);
              this.ways             = ways;
              this.table_seed       = table_seed;
-@@ -472,6 +478,10 @@
+             this.cache_enabled    = 1'b1;
+             this.counters_enabled = 1'b1;
+             this.active_command   = null;
++            this.stray_held_edge  = -2;
+             for (int index = 0; index < COUNTERS; index++) begin
+                 counter_low[index]  = 0;
+                 counter_high[index] = 0;
              end
              log_expected = '0;
              log_free     = 1'b0;
@@ -25,7 +34,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          endfunction
  
          // =====================================================================
-@@ -519,9 +529,9 @@
+@@ -519,9 +533,9 @@
              fill.stream_owner  = key_vmid(key);
              if (owner_fault_of.exists(key)) begin
                  if (owner_fault_of[key][0])
@@ -37,7 +46,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
              end
              if (page_of.exists(key))
                  fill.pa_page = page_of[key];
-@@ -564,11 +574,23 @@
+@@ -564,11 +578,23 @@
                  return 0;
              group = members[set];
              foreach (group.keys[index])
@@ -62,7 +71,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          function bit key_maybe_present(key_t key);
              s2tlb_key_history entry;
              if (!history.exists(key))
-@@ -660,22 +682,27 @@
+@@ -660,22 +686,27 @@
              walk_key    = with_state(key, first);
              walk        = new(walk_key, id, cycle, cache_enabled);
              walk.states = candidates;
@@ -93,7 +102,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
              for (int state = 0; state < STATES; state++)
                  if (candidates[state]) begin
                      s2tlb_key_history entry;
-@@ -687,6 +714,11 @@
+@@ -687,6 +718,11 @@
              return problem;
          endfunction
  
@@ -105,7 +114,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          // A new walk of a key shows that its earlier entries are gone. Only
          // walks whose state is known take part, on both sides.
          function void supersede(s2tlb_walk walk);
-@@ -729,6 +761,21 @@
+@@ -729,6 +765,27 @@
              supersede(walk);
          endfunction
  
@@ -120,6 +129,12 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
 +                transfer_edge[id] = -1;
 +                return 1'b1;
 +            end
++            // The holder is full at the edge after a stray fill, so a stray
++            // fill at that edge is lost without a log entry (design review,
++            // finding E10).
++            if (fill_edge == stray_held_edge + 1)
++                return 1'b0;
++            stray_held_edge = fill_edge;
 +            log_event(log_word(ERROR_STRAY_FILL, 8'd0, 4'd0, 1'b0, 7'd0, 3'(id)));
 +            return 1'b0;
 +        endfunction
@@ -127,7 +142,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          // A fill arrived for an open walk
          function void fill_arrived(s2tlb_walk walk, fill_t result, longint cycle);
              walk.result = result;
-@@ -749,8 +796,8 @@
+@@ -749,8 +806,8 @@
                  s2tlb_set_members group;
                  group = members[set_index(walk.key)];
                  foreach (group.keys[index])
@@ -138,7 +153,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
                  if (recent_fill_in_set(walk, cycle))
                      walk.maybe_evicted = 1'b1;
              end
-@@ -846,6 +893,10 @@
+@@ -846,6 +903,10 @@
              end
              log_expected = '0;
              log_free     = 1'b0;
@@ -149,7 +164,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          endfunction
  
          function bit recent_fill_in_set(s2tlb_walk walk, longint cycle);
-@@ -865,9 +916,10 @@
+@@ -865,9 +926,10 @@
              return 1'b0;
          endfunction
  
@@ -162,7 +177,7 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
          endfunction
  
          // An injected error may drop every entry of the set
-@@ -1057,7 +1109,7 @@
+@@ -1057,7 +1119,7 @@
          endfunction
  
          function logic [31:0] id_value();
@@ -301,7 +316,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          check_log("stray fill");
          ring_write(REG_ERRLOG, 32'hffff_ffff);
          ring_read(REG_ERRLOG, value);
-@@ -1478,10 +1534,440 @@
+@@ -1478,10 +1534,441 @@
          model.log_cleared();
  
          review_faulting_client();
@@ -534,7 +549,8 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
 +        check_log({what, ", fill of a stale walk"});
 +
 +        // stale before its miss was sent: the tracker never walks, so fills
-+        // for its id at two successive edges are both stray
++        // for its id at two successive edges are both stray, and the second
++        // is lost because the holder is still full
 +        key = phase_key(state, 11'h6c0 + 11'(id));
 +        stray_for(key);
 +        serial = issue(key);
@@ -742,7 +758,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      // invalidate: four ops, bounds, a lookup right after inv_done
      // ---------------------------------------------------------------------
      task automatic run_invalidate();
-@@ -2273,7 +2759,6 @@
+@@ -2273,7 +2760,6 @@
          stray_fill_id      = 2;
          stray_fill_request = 1'b1;
          wait_cycles(20);
@@ -750,7 +766,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          check_log("stray fill");
          ring_write(REG_ERRLOG, 32'd1);
          check_log("log cleared by a write");
-@@ -2742,10 +3227,7 @@
+@@ -2742,10 +3228,7 @@
                      stray_fill_id      = id;
                      stray_fill_request = 1'b1;
                      wait_cycles(2);
@@ -762,7 +778,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
                  end
              end
              wait_cycles(500);
-@@ -3426,7 +3908,7 @@
+@@ -3426,7 +3909,7 @@
          case (test_name)
              "workload":     begin run_limit =  12000; run_workload();     end
              "misses":       begin run_limit =  58000; run_misses();       end
@@ -771,7 +787,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              "invalidate":   begin run_limit = 180000; run_invalidate();   end
              "ecc":          begin run_limit =  59000; run_ecc();          end
              "backpressure": begin run_limit =  14000; run_backpressure(); end
-@@ -3537,6 +4019,9 @@
+@@ -3537,6 +4020,9 @@
          end
          walker_replay_old   = 1'b0;
          walker_remap_each   = 1'b0;
@@ -781,7 +797,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          fill_check_expected = 1'b0;
          fill_check_fired    = 0;
  
-@@ -3597,7 +4082,7 @@
+@@ -3597,7 +4083,7 @@
          begin
              logic [31:0] identity;
              ring_read(REG_ID, identity);

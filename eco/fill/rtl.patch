@@ -46,33 +46,12 @@ diff -ruN a/rtl/s2tlb_fill.v b/rtl/s2tlb_fill.v
  
      wire        walk_failed    = (walk_fault != 4'd0);
      wire        owner_failed   = (granule_owner != key_vmid);
-@@ -121,20 +126,20 @@
+@@ -128,7 +133,7 @@
+         end else if (stray_valid) begin
+             if (stray_taken)
+                 stray_valid <= 1'b0;
+-        end else if (fill_q && !tracker_walking[fill_id]) begin
++        end else if (fill_q && !accepted) begin
+             stray_valid <= 1'b1;
          end
      end
- 
--    // a stray fill waits for the error port, and a second one meanwhile is lost
-+    // A stray fill waits for the error port, and a second one meanwhile is
-+    // lost. The holder takes a new one at the edge at which it is emptied,
-+    // so that strays on back-to-back edges both reach the log.
-+    wire stray_open = !stray_valid || stray_taken;
-+
-     always @(posedge clk) begin
--        if (!rst_n) begin
-+        if (!rst_n)
-             stray_valid <= 1'b0;
--        end else if (stray_valid) begin
--            if (stray_taken)
--                stray_valid <= 1'b0;
--        end else if (fill_q && !tracker_walking[fill_id]) begin
--            stray_valid <= 1'b1;
--        end
-+        else if (stray_open)
-+            stray_valid <= fill_q && !accepted;
-     end
- 
-     always @(posedge clk) begin
--        if (!stray_valid)
-+        if (stray_open)
-             stray_id <= fill_id;
-     end
- 
