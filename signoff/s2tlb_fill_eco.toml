@@ -7,6 +7,11 @@ include = "signoff/s2tlb.limits.toml"
 name    = "s2tlb_fill_eco"
 design  = "$build/fill_eco/design.json"
 
+# The proof against the 1.1 synthesis ran out of time on the SEC-DED decoders
+# of ways 0 and 1, which that synthesis builds otherwise than the one whose
+# cells the 1.0 layout holds, and left 166 registers undecided (run r15).
+patience = 3
+
 # A layout built in another folder is judged with -D build=FOLDER.
 [vars]
 build = "build"
