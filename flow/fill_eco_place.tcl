@@ -421,6 +421,16 @@ puts "eco: [touched_nets $frozen_status] nets to route again"
 global_route -end_incremental -congestion_report_file $report/congestion_patch.rpt
 
 # ------------------------------------------------------------------------------
+# Patched netlist
+# ------------------------------------------------------------------------------
+
+# The netlist with the patch in place and before any repair is the logic of
+# the change on the cells of the routed start. Sign-off proves the final
+# netlist against it, because against a new synthesis the unchanged SEC-DED
+# decoders of two ways stay undecided.
+write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] $report/patched.v
+
+# ------------------------------------------------------------------------------
 # Repair of the patch
 # ------------------------------------------------------------------------------
 

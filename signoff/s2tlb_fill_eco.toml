@@ -7,17 +7,18 @@ include = "signoff/s2tlb.limits.toml"
 name    = "s2tlb_fill_eco"
 design  = "$build/fill_eco/design.json"
 
-# The proof against the 1.1 synthesis ran out of time on the SEC-DED decoders
-# of ways 0 and 1, which that synthesis builds otherwise than the one whose
-# cells the 1.0 layout holds, and left 166 registers undecided (run r15).
-patience = 3
-
 # A layout built in another folder is judged with -D build=FOLDER.
 [vars]
 build = "build"
 
+# The netlist before layout is the 1.0 netlist with the patch in place, before
+# repair. Against the 1.1 synthesis the proof left 166 registers of the
+# SEC-DED decoders of ways 0 and 1 undecided, also with three times its time,
+# because that synthesis builds those unchanged decoders otherwise than the
+# cells of the 1.0 layout (run r15). The RTL check still proves the final
+# netlist against the 1.1 RTL.
 [files]
-synth = "$build/fill_eco/synth/s2tlb.v"
+synth = "$build/fill_eco/pnr/patched.v"
 def   = "$build/fill_eco/pnr/final.def"
 gds   = "$build/fill_eco/pnr/final.gds"
 
