@@ -82,10 +82,11 @@ FILL_FINAL_ODB     := $(FILL_PNR_DIR)/fill_finish/s2tlb.odb
 FILL_FINAL_DEF     := $(FILL_PNR_DIR)/final.def
 FILL_FINAL_NETLIST := $(FILL_PNR_DIR)/final.v
 FILL_FINAL_GDS     := $(FILL_PNR_DIR)/final.gds
+FILL_PATCHED_NETLIST := $(FILL_PNR_DIR)/patched.v
 
 .PHONY: fill-eco fill-eco-patch fill-eco-patch-update fill-eco-place fill-eco-route fill-eco-finish
 
-fill-eco: $(FILL_FINAL_DEF) $(FILL_FINAL_NETLIST) $(FILL_FINAL_GDS)
+fill-eco: $(FILL_FINAL_DEF) $(FILL_FINAL_NETLIST) $(FILL_FINAL_GDS) $(FILL_PATCHED_NETLIST)
 
 $(FILL_PATCH_BUILT): $(FILL_SYNTH_NETLIST) $(ECO_FINAL_NETLIST) $(FILL_GROUPS) scripts/eco_patch.py
 	mkdir -p $(@D)
@@ -147,6 +148,11 @@ $(FILL_FINAL_ODB): $(STAMPS)/fill-eco-finish.hash $(PNR_RAM_FF)
 
 $(FILL_FINAL_DEF): $(FILL_FINAL_ODB)
 	cp $(FILL_PNR_DIR)/fill_finish/s2tlb.def $@
+
+# The netlist with the patch in place, before repair, which sign-off takes as
+# the netlist before layout
+$(FILL_PATCHED_NETLIST): $(FILL_PNR_DIR)/fill_place/s2tlb.odb
+	cp $(FILL_PNR_DIR)/fill_place/patched.v $@
 
 $(FILL_FINAL_NETLIST): $(FILL_FINAL_ODB)
 	cp $(FILL_PNR_DIR)/fill_finish/s2tlb.v $@
