@@ -233,6 +233,46 @@ margin-map-cases: $(MARGIN_SPEF)
 CLEAN_DIRS += $(MARGIN_DIR)
 
 # ------------------------------------------------------------------------------
+# Slack of the fill acceptance cone in both ECO databases
+# ------------------------------------------------------------------------------
+# The sign-off slack check of each ECO configuration writes the timing session
+# that scripts/cone_slack.tcl reads, one corner a session.
+CONE_DIR    := $(BUILD)/cone
+CONE_SLACK   = DESIGN_SDC=$(SDC_FUNC) openroad -no_splash -no_init -threads $(THREADS) -exit scripts/cone_slack.tcl
+
+.PHONY: cone-slack cone-slack-cases
+
+$(CONE_DIR)/eco/parasitics/SS.spef: $(ECO_FINAL_DEF)
+	mkdir -p $(CONE_DIR)
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only slack --out $(CONE_DIR)/eco -D build=$(BUILD) \
+	    > $(CONE_DIR)/eco.log 2>&1 || true
+	test -f $@ || { tail -20 $(CONE_DIR)/eco.log; exit 1; }
+
+$(CONE_DIR)/fill_eco/parasitics/SS.spef: $(FILL_FINAL_DEF)
+	mkdir -p $(CONE_DIR)
+	signoff run $(FILL_SIGNOFF) -j $(THREADS) --only slack --out $(CONE_DIR)/fill_eco -D build=$(BUILD) \
+	    > $(CONE_DIR)/fill_eco.log 2>&1 || true
+	test -f $@ || { tail -20 $(CONE_DIR)/fill_eco.log; exit 1; }
+
+cone-slack: $(CONE_DIR)/eco/parasitics/SS.spef $(CONE_DIR)/fill_eco/parasitics/SS.spef cone-slack-cases
+	for database in eco fill_eco; do for corner in SS FF; do \
+	    CONE_TIMING=$(CONE_DIR)/$$database CONE_CORNER=$$corner CONE_REPORT=$(CONE_DIR)/$${database}_$$corner.rpt \
+	        $(CONE_SLACK) > $(CONE_DIR)/$${database}_$$corner.log 2>&1 \
+	        || { cat $(CONE_DIR)/$${database}_$$corner.rpt; exit 1; }; \
+	    echo "== $$database"; cat $(CONE_DIR)/$${database}_$$corner.rpt; \
+	done; done
+
+# A start that matches no register must fail the report with exit code 1.
+cone-slack-cases: $(CONE_DIR)/fill_eco/parasitics/SS.spef
+	status=0; CONE_TIMING=$(CONE_DIR)/fill_eco CONE_CORNER=SS CONE_REPORT=$(CONE_DIR)/case.rpt \
+	    CONE_STARTS="{fill valid} u_fill.no_such_register*" $(CONE_SLACK) > $(CONE_DIR)/case.log 2>&1 || status=$$?; \
+	    test $$status -eq 1
+	grep -q '^FAIL starts: no register output matches u_fill.no_such_register' $(CONE_DIR)/case.rpt
+	@echo "cone-slack-cases: the start without a register fails as expected"
+
+CLEAN_DIRS += $(CONE_DIR)
+
+# ------------------------------------------------------------------------------
 # Picture of the ECO layout
 # ------------------------------------------------------------------------------
 doc/layout_eco.png: $(ECO_FINAL_DEF) flow/picture.tcl
