@@ -30,3 +30,19 @@ s2tlb_eco,setup_slack_ns,0.029279
 s2tlb_eco,synth_cells,45704
 s2tlb_eco,timed_endpoints,44034
 s2tlb_eco,wire_length_um,609978
+s2tlb_fill_eco,bench_hit_latency_max_cycles,5
+s2tlb_fill_eco,bench_lookup_rate_pct,100
+s2tlb_fill_eco,cell_area_um2,8743.76
+s2tlb_fill_eco,core_area_um2,41435.7
+s2tlb_fill_eco,die_area_um2,43319.7
+s2tlb_fill_eco,excepted_endpoints,8848
+s2tlb_fill_eco,exceptions,20
+s2tlb_fill_eco,frozen_instances_moved_or_removed_pct,0.123405
+s2tlb_fill_eco,hold_slack_ns,0.010768
+s2tlb_fill_eco,max_delays_ns,15.8888
+s2tlb_fill_eco,period_ns,0.8888
+s2tlb_fill_eco,power_mw,137.612
+s2tlb_fill_eco,setup_slack_ns,0.029895
+s2tlb_fill_eco,synth_cells,56857
+s2tlb_fill_eco,timed_endpoints,44034
+s2tlb_fill_eco,wire_length_um,612481
