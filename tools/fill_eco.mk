@@ -234,7 +234,8 @@ fill-eco-views-update: fill-eco-views
 # ------------------------------------------------------------------------------
 .PHONY: fill-eco-signoff
 
-fill-eco-signoff: fill-eco fill-eco-views
+# The [frozen] start is the 1.0 DEF, which the 1.1 stages themselves do not read.
+fill-eco-signoff: fill-eco fill-eco-views $(ECO_FINAL_DEF)
 	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(FILL_SIGNOFF) || status=$$?; \
 	$(MAKE) THREADS=$(THREADS) fill-eco-own-checks || status=1; \
 	exit $$status
