@@ -22,6 +22,10 @@ r09    77b9a1e   rebuild          n/a     n/a      n/a      n/a       n/a  55,77
 r10    77b9a1e   sign-off         +35.2   0        +12.9    0         0    55,775  8,619
 r11    8327006   ECO sign-off     +29.3   0        +10.8    0         0    56,704  8,721
 r12    4aee79b   release          +29.3   0        +10.8    0         0    56,704  8,721
+r13    5f2fadd   ECO wire length  n/a     n/a      n/a      n/a       0    56,704  n/a
+r14    d030664   seed regression  n/a     n/a      n/a      n/a       n/a  n/a     n/a
+r15    5424953   1.1 sign-off     +29.9   0        +10.8    0         0    56,944  8,744
+r16    ff2cbd6   1.1 release      +29.9   0        +10.8    0         0    56,944  8,744
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -37,6 +41,11 @@ both. The r12 row gives the ECO database, whose release run was at 4aee79b;
 the signed-off database's release run at 7bf29ae gave the figures of r10. The
 area of r10 to r12 is the sign-off's cell area.
 
+r13 found where the wire of the 1.0 ECO went, r14 ran the bench over 200
+seeds on the three RTL versions, r15 is the stray-fill ECO of release 1.1 and
+r16 its release run, with the rebuild of the two earlier databases and the
+validation of the 1.1 timing models.
+
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
-configuration (s2tlb and s2tlb_eco). It is written by ``signoff run ...
+configuration (s2tlb, s2tlb_eco and s2tlb_fill_eco). It is written by ``signoff run ...
 --record`` and compared by the sign-off's record check on every later run.
