@@ -265,7 +265,7 @@ ring_rst_n does not change them.
 ======  ===================  ======  ============  ==============================
 Addr    Name                 Access  Reset         Content
 ======  ===================  ======  ============  ==============================
-0x00    ID                   RO      0x5332_030A   "S2" (0x5332), version 3,
+0x00    ID                   RO      0x5332_040A   "S2" (0x5332), version 4,
                                                    WAYS in bits 7:0
 0x01    CTRL                 RW      0x0000_0003   bit 0 cache_enable, bit 1
                                                    counter_enable
@@ -312,9 +312,10 @@ Bits     Field                Content
 =======  ===================  ================================================
 
 ERRLOG holds the first error event, with the fields below. A later event while
-valid is set only sets overflow. Any write clears the whole register, and an
-error that arrives in the cycle of the write is logged into the cleared
-register. The error kinds and the order in which a pass reports them are
+valid is set only sets overflow, and so does a stray fill that the block could
+not hold for the log, also when it came before the logged event. Any write
+clears the whole register, and an error that arrives in the cycle of the write
+is logged into the cleared register. The error kinds and the order in which a pass reports them are
 defined in the specification, section Error handling.
 
 =======  ===========  ========================================================

@@ -204,18 +204,13 @@ applies:
    has just taken.
 3. It gets a retry pass and is marked requeued, when a closed tracker with its
    key wrote its entry within the last two edges.
-4. It takes the lowest free tracker, which stores the key, and waits on it.
+4. It takes the lowest free tracker, which stores the key, and waits on it,
+   when it holds a reservation or a free tracker is not held for waiting
+   requests (`Wait for a tracker`_).
 5. It waits for a tracker and sends nothing.
 
-A request that waits for a tracker gets a retry pass (`Retry passes`_) while
-any tracker is free. A missed request keeps its request slot while it waits. A
-key has at most one open tracker.
-
-The wait for a tracker has no bound while misses keep every tracker busy. A
-released tracker is not held for the waiting request, and a newer lookup that
-misses can take it before the waiting request's retry pass reaches E4. Under
-a walker that holds three walks at a time, requests in slots 12 to 15 waited
-more than 3,000 cycles (design review, finding E14).
+A missed request keeps its request slot while it waits. A key has at most one
+open tracker.
 
 Case 3 arises only when a fill write is issued just before a command marks its
 tracker stale. A lookup that read the set before the write lands would
@@ -241,6 +236,106 @@ accepted, including walks in progress, and it never sends their fills after the
 link rises again. This rule is needed because the trackers are cleared by the
 reset, and an old fill for a reused id would otherwise answer a new miss with
 another key's page.
+
+Wait for a tracker
+------------------
+
+Requests that wait for a tracker are served in the order in which they began
+to wait. The block keeps their slot numbers in a wait queue of 16 entries. A
+request joins the back of the queue at the E4 edge at which case 5 of the miss
+check applies to it, so at most one request joins at an edge. The request at
+the front is the oldest waiting request.
+
+While requests wait, the free trackers are held for them. At each edge at
+which more trackers are free than requests hold a reservation, the request at
+the front of the queue leaves it with a reservation and gets a retry pass
+(`Retry passes`_). One request leaves the queue at an edge, and the requests
+behind it keep their slots and get no pass. The miss check of a reserved retry
+pass is the normal one, and case 4 always finds a free tracker for it. The
+reservation ends when the retry pass hits, when the request waits on an open
+tracker (case 1 or 2), or when it takes a tracker (case 4). In case 3 the
+request keeps its reservation and gets another retry pass.
+
+Any other pass that misses and meets none of cases 1 to 3 takes a free tracker
+only when no request waits or holds a reservation, or when, at the edge
+before, the free trackers outnumbered the waiting and reserved requests by at
+least two. Otherwise it joins the back of the queue, also when trackers are
+free. A miss whose key has an open tracker still waits on that tracker (case
+1), so the queue never delays a request whose key is being walked. Trackers
+are keyed by page and state in every case, so a request never takes, joins or
+reserves a tracker of another state.
+
+Other events act on the queue as listed in the following table.
+
+============================  ================================================
+Event                         Effect on the queue and the held trackers
+============================  ================================================
+Reserved retry pass hits      The reservation ends with the verdict.
+Reserved retry pass finds an  The request waits on that tracker, and the
+open tracker of its key       reservation ends.
+Case 3 in a reserved retry    The request keeps its reservation.
+pass
+Invalidation command          None. A held tracker is free, so no stale mark
+                              applies to it. A request that takes a tracker at
+                              the acceptance edge takes it before the command
+                              acts (same-edge rule 1), and that tracker may be
+                              marked stale.
+Tracker marked stale          Its waiters are not in the queue. They get retry
+                              passes as before, and one that must wait for a
+                              tracker joins the back of the queue.
+Cache disabled (CTRL bit 0)   None. A retry pass misses without judging a hit
+                              and takes the held tracker.
+mis_link_up falls             Only at a core reset, below.
+Core reset                    The queue and the reservations are cleared, and
+                              every tracker is free.
+Shift mode                    The queue is scan state like any other. A core
+                              reset is needed after a shift.
+============================  ================================================
+
+Requests leave the queue in order, and each reservation takes at most one
+tracker. A request that joins while j other requests wait or hold a
+reservation (j is at most 15, since the block holds 16 requests) gets its
+reservation by the time j + 1 trackers have been released after it joined,
+where a tracker that is free when it joins counts as released. A request that
+is sent back later and must wait again joins the back of the queue.
+
+For a walker that keeps N walks and credits outstanding, answers every miss
+within L cycles and grants the next credit at most 2 cycles after a fill, the
+wait is also bounded in cycles. With R = ceil(8 / N) (1 for N of 8 or more),
+the bound is built from the terms in the following table.
+
+=====================================  =========================================
+Term                                   Bound in cycles
+=====================================  =========================================
+Tracker taken to its miss sent         R x (L + 4) + 8, since round robin puts
+                                       at most 7 misses ahead of it
+Fill to its fill write                 18, since at most 8 fill writes are
+                                       pending and an unreserved slot comes at
+                                       least every second cycle
+Fill write to release                  51, for at most 8 fill writes and 16
+                                       replays ahead of its last replay
+Tracker busy, T                        R x (L + 4) + L + 77
+Reservation to the E4 of the           51, for at most 8 fill writes and 15
+reserved retry pass, S                 replays or retries ahead of its retry
+=====================================  =========================================
+
+The 8 trackers that are busy when a request joins are released within T, and
+those taken by the requests ahead of it within T of being taken. Reserved
+retry passes may overlap, and the bound takes them one after another. From the E4
+edge at which it joins to the E4 edge at which it takes a tracker or leaves
+the queue, a request therefore waits at most W = 2 x T + 16 x S cycles.
+
+The testbench sees the wait at the ports. From the acceptance edge of a
+request that misses until the miss of its key is sent, or until its verdict is
+offered when no miss is sent for it, at most B = 3 x R x (L + 4) + 2 x L + 982
+cycles pass. B is W with the 4 edges from acceptance to E4 and the miss send
+of the tracker that the request takes. For the walker of the testbench's
+sustained-miss run (N from 1 and L of 150 at most) B is 4,978 cycles, and for
+N of 8 and L of 64 it is 1,314.
+
+The queue changes no other rule. The block still accepts one lookup per
+cycle, the hit latency is unchanged, misses are still sent round robin, and
+cases 1 to 3 of the miss check are unchanged.
 
 Misses in two states
 --------------------
@@ -341,8 +436,9 @@ Retry passes
 ------------
 
 A retry pass is a full array lookup of a waiting request, followed by the
-normal miss check. A request gets a retry pass while it waits for a tracker and
-one is free, when its tracker is stale, and in case 3 of the miss check. Retry
+normal miss check. A waiting request gets a retry pass when it leaves the wait
+queue with a reservation, and a request gets one when its tracker is stale and
+in case 3 of the miss check. Retry
 passes keep one key from being cached in two ways. A request whose key another
 request has filled in the meantime finds the entry, and one whose key another
 request has allocated in the meantime joins that tracker.
@@ -498,10 +594,17 @@ error again, and counts and logs it again.
 A pass reports at most one error. Its first error in the order parity,
 uncorrectable, multi-hit, correctable is reported, and an ECC error is reported
 for the lowest way, the tag word before the data word. A stray fill waits in a
-one-entry holder while pass errors are reported, and a second stray fill that
-arrives meanwhile is not reported. The holder is still full at the edge after
-it takes a stray fill, so a stray fill at that edge is never reported, not
-even as overflow (design review, finding E10).
+one-entry holder while pass errors are reported, and it is reported in the
+first cycle without a pass error.
+
+A stray fill that arrives while the holder is full, including the edge at
+which the holder hands its fill to the log, is not held. It sets the log's
+lost flag instead. The log sets its overflow bit at the first edge at which it
+holds an event, or takes one, while the flag is set, and that clears the flag.
+An ERRLOG write clears the flag with the log, and a stray fill lost at the
+write edge sets it again. Every event is therefore either logged or counted in
+overflow, also for stray fills on successive edges and while pass errors keep
+the holder full. The lost flag is not visible in a register.
 
 The INJECT registers flip chosen code word bits of the next fill write, or the
 stored parity of the next valid-bit update of a fill, so that every error kind
@@ -1160,3 +1263,59 @@ The acceptance of a fill feeds the tracker state, the tracker result clock
 gates, the fill event counters and the stray fill holder, one cycle after the
 fill port flip-flops. The new compare runs in parallel with the tracker state
 select, so it adds at most one gate level to these paths.
+
+Release 1.2
+-----------
+
+Release 1.2 bounds the wait for a tracker (`Wait for a tracker`_) and counts
+every stray fill that the holder cannot take in the error log's overflow bit
+(`Error handling`_). It is a fourth layer, a patch on the RTL of release 1.1,
+and it is made as an ECO on the routed database of release 1.1. The changes
+are listed in the following table.
+
+================================  ========================  ========================
+Item                              Release 1.1               Release 1.2
+================================  ========================  ========================
+Wait for a tracker                no bound, a released      at most 16 tracker
+                                  tracker goes to any miss  releases, in the order
+                                                            of waiting
+Misses while requests wait        take a free tracker       join the wait queue,
+                                                            unless trackers beyond
+                                                            those held are free
+Retry passes of waiting requests  every waiting request     one request an edge,
+                                  while a tracker is free   from the queue, with a
+                                                            reservation
+Stray fill while the holder is    not reported              sets ERRLOG overflow
+full
+ID register version               3 (0x5332_030A)           4 (0x5332_040A)
+================================  ========================  ========================
+
+Ports, message layouts, registers other than ID and the ERRLOG overflow rule,
+the pipeline, the hit latency, the lookup rate and the credit round robin are
+unchanged.
+
+The change adds 102 flip-flops. The wait queue holds 16 slot numbers with its
+head, tail and count (77), the reservation count (5), a reservation flag for
+each request slot (16), the reservation and surplus decisions for the pass at
+E3 (2), and the error log's lost flag with its input register (2). The queue,
+the reservations and the decisions sit beside the request slots. The
+decisions are taken one edge early, so that the miss check at E4 gains one
+gate term and no compare. The lost flag sits beside the error log.
+
+The ECO plan of release 1.2 keeps the outline, the pins and their order, the
+ports and the macros of the 1.1 database. At most 1% of the 1.1 database's
+instances may move or be removed, and at least 97% of the frozen instances of
+the signed-off database must stay in place. The patch is found by comparing
+the synthesized 1.2 RTL with the routed 1.1 netlist. A signal of the 1.2 RTL
+is taken from a 1.1 net only when the two are equal in every state, and
+otherwise it is built from its registers. Every new flip-flop is a scan
+flip-flop, put on the nearest scan chain and clocked from the nearest leaf of
+the clock tree. Timing repair works on the nets of the patch, and a repair
+buffer outside it is kept only with the path that needs it.
+
+The patch also places islands of spare cells for later metal-only fixes,
+beside the trackers and the fill unit, the request slots and the slot
+arbiter, the sweep, the register ring node and bridge, and in each of the ten
+way channels. Each island holds scan flip-flops and the gates that the
+patches of releases 1.0 and 1.1 used most. Their inputs are tied, their
+outputs are open, and they count in every cell, area, power and drop figure.
