@@ -72,10 +72,11 @@ FORCE:
 # Tool rules
 # ------------------------------------------------------------------------------
 # The ECO rules build on the stage results of the others, so they come last,
-# and the second ECO builds on the first.
-include $(sort $(filter-out tools/eco.mk tools/fill_eco.mk,$(wildcard tools/*.mk)))
+# and each ECO builds on the one before.
+include $(sort $(filter-out tools/eco.mk tools/fill_eco.mk tools/bound_eco.mk,$(wildcard tools/*.mk)))
 include tools/eco.mk
 include tools/fill_eco.mk
+include tools/bound_eco.mk
 
 # ------------------------------------------------------------------------------
 # Targets
