@@ -79,8 +79,8 @@ in make fill-eco-own-checks. The figures are given in the following table.
 Figure                                     Against 1.0          Against signed-off
 =========================================  ===================  ===================
 Instances counted (cells and macros)       56,724               55,795
-Kept in place                              56,654 (99.87%)      54,628 (97.90%)
-Moved or removed                           70 (0.13%)           1,167 removed
+Kept in place                              56,654 (99.88%)      54,628 (97.90%)
+Moved or removed                           70 (0.12%)           1,167 removed
 Bound                                      at most 1%           at least 97% kept
 Macros, outline, rows, 479 pins            unchanged            unchanged
 =========================================  ===================  ===================
