@@ -112,7 +112,7 @@ diff -ruN a/rtl/s2tlb_core_regs.v b/rtl/s2tlb_core_regs.v
          end
      end
  
-@@ -169,11 +173,18 @@
+@@ -169,11 +173,19 @@
      wire        errlog_write = write_strobe && access_addr == ADDR_ERRLOG;
      wire        errlog_clk;
      reg  [27:0] errlog;
@@ -120,11 +120,12 @@ diff -ruN a/rtl/s2tlb_core_regs.v b/rtl/s2tlb_core_regs.v
 +    reg         lost_flag;
 +
 +    // A stray fill that the holder could not take leaves the lost flag, which
-+    // sets overflow as soon as the log holds or takes an event.
++    // sets overflow as soon as the log holds or takes an event. A write does
++    // not clear it, because the held fill that came before the lost one may
++    // still be on its way to the log.
 +    wire        lost_any       = lost_flag || stray_lost_q;
-+    wire        entry_overflow = errlog_write ? stray_lost_q : lost_any;
 +    wire        lost_applied   = error_valid_q || (errlog[0] && !errlog_write);
-+    wire [27:0] errlog_entry   = {error_fields_q[25:3], entry_overflow, error_fields_q[2:0], 1'b1};
++    wire [27:0] errlog_entry   = {error_fields_q[25:3], lost_any, error_fields_q[2:0], 1'b1};
  
      s2tlb_clock_gate u_errlog_gate (
          .clk       (clk),
@@ -133,7 +134,7 @@ diff -ruN a/rtl/s2tlb_core_regs.v b/rtl/s2tlb_core_regs.v
          .scan_en   (scan_en),
          .gated_clk (errlog_clk)
      );
-@@ -185,10 +196,17 @@
+@@ -185,10 +197,17 @@
              errlog <= errlog_entry;
          else if (errlog_write)
              errlog <= 28'd0;
@@ -146,7 +147,7 @@ diff -ruN a/rtl/s2tlb_core_regs.v b/rtl/s2tlb_core_regs.v
 +        if (!rst_n)
 +            lost_flag <= 1'b0;
 +        else
-+            lost_flag <= !lost_applied && (errlog_write ? stray_lost_q : lost_any);
++            lost_flag <= lost_any && !lost_applied;
 +    end
 +
      // ========================================================================
@@ -203,24 +204,27 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
      // -------------------------------------------------------------------------
      // West port flops
      // -------------------------------------------------------------------------
-@@ -108,6 +115,8 @@
+@@ -108,6 +115,10 @@
  
      wire [15:0]      slot_free;
      wire [15:0]      slot_requeued;
 +    wire [15:0]      queue_released;
 +    wire [15:0]      slot_reserved;
++    wire [15:0]      slot_awaiting;
++    wire [15:0]      awaiting_first;
      wire [16*70-1:0] request_bus;
      wire [16*2-1:0]  security_bus;
      wire [16*8-1:0]  set_bus;
-@@ -134,6 +143,7 @@
+@@ -134,6 +145,8 @@
              reg  [2:0]  state;
              reg  [2:0]  tracker;
              reg         requeued;
 +            reg         reserved;
++            reg         awaiting;
              reg  [69:0] request;
              reg  [1:0]  security;
              reg  [7:0]  request_set;
-@@ -144,7 +154,7 @@
+@@ -144,7 +157,7 @@
              wire retry    = grant_retry && (grant_slot == s);
              wire outcome  = outcome_valid && (outcome_slot == s);
              wire dropped  = (state == SLOT_WAIT_FILL) && tracker_dropped[tracker];
@@ -229,7 +233,7 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
  
              s2tlb_clock_gate u_gate (
                  .clk       (clk),
-@@ -198,8 +208,18 @@
+@@ -198,10 +211,31 @@
                      tracker <= outcome_tracker;
              end
  
@@ -242,13 +246,27 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +                    reserved <= 1'b0;
 +            end
 +
++            // reserved and not yet granted its first retry pass
++            always @(posedge clk) begin
++                if (!rst_n)
++                    awaiting <= 1'b0;
++                else if (released)
++                    awaiting <= 1'b1;
++                else if (retry)
++                    awaiting <= 1'b0;
++            end
++
              assign slot_free[s]         = (state == SLOT_FREE);
              assign slot_requeued[s]     = requeued;
 +            assign slot_reserved[s]     = reserved;
++            assign slot_awaiting[s]     = awaiting;
              assign replay_candidates[s] = (state == SLOT_WAIT_FILL) && tracker_filled[tracker] && !tracker_dropped[tracker];
-             assign retry_candidates[s]  = (state == SLOT_RETRY);
+-            assign retry_candidates[s]  = (state == SLOT_RETRY);
++            assign retry_candidates[s]  = (state == SLOT_RETRY) && (!awaiting || awaiting_first[s]);
              assign request_bus[70*s +: 70] = request;
-@@ -235,6 +255,85 @@
+             assign security_bus[2*s +: 2]  = security;
+             assign set_bus[8*s +: 8]       = request_set;
+@@ -235,6 +269,100 @@
      end
  
      // -------------------------------------------------------------------------
@@ -260,6 +278,8 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +    // the queue with a reservation and gets its retry pass. Other misses take
 +    // a tracker only when it is needed by no waiting or reserved slot.
 +    reg  [3:0]  queue_slot [0:15];
++    reg  [3:0]  grant_head;
++    reg  [4:0]  awaiting_count;
 +    reg  [3:0]  queue_head;
 +    reg  [3:0]  queue_tail;
 +    reg  [4:0]  queue_count;
@@ -282,6 +302,13 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +    wire        queue_join    = outcome_valid && outcome_wait;
 +    wire        reserve_end   = outcome_valid && e3_reserved && (outcome_push || outcome_attach);
 +
++    // Reserved slots get their first retry pass in the order of reservation.
++    // They stay in the queue's entries between grant_head and queue_head
++    // until then.
++    wire        awaiting_busy  = (awaiting_count != 5'd0);
++    wire [3:0]  awaiting_front = queue_slot[grant_head];
++    wire        awaiting_grant = grant_retry && slot_awaiting[grant_slot];
++
 +    always @(posedge clk) begin
 +        if (queue_join)
 +            queue_slot[queue_tail] <= outcome_slot;
@@ -289,6 +316,8 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +
 +    always @(posedge clk) begin
 +        if (!rst_n) begin
++            grant_head     <= 4'd0;
++            awaiting_count <= 5'd0;
 +            queue_head     <= 4'd0;
 +            queue_tail     <= 4'd0;
 +            queue_count    <= 5'd0;
@@ -298,6 +327,9 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +                queue_tail <= queue_tail + 4'd1;
 +            if (queue_release)
 +                queue_head <= queue_head + 4'd1;
++            if (awaiting_grant)
++                grant_head <= grant_head + 4'd1;
++            awaiting_count <= awaiting_count + {4'd0, queue_release} - {4'd0, awaiting_grant};
 +            queue_count    <= queue_count + {4'd0, queue_join} - {4'd0, queue_release};
 +            reserved_count <= reserved_count + {4'd0, queue_release} - {4'd0, reserve_end};
 +        end
@@ -325,6 +357,7 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +    generate
 +        for (q = 0; q < 16; q = q + 1) begin : g_release
 +            assign queue_released[q] = queue_release && (queue_front == q);
++            assign awaiting_first[q] = awaiting_busy && (awaiting_front == q);
 +        end
 +    endgenerate
 +
@@ -334,12 +367,13 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
      // req_ready
      // -------------------------------------------------------------------------
  
-@@ -265,6 +364,9 @@
+@@ -265,6 +393,10 @@
      // -------------------------------------------------------------------------
  
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accept_q || (slot_free != 16'd0));
 +    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_join && (queue_count == 5'd16)));
 +    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_join && e3_reserved));
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !awaiting_grant || (grant_slot == awaiting_front));
 +    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_release && (state_bus[3*queue_front +: 3] != SLOT_WAIT_TRACKER)));
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !outcome_valid
          || (state_bus[3*outcome_slot +: 3] == SLOT_PASS)
@@ -374,7 +408,42 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v b/rtl/s2tlb_slot_arbiter.v
      output wire            e2_read,
      output wire            e2_sweep,
      output reg  [7:0]      e2_set,
-@@ -180,7 +181,6 @@
+@@ -91,9 +92,15 @@
+     wire replay_any = replay_candidates[replay_slot];
+     wire retry_any  = retry_candidates[retry_slot];
+ 
+-    assign grant_write  = !lookup_valid && write_request;
+-    assign grant_replay = !lookup_valid && !write_request && replay_any;
+-    assign grant_retry  = !lookup_valid && !write_request && !replay_any && retry_any;
++    // A retry that lost an unreserved slot to a fill write or a replay takes
++    // the next one, because fast walks can keep those two pending and would
++    // otherwise hold a reserved retry back without bound.
++    reg  retry_turn;
++    wire retry_first_now = retry_turn && retry_any;
++
++    assign grant_write  = !lookup_valid && write_request && !retry_first_now;
++    assign grant_replay = !lookup_valid && !write_request && replay_any && !retry_first_now;
++    assign grant_retry  = !lookup_valid && retry_any && (retry_first_now || (!write_request && !replay_any));
+     assign grant_sweep  = !lookup_valid && !write_request && !replay_any && !retry_any && sweep_request;
+     assign grant_slot   = grant_replay ? replay_slot : retry_slot;
+ 
+@@ -136,6 +143,15 @@
+         end
+     end
+ 
++    always @(posedge clk) begin
++        if (!rst_n)
++            retry_turn <= 1'b0;
++        else if (grant_retry)
++            retry_turn <= 1'b0;
++        else if (retry_any && (grant_write || grant_replay))
++            retry_turn <= 1'b1;
++    end
++
+     // -------------------------------------------------------------------------
+     // Macro address and enables
+     // -------------------------------------------------------------------------
+@@ -180,7 +196,6 @@
      reg  [1:0]  e1_security;
      reg  [2:0]  e1_tracker;
      reg         e1_last;
