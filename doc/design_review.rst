@@ -399,14 +399,15 @@ The findings are listed in the following table.
        same-edge rule of 1.1 turns the fill of edge M into exactly this second
        stray fill.
      - low
-     - None in any release. The fix lets the holder load at the edge at
-       which it is emptied, which needs the select unit's pass error. The
-       layout patch joined that to a net that equals it only where no
-       multi-hit occurs, and the sign-off's equivalence proof found the
-       difference (run r15), so the fix was taken out of release 1.1 and the
-       specification states the loss (section Error handling).
-     - the fill phases case of bench run test=faults (stray fills at
-       successive edges), whose model expects the second one to be lost
+     - Fixed in release 1.2 (eco/bound/rtl.patch). A stray fill that finds
+       the holder full sets a lost flag, which the error log counts as
+       overflow with the next event that it holds or takes (section Error
+       handling). The flag is set from flip-flops of the fill unit alone, so
+       the fix needs no pass error. Open in the signed-off, 1.0 and 1.1
+       databases, whose specification states the loss.
+     - the fill phases case of bench run test=faults on the 1.2 RTL (stray
+       fills at successive edges), which expects overflow, and make
+       bound-eco-bench-cases, in which the 1.1 holder fails it
    * - E11
      - Tracker 0 waits for a credit with one waiter. A credit arrives, and an
        op 0 command is accepted at the edge before the tracker's miss leaves.
@@ -453,10 +454,106 @@ The findings are listed in the following table.
        specification bounds the wait for a credit but not the wait for a
        tracker.
      - medium
-     - None in release 1.1, which keeps its patch to the fill rule. A fix
-       must hold a released tracker for the oldest waiting request, which
-       changes the miss check and the slot arbiter and needs its own review
-       and ECO. The specification states that the wait for a tracker has no
-       bound under sustained misses, and the failing seeds stay listed.
-     - the seed regressions of run r14 (make seeds-frozen, seeds-eco and
-       seeds-fill-eco), which list these seeds as misses
+     - Fixed in release 1.2 (eco/bound/rtl.patch). Waiting requests are
+       served in order from a wait queue, and each leaves it with a
+       reservation of a free tracker, which no other pass can take (section
+       Wait for a tracker). A request waits for at most 16 tracker releases,
+       and for a bounded walker at most B cycles at the ports. Open in the
+       signed-off, 1.0 and 1.1 databases.
+     - the wait check of the 1.2 bench at every request, the general case of
+       bench run test=misses, and the 1.2 seed regression of run r18, in
+       which the listed seeds pass; the seed regressions of run r14 keep
+       them as misses of the earlier RTL
+
+
+Release 1.2 review
+==================
+
+Release 1.2 bounds the wait for a tracker (finding E14) and counts a stray fill
+that the holder cannot take in the error log's overflow bit (finding E10). The
+change, the new sections of the specification and the ECO plan were reviewed
+in the same way, against the 1.1 RTL and the 1.1 database. The cases were
+worked by hand, in the 1.2 bench, and in a directed simulation that drives the
+ports with a walker that keeps to the bound's conditions (N walks and credits
+outstanding, every miss answered within L cycles) and records the queue, the
+reservations and the wait at the ports.
+
+The following cases were worked through without a fault: free trackers never
+fall below the waiting and reserved requests, so a reserved retry pass always
+finds a tracker, and the surplus rule can neither starve the queue nor take a
+tracker that it needs; 16 requests waiting with 8 trackers busy; a join at
+the edge of a tracker release; a reservation that ends by a hit, by an open
+tracker of its key, or is kept in case 3; waiters of a stale tracker joining
+the back of the queue; a held tracker across a command's stale marks; core
+reset, mis_link_up falling, credits at 0 and 15, both states of one page, the
+cache disabled and scan; and the lost flag with stray fills on successive
+edges, at the hand-over edge, with the log full and with pass errors keeping
+the holder full.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E15
+     - The 1.2 sources had no bench layer of their own and ran the 1.1 bench.
+       All 12 runs failed at cycle 78 with ``ID reads 5332040a``, the fill
+       phases case expected the loss that 1.2 removes, and no run checked the
+       queue order or the bound.
+     - high
+     - eco/bound/bench.patch moves the ID check and the model to version 4,
+       takes the lost stray fill rule into the model, checks the wait of
+       every request against the bound B and adds the general case of all
+       request slots waiting.
+     - all 12 bench runs on the 1.2 RTL, in sign-off of the 1.2 database
+       (run r17)
+   * - E16
+     - A walker with N = 8 and L = 4 over a pool of 12 pages keeps fill
+       writes and replays pending. Retries ranked below both and went to the
+       lowest retrying slot, so slot 15 held its reservation from edge 19,498
+       to 22,401 while its tracker stood free, and waits of 1,107 cycles were
+       seen at the ports against the bound of the first text. The requeue hold
+       kept inv_ready low as long.
+     - high
+     - Fixed before the ECO. A retry that loses an unreserved slot to a fill
+       write or a replay takes the next one, and reserved requests get their
+       first retry pass in the order of reservation. The terms of the bound
+       were derived again (section Wait for a tracker). In the directed
+       simulation over 576 walker settings the largest wait at the ports was
+       80% of B, and the longest time from reservation to E4 was 28 cycles.
+     - the directed sweep of run r17, and the wait check of the 1.2 bench
+   * - E17
+     - Stray fills arrive at edges A and A + 1 with the log empty, and an
+       ERRLOG write takes effect at A + 4, the edge at which the held fill
+       enters the log. The write cleared the lost flag, so fill A was logged
+       with overflow 0 and the later fill was neither logged nor counted.
+     - low
+     - A write no longer clears the lost flag, which goes with the next event
+       that the log holds or takes.
+     - the fill phases case of bench run test=faults on the 1.2 RTL
+   * - E18
+     - The ECO plan gave no slacks for the new endpoints, which load late E4
+       signals: outcome_push and outcome_attach drive the reservation count
+       and the slot flags, outcome_wait the queue's enables and pointers, and
+       the tracker state a popcount into the queue decisions.
+     - low
+     - The slacks of the patched cone at SS and FF are read on the 1.2
+       database and given against the block's worst path.
+     - sign-off timing of the 1.2 database and make bound-eco-cone-slack
+       (run r17)
+   * - E19
+     - The spare islands hold scan flip-flops with tied inputs, against the
+       rule that every flip-flop is on a scan chain, and the plan gave no
+       count or type for an island.
+     - low
+     - The specification lists the spare flip-flops as the one exception of
+       the scan rule besides the reset synchronizers, and the island table
+       gives each island's place and cells.
+     - the chain length and scan flush checks of the 1.2 database, and the
+       island table of run r17

@@ -892,9 +892,14 @@ is given in the interface specification, section Requests that meet.
 Scan
 ====
 
-Every flip-flop is on a scan chain except the reset synchronizers. With
-scan_mode high a reset pin asserts its reset at once, without a clock edge,
-so that the tester controls the resets. The release still passes the two
+Every flip-flop is on a scan chain except the reset synchronizers and, from
+release 1.2, the spare flip-flops of the spare islands. A spare flip-flop is
+clocked by clk with its data, scan data and scan enable tied low, so it holds
+0 and drives nothing. A metal-only fix that uses one stitches it into the
+nearest chain.
+
+With scan_mode high a reset pin asserts its reset at once, without a clock
+edge, so that the tester controls the resets. The release still passes the two
 synchronizer flip-flops, and the logic leaves reset as in func mode, so the
 tester must hold a reset pin high for two edges of its clock before it relies
 on the logic being out of reset. A plain bypass multiplexer was avoided
