@@ -521,13 +521,19 @@ The findings are listed in the following table.
        seen at the ports against the bound of the first text. The requeue hold
        kept inv_ready low as long.
      - high
-     - Fixed before the ECO. A retry that loses an unreserved slot to a fill
-       write or a replay takes the next one, and reserved requests get their
-       first retry pass in the order of reservation. The terms of the bound
-       were derived again (section Wait for a tracker). In the directed
-       simulation over 576 walker settings the largest wait at the ports was
-       80% of B, and the longest time from reservation to E4 was 28 cycles.
-     - the directed sweep of run r17, and the wait check of the 1.2 bench
+     - Fixed before the ECO. Reserved requests get their first retry pass
+       one at a time in the order of reservation, and req_ready is low while
+       such a pass waits for its slot, so that no new fill writes or replays
+       arise from lookups and the pending ones run out. A first fix that gave
+       retries every second unreserved slot changed the grants and with them
+       the address and enables of every macro, and its layout patch removed
+       1,702 cells, three times the 1% goal. The terms of the bound were
+       derived again (section Wait for a tracker). In the directed simulation
+       over 576 walker settings the largest wait at the ports was 40% of B,
+       and the longest time from reservation to E4 was 41 cycles against 45.
+     - the directed sweep of run r17 (a review harness that probes the
+       queue, not kept in the repository), and the wait check of the 1.2
+       bench at every request
    * - E17
      - Stray fills arrive at edges A and A + 1 with the log empty, and an
        ERRLOG write takes effect at A + 4, the edge at which the held fill

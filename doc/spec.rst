@@ -251,21 +251,22 @@ which more trackers are free than requests hold a reservation, the request at
 the front of the queue leaves it with a reservation and gets a retry pass
 (`Retry passes`_). One request leaves the queue at an edge, and the requests
 behind it keep their slots and get no pass. Reserved requests get their first
-retry pass in the order in which they were reserved, and among the retry
-passes only requests sent back by a stale tracker or by case 3 may come
-between them, lowest slot first. The miss check of a reserved retry pass is the
+retry pass one at a time, in the order in which they were reserved, and among
+the retry passes only requests sent back by a stale tracker or by case 3 may
+come between them, lowest slot first. The miss check of a reserved retry pass is the
 normal one, and case 4 always finds a free tracker for it. The reservation
 ends when the retry pass hits, when the request waits on an open tracker (case
 1 or 2), or when it takes a tracker (case 4). In case 3 the request keeps its
 reservation and gets another retry pass.
 
-A pending retry pass gets at least every second unreserved slot. When an
-unreserved slot goes to a fill write or a replay while a retry pass is
-pending, the next unreserved slot goes to the retry pass, ahead of fill writes
-and replays (`Slot arbitration`_). Without this turn a walker that answers in
-a few cycles keeps fill writes and replays pending, and a reserved retry pass
-waited over 2,900 cycles for a slot while its tracker stood free (design
-review, finding E16).
+While a reserved retry pass waits for its slot, req_ready is low, so no
+lookup is accepted and every slot is unreserved. Fill writes and replays still
+rank above it, but no new ones arise from lookups, so they run out and the
+retry pass follows (`Slot arbitration`_). Without this hold a walker that
+answers in a few cycles keeps fill writes and replays pending, and a reserved
+retry pass waited over 2,900 cycles for a slot while its tracker stood free
+(design review, finding E16). The hold applies only while requests wait for
+trackers, so the lookup rate of an all-hit window is unchanged.
 
 Any other pass that misses and meets none of cases 1 to 3 takes a free tracker
 only when no request waits or holds a reservation, or when, at the edge
@@ -312,44 +313,44 @@ is sent back later and must wait again joins the back of the queue.
 
 For a walker that keeps N walks and credits outstanding, answers every miss
 within L cycles and grants the next credit at most 2 cycles after a fill, the
-wait is also bounded in cycles. While work is pending, an unreserved slot comes
-at least every second cycle, and a pending retry pass gets at least every
-second unreserved slot, so one retry pass is granted at least every 4 cycles.
-With R = ceil(8 / N) (1 for N of 8 or more), the bound is built from the terms
-in the following table.
+wait is also bounded in cycles. With R = ceil(8 / N) (1 for N of 8 or more),
+the bound is built from the terms in the following table. While work is
+pending, an unreserved slot comes at least every second cycle.
 
 =====================================  =========================================
 Term                                   Bound in cycles
 =====================================  =========================================
 Tracker taken to its miss sent         R x (L + 4) + 8, since round robin puts
                                        at most 7 misses ahead of it
-Fill to its fill write                 36, for at most 8 fill writes, which
-                                       share the unreserved slots with retries
-Fill write to release                  99, for at most 8 fill writes and 16
-                                       replays ahead of its last replay, with
-                                       retries between them
-Tracker busy, T                        R x (L + 4) + L + 143
-Retry passes of all requests ahead     128, for at most 16 reserved retry
-of a request and its own, to E4        passes and 15 retry passes of requests
-                                       sent back, one every 4 cycles
+Fill to its fill write                 18, for at most 8 fill writes
+Fill write to release                  51, for at most 8 fill writes and 16
+                                       replays ahead of its last replay
+Tracker busy, T                        R x (L + 4) + L + 77
+Reserved retry pass pending to E4, S   45, since with req_ready low at most 8
+                                       fill writes, 16 replays and 15 retry
+                                       passes of requests sent back come
+                                       first, one a cycle, and E1 to E4 take 4
 =====================================  =========================================
 
 The 8 trackers that are busy when a request joins are released within T, and
-those taken by the requests ahead of it within T of being taken. From the E4
-edge at which it joins to the E4 edge at which it takes a tracker or leaves
-the queue, a request therefore waits at most W = 2 x T + 128 cycles.
+those taken by the requests ahead of it within T of being taken. The reserved
+retry passes of the requests ahead of it and its own come one after another.
+From the E4 edge at which it joins to the E4 edge at which it takes a tracker
+or leaves the queue, a request therefore waits at most W = 2 x T + 16 x S
+cycles.
 
 The testbench sees the wait at the ports. From the acceptance edge of a
 request that misses until the miss of its key is sent, or until its verdict is
-offered when no miss is sent for it, at most B = 3 x R x (L + 4) + 2 x L + 426
+offered when no miss is sent for it, at most B = 3 x R x (L + 4) + 2 x L + 886
 cycles pass. B is W with the 4 edges from acceptance to E4 and the miss send
 of the tracker that the request takes. For the walker of the testbench's
-sustained-miss run (N from 1 and L of 150 at most) B is 4,422 cycles, and for
-N of 8 and L of 64 it is 758.
+sustained-miss run (N from 1 and L of 150 at most) B is 4,882 cycles, and for
+N of 8 and L of 64 it is 1,218.
 
-The queue and the retry turn change no other rule. The block still accepts one
-lookup per cycle, the hit latency is unchanged, misses are still sent round
-robin, and cases 1 to 3 of the miss check are unchanged.
+The queue changes no other rule. The block still accepts one lookup per cycle
+while no reserved retry pass waits for its slot, the hit latency is unchanged,
+misses are still sent round robin, and cases 1 to 3 of the miss check are
+unchanged.
 
 Misses in two states
 --------------------
@@ -675,9 +676,8 @@ high in cycle n only when a request slot will be free for a request accepted at
 edge n. A high req_ready in cycle n reserves the slot at edge n+1 for that
 request, so an accepted request cannot lose its slot. A reserved slot that no
 acceptance uses may go to other work. Unreserved slots go to fill writes, then
-replays, then retries, then sweep reads, except that a retry pass takes the
-unreserved slot after one that went to a fill write or a replay while it was
-pending (`Wait for a tracker`_).
+replays, then retries, then sweep reads. While a reserved retry pass waits for
+its slot, req_ready is low (`Wait for a tracker`_).
 
 The fairness rule keeps a full-rate stream of hits from starving the other
 passes. While a fill write, replay or retry is pending, req_ready is held low
@@ -1306,9 +1306,8 @@ Misses while requests wait        take a free tracker       join the wait queue,
 Retry passes of waiting requests  every waiting request     one request an edge,
                                   while a tracker is free   from the queue, with a
                                                             reservation, in order
-Retry pass against fill writes    after them                the slot after one
-and replays                                                 that a fill write or
-                                                            replay took
+req_ready while a reserved       high                      low
+retry pass waits for its slot
 Stray fill while the holder is    not reported              sets ERRLOG overflow
 full
 ID register version               3 (0x5332_030A)           4 (0x5332_040A)
@@ -1318,12 +1317,14 @@ Ports, message layouts, registers other than ID and the ERRLOG overflow rule,
 the pipeline, the hit latency, the lookup rate and the credit round robin are
 unchanged.
 
-The change adds 128 flip-flops. The wait queue holds 16 slot numbers with its
+The change adds 127 flip-flops. The wait queue holds 16 slot numbers with its
 head, tail and count (77), the reservation count (5), the pointer and count of
 reserved requests that wait for their first retry pass (9), a reservation flag
 and a first-retry flag for each request slot (32), the reservation and surplus
-decisions for the pass at E3 (2), the retry turn of the slot arbiter (1), and
-the error log's lost flag with its input register (2). The queue,
+decisions for the pass at E3 (2), and the error log's lost flag with its input
+register (2). The slot arbiter and the macro address and enables are
+unchanged, since the order of passes changes only through the slot states and
+req_ready. The queue,
 the reservations and the decisions sit beside the request slots. The
 decisions are taken one edge early, so that the miss check at E4 gains one
 gate term and no compare. The lost flag sits beside the error log.

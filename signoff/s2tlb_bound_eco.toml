@@ -38,7 +38,7 @@ max    = 1.0
 # the walker of the sustained-miss run (section Wait for a tracker).
 [[goal]]
 figure = "bench_tracker_wait_max_cycles"
-max    = 4422
+max    = 4882
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -204,7 +204,7 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
      // -------------------------------------------------------------------------
      // West port flops
      // -------------------------------------------------------------------------
-@@ -108,6 +115,10 @@
+@@ -108,6 +115,12 @@
  
      wire [15:0]      slot_free;
      wire [15:0]      slot_requeued;
@@ -212,10 +212,12 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +    wire [15:0]      slot_reserved;
 +    wire [15:0]      slot_awaiting;
 +    wire [15:0]      awaiting_first;
++    wire [15:0]      awaiting_retry;
++    wire             awaiting_retry_any = |awaiting_retry;
      wire [16*70-1:0] request_bus;
      wire [16*2-1:0]  security_bus;
      wire [16*8-1:0]  set_bus;
-@@ -134,6 +145,8 @@
+@@ -134,6 +147,8 @@
              reg  [2:0]  state;
              reg  [2:0]  tracker;
              reg         requeued;
@@ -224,16 +226,26 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
              reg  [69:0] request;
              reg  [1:0]  security;
              reg  [7:0]  request_set;
-@@ -144,7 +157,7 @@
+@@ -144,7 +159,8 @@
              wire retry    = grant_retry && (grant_slot == s);
              wire outcome  = outcome_valid && (outcome_slot == s);
              wire dropped  = (state == SLOT_WAIT_FILL) && tracker_dropped[tracker];
 -            wire released = (state == SLOT_WAIT_TRACKER) && tracker_free_any;
 +            wire released = (state == SLOT_WAIT_TRACKER) && queue_released[s];
++            wire turn     = (state == SLOT_WAIT_TRACKER) && awaiting && awaiting_first[s] && !awaiting_retry_any;
  
              s2tlb_clock_gate u_gate (
                  .clk       (clk),
-@@ -198,10 +211,31 @@
+@@ -188,7 +204,7 @@
+                 end else if (dropped) begin
+                     state    <= SLOT_RETRY;
+                     requeued <= 1'b1;
+-                end else if (released) begin
++                end else if (turn) begin
+                     state <= SLOT_RETRY;
+                 end
+             end
+@@ -198,8 +214,31 @@
                      tracker <= outcome_tracker;
              end
  
@@ -246,7 +258,8 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +                    reserved <= 1'b0;
 +            end
 +
-+            // reserved and not yet granted its first retry pass
++            // reserved and not yet granted its first retry pass, which waits
++            // for its turn in the order of reservation
 +            always @(posedge clk) begin
 +                if (!rst_n)
 +                    awaiting <= 1'b0;
@@ -260,13 +273,11 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
              assign slot_requeued[s]     = requeued;
 +            assign slot_reserved[s]     = reserved;
 +            assign slot_awaiting[s]     = awaiting;
++            assign awaiting_retry[s]    = awaiting && (state == SLOT_RETRY);
              assign replay_candidates[s] = (state == SLOT_WAIT_FILL) && tracker_filled[tracker] && !tracker_dropped[tracker];
--            assign retry_candidates[s]  = (state == SLOT_RETRY);
-+            assign retry_candidates[s]  = (state == SLOT_RETRY) && (!awaiting || awaiting_first[s]);
+             assign retry_candidates[s]  = (state == SLOT_RETRY);
              assign request_bus[70*s +: 70] = request;
-             assign security_bus[2*s +: 2]  = security;
-             assign set_bus[8*s +: 8]       = request_set;
-@@ -235,6 +269,100 @@
+@@ -235,6 +274,100 @@
      end
  
      // -------------------------------------------------------------------------
@@ -302,9 +313,9 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
 +    wire        queue_join    = outcome_valid && outcome_wait;
 +    wire        reserve_end   = outcome_valid && e3_reserved && (outcome_push || outcome_attach);
 +
-+    // Reserved slots get their first retry pass in the order of reservation.
-+    // They stay in the queue's entries between grant_head and queue_head
-+    // until then.
++    // Reserved slots get their first retry pass one at a time, in the order
++    // of reservation. They stay in the queue's entries between grant_head and
++    // queue_head until then.
 +    wire        awaiting_busy  = (awaiting_count != 5'd0);
 +    wire [3:0]  awaiting_front = queue_slot[grant_head];
 +    wire        awaiting_grant = grant_retry && slot_awaiting[grant_slot];
@@ -367,7 +378,26 @@ diff -ruN a/rtl/s2tlb_front.v b/rtl/s2tlb_front.v
      // req_ready
      // -------------------------------------------------------------------------
  
-@@ -265,6 +393,10 @@
+@@ -245,6 +378,9 @@
+     wire [5:0] held = {1'b0, pending} + {1'b0, occupancy} + {5'd0, accept_q} + {5'd0, ready_q};
+     wire       room = (held <= 6'd15);
+ 
++    // While a reserved retry pass waits for its slot no lookup is accepted,
++    // so that fill writes and replays, which rank above retries, run out and
++    // leave it a slot. Fast walks could otherwise keep them pending.
+     wire       other_work = write_request
+                           | (|replay_candidates)
+                           | (|retry_candidates)
+@@ -255,7 +391,7 @@
+             ready_q <= 1'b0;
+             pending <= 5'd0;
+         end else begin
+-            ready_q <= room & ~(ready_q & other_work);
++            ready_q <= room & ~(ready_q & other_work) & ~awaiting_retry_any;
+             pending <= pending + {4'd0, accept_q} - {4'd0, push_valid};
+         end
+     end
+@@ -265,6 +401,10 @@
      // -------------------------------------------------------------------------
  
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accept_q || (slot_free != 16'd0));
@@ -408,42 +438,7 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v b/rtl/s2tlb_slot_arbiter.v
      output wire            e2_read,
      output wire            e2_sweep,
      output reg  [7:0]      e2_set,
-@@ -91,9 +92,15 @@
-     wire replay_any = replay_candidates[replay_slot];
-     wire retry_any  = retry_candidates[retry_slot];
- 
--    assign grant_write  = !lookup_valid && write_request;
--    assign grant_replay = !lookup_valid && !write_request && replay_any;
--    assign grant_retry  = !lookup_valid && !write_request && !replay_any && retry_any;
-+    // A retry that lost an unreserved slot to a fill write or a replay takes
-+    // the next one, because fast walks can keep those two pending and would
-+    // otherwise hold a reserved retry back without bound.
-+    reg  retry_turn;
-+    wire retry_first_now = retry_turn && retry_any;
-+
-+    assign grant_write  = !lookup_valid && write_request && !retry_first_now;
-+    assign grant_replay = !lookup_valid && !write_request && replay_any && !retry_first_now;
-+    assign grant_retry  = !lookup_valid && retry_any && (retry_first_now || (!write_request && !replay_any));
-     assign grant_sweep  = !lookup_valid && !write_request && !replay_any && !retry_any && sweep_request;
-     assign grant_slot   = grant_replay ? replay_slot : retry_slot;
- 
-@@ -136,6 +143,15 @@
-         end
-     end
- 
-+    always @(posedge clk) begin
-+        if (!rst_n)
-+            retry_turn <= 1'b0;
-+        else if (grant_retry)
-+            retry_turn <= 1'b0;
-+        else if (retry_any && (grant_write || grant_replay))
-+            retry_turn <= 1'b1;
-+    end
-+
-     // -------------------------------------------------------------------------
-     // Macro address and enables
-     // -------------------------------------------------------------------------
-@@ -180,7 +196,6 @@
+@@ -180,7 +181,6 @@
      reg  [1:0]  e1_security;
      reg  [2:0]  e1_tracker;
      reg         e1_last;
