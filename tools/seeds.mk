@@ -3,17 +3,19 @@
 # ------------------------------------------------------------------------------
 # Every bench run draws on its seed, for the walker's latencies, tags, data and
 # key pools at least, so every run takes part. The regressions run seeds 1 to
-# 200 of each, the CI set seeds 1 to 60 of each on the 1.1 RTL. A listed miss
-# is RUN:SEED:CLASS, and a target fails on any other failure, on a listed miss
+# 200 of each, the CI set seeds 1 to 60 of each on the 1.2 RTL, with the
+# misses seeds that waited without bound before release 1.2. A listed miss is
+# RUN:SEED:CLASS, and a target fails on any other failure, on a listed miss
 # that passes and on one whose class has changed.
 SEEDS_DIR        := $(BUILD)/seeds
 SEEDS_RUNS       := all
 SEEDS_REGRESSION := 1-200
 SEEDS_CI         := 1-60
+SEEDS_CI_WAITS   := 44,80,116,128,175,178,180,194
 SEEDS_JOBS       ?= $(THREADS)
 SEEDS_TOOL        = MACRO_MODEL=$(MACRO_MODEL) tools/bench_seeds.sh -j $(SEEDS_JOBS)
 
-.PHONY: seeds-frozen seeds-eco seeds-fill-eco seeds-ci
+.PHONY: seeds-frozen seeds-eco seeds-fill-eco seeds-bound-eco seeds-ci
 
 # ------------------------------------------------------------------------------
 # Listed misses
@@ -33,7 +35,17 @@ SEEDS_ECO_MISSES    := random:51:E7 $(SEEDS_OWNER_MISSES) $(SEEDS_STATE_MISSES) 
                        misses:80:- misses:128:- misses:175:- misses:178:- misses:180:-
 SEEDS_FILL_MISSES   := \
                        misses:80:- misses:128:- misses:175:- misses:178:- misses:180:-
-SEEDS_CI_MISSES     :=
+
+# Release 1.2 bounds the tracker wait, so the misses seeds above pass on it.
+# Its misses run resets the core while verdicts are pushed into an empty
+# verdict queue. The head register, whose data bits have no reset, loads such
+# a verdict at the first edge in reset, so vrd_data changes while vrd_valid is
+# low. That is a design fault of the verdict queue, present since the frozen
+# RTL, and its seeds stay listed until the design is mended.
+SEEDS_VRD_MISSES    := misses:11:- misses:23:- misses:53:- misses:79:- misses:98:- misses:103:- \
+                       misses:121:- misses:156:- misses:168:- misses:194:- misses:200:-
+SEEDS_BOUND_MISSES  := $(SEEDS_VRD_MISSES)
+SEEDS_CI_MISSES     := misses:11:- misses:23:- misses:53:- misses:194:-
 
 # ------------------------------------------------------------------------------
 # Regressions
@@ -45,16 +57,22 @@ seeds-eco: eco-sources
 	DESIGN_JSON=$(ECO_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_ECO_MISSES)" \
 	    $(SEEDS_DIR)/eco $(SEEDS_REGRESSION) $(SEEDS_RUNS)
 
-# The regression of record
 seeds-fill-eco: fill-eco-sources
 	DESIGN_JSON=$(FILL_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_FILL_MISSES)" \
 	    $(SEEDS_DIR)/fill_eco $(SEEDS_REGRESSION) $(SEEDS_RUNS)
 
+# The regression of record
+seeds-bound-eco: bound-eco-sources
+	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_BOUND_MISSES)" \
+	    $(SEEDS_DIR)/bound_eco $(SEEDS_REGRESSION) $(SEEDS_RUNS)
+
 # ------------------------------------------------------------------------------
 # CI set
 # ------------------------------------------------------------------------------
-seeds-ci: fill-eco-sources
-	DESIGN_JSON=$(FILL_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_MISSES)" \
+seeds-ci: bound-eco-sources
+	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_MISSES)" \
 	    $(SEEDS_DIR)/ci $(SEEDS_CI) $(SEEDS_RUNS)
+	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_MISSES)" \
+	    $(SEEDS_DIR)/ci_waits $(SEEDS_CI_WAITS) misses
 
 CLEAN_DIRS += $(SEEDS_DIR)
