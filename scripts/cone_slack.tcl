@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cone_slack.tcl  Worst slack of the fill acceptance cone
+# cone_slack.tcl  Worst slack from the starts of a changed cone
 # ------------------------------------------------------------------------------
 
 # The layout, libraries and parasitics are those of a sign-off timing run, as
@@ -23,7 +23,7 @@ proc signoff_list {file name} {
 
 # The fill port flip-flops give the fill and its id, and the miss port
 # flip-flops the id that leaves at the same edge. CONE_STARTS replaces the list
-# in the failing case.
+# for the cone of another release and in the failing case.
 set starts {
     {fill valid}  u_fill.fill_q*
     {fill id}     u_fill.fill_data_q?0?*
@@ -78,7 +78,7 @@ read_spef $spef
 # ------------------------------------------------------------------------------
 
 set failed 0
-puts $out "# worst $check slack at $corner from the starts of the fill acceptance cone, ps"
+puts $out "# worst $check slack at $corner from each start of the cone, ps"
 foreach {label pattern} $starts {
     set pins [get_pins -quiet $pattern/QN]
     if {[llength $pins] == 0} {

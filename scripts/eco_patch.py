@@ -19,6 +19,7 @@ import gzip
 import os
 import random
 import re
+import subprocess
 import sys
 
 # Each value holds four blocks of patterns. In the first every bit is random.
@@ -433,6 +434,195 @@ class Model:
 
 
 # ------------------------------------------------------------------------------
+# Proof of the joins
+# ------------------------------------------------------------------------------
+
+class JoinProver:
+    """Proves pairs of nets equal for every value of their leaves.
+
+    Both cones are written down to their registers, ports and SRAM outputs
+    into one combinational miter, whose outputs are the XOR of each pair, and
+    ABC proves the outputs in groups. A group that is not proved is split until
+    each pair stands alone, so one fault never condemns its neighbours. A pair
+    that ABC cannot decide counts as not shown equal.
+    """
+
+    GROUP = 64
+
+    def __init__(self, routed, changed, abc, work, conflicts):
+        self.models = {"r": routed, "c": changed}
+        self.abc = abc
+        self.work = work
+        self.conflicts = conflicts
+        self.tables = {}
+        self.verdicts = {}      # (changed net, routed net) -> True or False
+        self.undecided = 0
+
+    def table(self, cell, pin, model):
+        """Minterms of one output pin over the cell's inputs."""
+        key = (cell.name, pin)
+        if key not in self.tables:
+            function = model.function(cell, pin)
+            count = len(cell.inputs)
+            rows = 1 << count
+            vectors = []
+            for index in range(count):
+                vector = 0
+                for row in range(rows):
+                    if row >> index & 1:
+                        vector |= 1 << row
+                vectors.append(vector)
+            value = function(vectors) & ((1 << rows) - 1)
+            self.tables[key] = [row for row in range(rows) if value >> row & 1]
+        return self.tables[key]
+
+    def leaf_of(self, model, net):
+        """(leaf key, complemented) when the net is a leaf, else None."""
+        source = model.driver.get(net)
+        if source is None:
+            raise PatchError(f"net {net} has no driver")
+        if source[0] == "port":
+            return ("port:" + source[1], False)
+        inst, pin = source
+        cell = model.cells[inst.master]
+        if cell.macro or cell.clock_gate:
+            return (f"out:{inst.name}:{pin}", False)
+        if cell.sequential:
+            return ("reg:" + register_key(inst.name), "N" in pin.upper() and pin.upper() != "Q")
+        return None
+
+    def write_miter(self, pairs, path):
+        names = {}
+        inputs = {}
+        lines = []
+
+        def signal(side, net):
+            key = (side, net)
+            if key in names:
+                return names[key]
+            model = self.models[side]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if (side, current) in names:
+                    stack.pop()
+                    continue
+                if current.startswith("const:"):
+                    name = f"k{current[-1]}"
+                    names[(side, current)] = name
+                    stack.pop()
+                    continue
+                leaf = self.leaf_of(model, current)
+                source = model.driver[current]
+                if leaf is not None:
+                    key_name, complement = leaf
+                    if source[0] == "port" and source[1] in model.constants:
+                        names[(side, current)] = "k1" if model.constants[source[1]] else "k0"
+                        stack.pop()
+                        continue
+                    if key_name not in inputs:
+                        inputs[key_name] = f"i{len(inputs)}"
+                    if complement:
+                        name = f"{side}{len(names)}"
+                        lines.append(f".names {inputs[key_name]} {name}\n0 1")
+                        names[(side, current)] = name
+                    else:
+                        names[(side, current)] = inputs[key_name]
+                    stack.pop()
+                    continue
+                inst, pin = source
+                cell = model.cells[inst.master]
+                fanin = [inst.pins[name][0] if name in inst.pins else "const:0" for name in cell.inputs]
+                waiting = [other for other in fanin if (side, other) not in names]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                name = f"{side}{len(names)}"
+                rows = self.table(cell, pin, model)
+                header = " ".join([names[(side, other)] for other in fanin] + [name])
+                body = ["".join("1" if row >> index & 1 else "0" for index in range(len(fanin))) + " 1"
+                        for row in rows]
+                if not fanin:
+                    body = ["1"] if rows else []
+                lines.append(f".names {header}\n" + "\n".join(body) if body else f".names {header}")
+                names[(side, current)] = name
+                stack.pop()
+            return names[key]
+
+        outputs = []
+        for index, (changed_net, routed_net) in enumerate(pairs):
+            left = signal("c", changed_net)
+            right = signal("r", routed_net)
+            outputs.append(f"o{index}")
+            lines.append(f".names {left} {right} o{index}\n10 1\n01 1")
+        with open(path, "w") as handle:
+            handle.write(".model miter\n")
+            handle.write(".inputs " + " ".join(list(inputs.values()) or ["i_unused"]) + "\n")
+            handle.write(".outputs " + " ".join(outputs) + "\n")
+            handle.write(".names k0\n.names k1\n1\n")
+            handle.write("\n".join(lines) + "\n.end\n")
+
+    def run_abc(self, miter, groups):
+        """Verdict of each group of outputs: proved, failed or undecided."""
+        aig = miter[:-len(".blif")] + ".aig"
+        commands = [f"read_blif {miter}", "strash", "&get", f"&w {aig}"]
+        for number, (start, count) in enumerate(groups):
+            commands += [f"echo group {number}", f"&r {aig}", f"&cone -O {start} -R {count}", "&put",
+                         f"iprove -C {self.conflicts}"]
+        commands.append("echo end")
+        script = miter[:-len(".blif")] + ".abc"
+        with open(script, "w") as handle:
+            handle.write("\n".join(commands) + "\n")
+        try:
+            done = subprocess.run([self.abc, "-f", script], capture_output=True, text=True, timeout=3600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise PatchError(f"the join proof could not run: {error}")
+        verdicts = {}
+        current = None
+        for line in done.stdout.splitlines():
+            marker = re.match(r"group (\d+)", line)
+            if marker:
+                current = int(marker.group(1))
+            elif current is not None and line.startswith("UNSATISFIABLE"):
+                verdicts[current] = "proved"
+            elif current is not None and line.startswith("SATISFIABLE"):
+                verdicts[current] = "failed"
+        if "end" not in done.stdout.split():
+            raise PatchError(f"the join proof stopped early: {done.stdout[-300:]} {done.stderr[-300:]}")
+        return [verdicts.get(number, "undecided") for number in range(len(groups))]
+
+    def prove(self, pairs):
+        """Proves the pairs not judged before and returns the ones not shown equal."""
+        pending = [pair for pair in dict.fromkeys(pairs) if pair not in self.verdicts]
+        groups = [pending[index:index + self.GROUP] for index in range(0, len(pending), self.GROUP)]
+        rounds = 0
+        while groups:
+            rounds += 1
+            flat = [pair for group in groups for pair in group]
+            miter = os.path.join(self.work, f"miter_{len(self.verdicts)}_{rounds}.blif")
+            self.write_miter(flat, miter)
+            spans = []
+            start = 0
+            for group in groups:
+                spans.append((start, len(group)))
+                start += len(group)
+            split = []
+            for group, verdict in zip(groups, self.run_abc(miter, spans)):
+                if verdict == "proved":
+                    for pair in group:
+                        self.verdicts[pair] = True
+                elif len(group) > 1:
+                    half = len(group) // 2
+                    split += [group[:half], group[half:]]
+                else:
+                    self.verdicts[group[0]] = False
+                    if verdict == "undecided":
+                        self.undecided += 1
+            groups = split
+        return [pair for pair in pairs if not self.verdicts[pair]]
+
+
+# ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
 
@@ -449,8 +639,12 @@ def net_preference(model, net):
     return 0
 
 
-def find_patch(routed, changed, groups, exact):
-    """Cells, connections and removals that take the routed netlist to the changed one."""
+def find_patch(routed, changed, groups, exact, refuted=(), rebuilt=()):
+    """Cells, connections and removals that take the routed netlist to the changed one.
+
+    Nets in refuted are never joined to a routed net, and endpoints in rebuilt
+    are taken as changed, because a proof did not show them equal.
+    """
     # A net of the changed netlist matches a routed net with the same values,
     # unless it depends on a leaf that the routed netlist lacks.
     signature = {}
@@ -478,7 +672,7 @@ def find_patch(routed, changed, groups, exact):
         if net.startswith("const:"):
             resolved[net] = ("const", net[-1])
         elif (value, changed.leaves[net]) in signature and not changed.support[net] \
-                and not (whole and logic):
+                and not (whole and logic) and net not in refuted:
             resolved[net] = ("old", signature[(value, changed.leaves[net])])
         elif source is None or source[0] == "port":
             raise PatchError(f"changed net {net} comes from a port that the routed netlist lacks")
@@ -504,7 +698,7 @@ def find_patch(routed, changed, groups, exact):
         routed_end = routed.endpoints.get(key)
         whole = in_groups(exact, key)
         if routed_end is not None and routed.evaluate(routed_end[2]) == changed.evaluate(net) \
-                and not changed.support[net] and not whole:
+                and not changed.support[net] and not whole and key not in rebuilt:
             continue
         group = group_of(exact + groups, key)
         if key.startswith("port:"):
@@ -618,7 +812,8 @@ def last_number(names, prefix):
     return max((int(match.group(1)) for match in map(pattern.match, names) if match), default=0)
 
 
-def write_patch(path, banner, groups, routed, changed, added, resolved, moved, new_registers, removed, sources):
+def write_patch(path, banner, groups, routed, changed, added, resolved, moved, new_registers, removed, sources,
+                notes=()):
     title, description, start, check_target = banner
     # Numbers go on from those of an earlier patch in the routed netlist, so
     # that a second patch on an ECO database names no cell or net twice.
@@ -684,6 +879,8 @@ def write_patch(path, banner, groups, routed, changed, added, resolved, moved, n
     lines.append("")
     lines.append(f"# {len(added)} cells added ({len(new_registers)} registers), "
                  f"{len(moved)} endpoints moved, {len(removed)} cells removed")
+    for note in notes:
+        lines.append(f"# {note}")
 
     for pattern, group, reason in groups:
         if any(group == earlier for _, earlier, _ in groups[:groups.index((pattern, group, reason))]):
@@ -754,6 +951,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--uniform-blocks", type=int, default=1,
                         help="blocks of uniform random patterns ahead of the biased ones")
+    parser.add_argument("--prove", metavar="FOLDER",
+                        help="prove every join and unchanged endpoint with ABC, working in FOLDER")
+    parser.add_argument("--prove-endpoints", action="append", default=[], metavar="PATTERN",
+                        help="unchanged endpoints to prove as well, with * as the only wildcard")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC command for the proofs")
+    parser.add_argument("--conflicts", type=int, default=20000, help="ABC's starting conflict limit")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--title", help="file name for the banner")
     parser.add_argument("--description", default="Security-state patch of the signed-off layout",
@@ -788,6 +991,34 @@ def main():
         changed = Model(changed_netlist, cells, seeds, constants, routed.leaf_keys)
         exact = read_groups(args.whole) if args.whole else []
         added, resolved, moved, new_registers, removed = find_patch(routed, changed, groups, exact)
+        notes = []
+        if args.prove:
+            os.makedirs(args.prove, exist_ok=True)
+            prover = JoinProver(routed, changed, args.abc, args.prove, args.conflicts)
+            checked = [(pattern, "proved", "") for pattern in args.prove_endpoints]
+            unchanged = []
+            moved_keys = {key for _, key, _, _, _ in moved}
+            for key, (inst, pin, net) in changed.endpoints.items():
+                routed_end = routed.endpoints.get(key)
+                if key not in moved_keys and routed_end is not None and in_groups(checked, key):
+                    unchanged.append((key, (net, routed_end[2])))
+            refuted = set()
+            failed = set(prover.prove([pair for _, pair in unchanged]))
+            rebuilt = {key for key, pair in unchanged if pair in failed}
+            # A refuted join is built from its cone, whose own joins are proved
+            # in the next round, until every join that the patch uses holds.
+            while True:
+                added, resolved, moved, new_registers, removed = find_patch(
+                    routed, changed, groups, exact, refuted, rebuilt)
+                joins = [(net, name) for net, (kind, name) in resolved.items() if kind == "old"]
+                wrong = prover.prove(joins)
+                if not wrong:
+                    break
+                refuted.update(net for net, _ in wrong)
+            notes.append(f"{len(joins)} joins and {len(unchanged)} unchanged endpoints proved equal for every "
+                         f"register and input value;")
+            notes.append(f"{len(refuted)} joins and {len(rebuilt)} endpoints not shown equal are built from "
+                         f"their registers ({prover.undecided} undecided)")
         if not moved:
             raise PatchError("the changed netlist alters no endpoint")
         sources = [("routed", digest(args.routed)), ("changed", digest(args.changed)),
@@ -796,7 +1027,7 @@ def main():
             sources.append(("whole", digest(args.whole)))
         banner = (args.title or os.path.basename(args.output), args.description, args.start, args.target)
         write_patch(args.output, banner, exact + groups, routed, changed, added, resolved, moved, new_registers,
-                    removed, sources)
+                    removed, sources, notes)
     except (PatchError, OSError) as error:
         print(f"FAIL eco_patch: {error}")
         return 1
