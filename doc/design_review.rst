@@ -563,3 +563,19 @@ The findings are listed in the following table.
        gives each island's place and cells.
      - the chain length and scan flush checks of the 1.2 database, and the
        island table of run r17
+   * - E20
+     - Found by the 1.2 bench's general case, which resets the core while
+       verdicts are pushed into an empty verdict queue. The head register,
+       whose data bits have no reset, loads such a verdict at the first edge
+       in reset, so vrd_data changes while vrd_valid is low, against the
+       interface specification's rule that vrd_data then holds the last
+       verdict offered. Seeds 2, 39, 44 and 54 of test=misses fail so on
+       the 1.2 RTL.
+     - low
+     - None yet, in any release. vrd_valid is low throughout, so no client
+       takes the value. A fix gates the head's load with the core reset,
+       which puts a gate on the vrd_ready path that the plan keeps free, or
+       the interface text allows any value across a core reset. The seeds
+       stay listed.
+     - the seed regressions of run r18 and make seeds-ci, which list these
+       seeds as misses

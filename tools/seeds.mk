@@ -36,16 +36,18 @@ SEEDS_ECO_MISSES    := random:51:E7 $(SEEDS_OWNER_MISSES) $(SEEDS_STATE_MISSES) 
 SEEDS_FILL_MISSES   := \
                        misses:80:- misses:128:- misses:175:- misses:178:- misses:180:-
 
-# Release 1.2 bounds the tracker wait, so the misses seeds above pass on it.
-# Its misses run resets the core while verdicts are pushed into an empty
-# verdict queue. The head register, whose data bits have no reset, loads such
-# a verdict at the first edge in reset, so vrd_data changes while vrd_valid is
-# low. That is a design fault of the verdict queue, present since the frozen
-# RTL, and its seeds stay listed until the design is mended.
-SEEDS_VRD_MISSES    := misses:11:- misses:23:- misses:53:- misses:79:- misses:98:- misses:103:- \
-                       misses:121:- misses:156:- misses:168:- misses:194:- misses:200:-
-SEEDS_BOUND_MISSES  := $(SEEDS_VRD_MISSES)
-SEEDS_CI_MISSES     := misses:11:- misses:23:- misses:53:- misses:194:-
+# Release 1.2 bounds the tracker wait, so the misses seeds above pass the
+# wait on it. Its misses run resets the core while verdicts are pushed into an
+# empty verdict queue. The head register, whose data bits have no reset, loads
+# such a verdict at the first edge in reset, so vrd_data changes while
+# vrd_valid is low, against the interface specification. That is a fault of
+# the verdict queue, present since the frozen RTL (design review, finding
+# E20), and its seeds stay listed until the design is mended. Run r18 lists
+# them for the regression of record.
+SEEDS_VRD_MISSES      := misses:2:- misses:39:- misses:44:- misses:54:-
+SEEDS_BOUND_MISSES    := $(SEEDS_VRD_MISSES)
+SEEDS_CI_MISSES       := $(SEEDS_VRD_MISSES)
+SEEDS_CI_WAIT_MISSES  := misses:44:- misses:128:-
 
 # ------------------------------------------------------------------------------
 # Regressions
@@ -72,7 +74,7 @@ seeds-bound-eco: bound-eco-sources
 seeds-ci: bound-eco-sources
 	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_MISSES)" \
 	    $(SEEDS_DIR)/ci $(SEEDS_CI) $(SEEDS_RUNS)
-	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_MISSES)" \
+	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_WAIT_MISSES)" \
 	    $(SEEDS_DIR)/ci_waits $(SEEDS_CI_WAITS) misses
 
 CLEAN_DIRS += $(SEEDS_DIR)
