@@ -103,6 +103,29 @@ sees no change. The timing views of release 1.1 are committed under
 views/1.1/, and the top must be timed again with them, because the fill and
 miss paths inside the block changed.
 
+Release 1.2
+===========
+
+The release 1.2 database is the 1.1 database with the bounded wait for a
+tracker, the lost stray fill rule and the spare islands, and it replaces the
+1.1 database in the SoC. Its ports, pins, pin order, outline and macros are
+those of release 1.1, and its ID register reads version 4 (0x5332_040A). A
+request that waits for a tracker is served in order and waits for at most 16
+tracker releases. For a walker that keeps N walks and credits outstanding and
+answers every miss within L cycles, the miss of a request's key leaves, or
+its verdict is offered, within 3R(L + 4) + 2L + 886 cycles of acceptance, with
+R = ceil(8 / N). The walker's latency is therefore part of the bound that the
+SoC can rely on. While a reserved retry pass waits for its slot, req_ready is
+low. ERRLOG sets overflow also for a stray fill that the block could not hold
+for the log. The timing views of release 1.2 are committed under views/1.2/,
+and the top must be timed again with them.
+
+The spare islands are listed in doc/spare_islands.rst with their places and
+cells. Their inputs are tied low and their outputs are open, the spare
+flip-flops are clocked from clk and are on no scan chain, and they count in
+the block's cell, power and drop figures. A later metal-only fix uses them by
+routing to their pins in M2 to M7.
+
 Outline, pins and power
 =======================
 

@@ -26,6 +26,7 @@ r13    5f2fadd   ECO wire length  n/a     n/a      n/a      n/a       0    56,70
 r14    d030664   seed regression  n/a     n/a      n/a      n/a       n/a  n/a     n/a
 r15    5424953   1.1 sign-off     +29.9   0        +10.8    0         0    56,944  8,744
 r16    ff2cbd6   1.1 release      +29.9   0        +10.8    0         0    56,944  8,744
+r17    9c7dfdb   1.2 sign-off     +18.4   0        +10.7    0         0    58,385  8,922
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -44,8 +45,10 @@ area of r10 to r12 is the sign-off's cell area.
 r13 found where the wire of the 1.0 ECO went, r14 ran the bench over 200
 seeds on the three RTL versions, r15 is the stray-fill ECO of release 1.1 and
 r16 its release run, with the rebuild of the two earlier databases and the
-validation of the 1.1 timing models.
+validation of the 1.1 timing models. r17 is the bounded-wait ECO of release
+1.2, whose sign-off failed on the bench (finding E20), and r18 the seed runs
+of the 1.2 RTL.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
-configuration (s2tlb, s2tlb_eco and s2tlb_fill_eco). It is written by ``signoff run ...
+configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco and s2tlb_bound_eco). It is written by ``signoff run ...
 --record`` and compared by the sign-off's record check on every later run.
