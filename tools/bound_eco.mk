@@ -4,6 +4,10 @@
 # The fourth layer: the 1.1 sources with the patches of eco/bound/ applied to a
 # copy. The three earlier layers stay as they are and keep building their
 # databases.
+# The Makefile sets CONE_DIR after the includes, and the cone rules' inputs
+# need it while this file is read.
+CONE_DIR ?= $(BUILD)/cone
+
 BOUND_DIR            := $(BUILD)/bound_eco
 BOUND_SRC            := $(BOUND_DIR)/src
 BOUND_SOURCE_PATCHES := eco/bound/rtl.patch $(wildcard eco/bound/bench.patch)
