@@ -162,7 +162,10 @@ proc eco_remove {name master} {
 # are routed again.
 global_route -start_incremental
 
-source $::env(ECO_PATCH)
+# The generated patch first, then the written edits that build on it
+foreach patch $::env(ECO_PATCH) {
+    source $patch
+}
 puts "eco: [llength $::eco_new] cells added, [llength $::eco_registers] of them registers"
 
 # Nets that the patch left without pins
