@@ -3,15 +3,23 @@
 # ------------------------------------------------------------------------------
 # The fourth layer: the 1.1 sources with the patches of eco/bound/ applied to a
 # copy. The three earlier layers stay as they are and keep building their
-# databases.
+# databases. The layout patch is found from the synthesis of the base patches
+# (the bounded wait, the error log and the ID register), and the verdict
+# head's fix (finding E20) is a written edit of the layout on top of it, so
+# the base sources stand in a folder of their own. Sign-off's equivalence
+# proof and bound-eco-equivalence take the whole 1.2 RTL.
 # The Makefile sets CONE_DIR after the includes, and the cone rules' inputs
 # need it while this file is read.
 CONE_DIR ?= $(BUILD)/cone
 
 BOUND_DIR            := $(BUILD)/bound_eco
 BOUND_SRC            := $(BOUND_DIR)/src
-BOUND_SOURCE_PATCHES := eco/bound/rtl.patch $(wildcard eco/bound/bench.patch)
+BOUND_BASE_SRC       := $(BOUND_DIR)/base_src
+BOUND_BASE_PATCHES   := eco/bound/rtl.patch $(wildcard eco/bound/bench.patch)
+BOUND_FIX_PATCHES    := eco/bound/verdict_head.patch
+BOUND_SOURCE_PATCHES := $(BOUND_BASE_PATCHES) $(BOUND_FIX_PATCHES)
 BOUND_RTL            := $(addprefix $(BOUND_SRC)/,$(RTL))
+BOUND_BASE_RTL       := $(addprefix $(BOUND_BASE_SRC)/,$(RTL))
 BOUND_BENCH_FILES    := $(addprefix $(BOUND_SRC)/,$(BENCH_FILES))
 BOUND_DESIGN         := $(BOUND_DIR)/design.json
 BOUND_SIGNOFF        := signoff/s2tlb_bound_eco.toml
@@ -24,10 +32,14 @@ BOUND_SIGNOFF        := signoff/s2tlb_bound_eco.toml
 $(eval $(call content_stamp,bound-eco-sources,$(ECO_SOURCE_PATCHES) $(FILL_SOURCE_PATCHES) $(BOUND_SOURCE_PATCHES) design.json $(RTL) $(BENCH_FILES) $(MACRO_MODEL) $(wildcard tests/*.sv),))
 
 $(BOUND_DESIGN): $(STAMPS)/bound-eco-sources.hash
-	rm -rf $(BOUND_SRC)
+	rm -rf $(BOUND_SRC) $(BOUND_BASE_SRC)
 	mkdir -p $(BOUND_SRC)
 	cp -r rtl tb model tests $(BOUND_SRC)/
-	for file in $(ECO_SOURCE_PATCHES) $(FILL_SOURCE_PATCHES) $(BOUND_SOURCE_PATCHES); do \
+	for file in $(ECO_SOURCE_PATCHES) $(FILL_SOURCE_PATCHES) $(BOUND_BASE_PATCHES); do \
+	    patch -s -p1 -d $(BOUND_SRC) --no-backup-if-mismatch < $$file; \
+	done
+	cp -r $(BOUND_SRC) $(BOUND_BASE_SRC)
+	for file in $(BOUND_FIX_PATCHES); do \
 	    patch -s -p1 -d $(BOUND_SRC) --no-backup-if-mismatch < $$file; \
 	done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
@@ -39,7 +51,7 @@ $(BOUND_DESIGN): $(STAMPS)/bound-eco-sources.hash
 
 bound-eco-sources: $(BOUND_DESIGN)
 
-$(BOUND_RTL) $(BOUND_BENCH_FILES): $(BOUND_DESIGN)
+$(BOUND_RTL) $(BOUND_BASE_RTL) $(BOUND_BENCH_FILES): $(BOUND_DESIGN)
 
 bound-eco-bench: $(BOUND_DESIGN)
 	DESIGN_JSON=$(BOUND_DESIGN) tools/bench.sh $(BOUND_DIR)/bench $(THREADS) $(BOUND_RTL) $(MACRO_MODEL)
@@ -47,19 +59,19 @@ bound-eco-bench: $(BOUND_DESIGN)
 CLEAN_DIRS += $(BOUND_DIR)
 
 # ------------------------------------------------------------------------------
-# Synthesis of the 1.2 RTL
+# Synthesis of the base sources
 # ------------------------------------------------------------------------------
+# The netlist that the layout patch is found from; it is redone when the base
+# patches change, not for the verdict head's fix.
 BOUND_SYNTH_DIR     := $(BOUND_DIR)/synth
 BOUND_SYNTH_NETLIST := $(BOUND_SYNTH_DIR)/s2tlb.v
 
-$(eval $(call content_stamp,bound-eco-synth,$(SYNTH_SCRIPT) $(SDC_FUNC) /opt/signoff/sdc.tcl $(BOUND_DESIGN),WAYS=$(WAYS) $(SYNTH_VERSION)))
+$(eval $(call content_stamp,bound-eco-synth,$(SYNTH_SCRIPT) $(SDC_FUNC) /opt/signoff/sdc.tcl $(RTL) $(ECO_SOURCE_PATCHES) $(FILL_SOURCE_PATCHES) $(BOUND_BASE_PATCHES),WAYS=$(WAYS) $(SYNTH_VERSION)))
 
-$(STAMPS)/bound-eco-synth.hash: | $(BOUND_DESIGN)
-
-$(BOUND_SYNTH_NETLIST): $(STAMPS)/bound-eco-synth.hash $(BOUND_DESIGN)
+$(BOUND_SYNTH_NETLIST): $(STAMPS)/bound-eco-synth.hash | $(BOUND_DESIGN)
 	rm -rf $(BOUND_SYNTH_DIR).new
 	mkdir -p $(BOUND_SYNTH_DIR).new
-	gatesyn $(SYNTH_SCRIPT) $(BOUND_SYNTH_DIR).new $(WAYS) $(THREADS) $(SDC_FUNC) $(BOUND_RTL) \
+	gatesyn $(SYNTH_SCRIPT) $(BOUND_SYNTH_DIR).new $(WAYS) $(THREADS) $(SDC_FUNC) $(BOUND_BASE_RTL) \
 	    > $(BOUND_SYNTH_DIR).new/synth.log 2>&1 || { tail -20 $(BOUND_SYNTH_DIR).new/synth.log; exit 1; }
 	! grep -E 'Warning: \[SDC-[0-9]+\]' $(BOUND_SYNTH_DIR).new/synth.log
 	grep -E '\[FLOW-04[0-2]\]' $(BOUND_SYNTH_DIR).new/synth.log
@@ -81,6 +93,7 @@ bound-eco-synth: $(BOUND_SYNTH_NETLIST)
 # stays free, as in sign-off's proofs.
 BOUND_PNR_DIR       := $(BOUND_DIR)/pnr
 BOUND_PATCH         := eco/bound/s2tlb_bound.tcl
+BOUND_EDIT          := eco/bound/verdict_head.tcl
 BOUND_GROUPS        := eco/bound/groups.tsv
 BOUND_PATCH_BUILT   := $(BOUND_DIR)/patch/s2tlb_bound.tcl
 BOUND_PATCH_FLAGS   := --liberty $(ECO_LIBERTY) --macro fakeram_256x64 --hold scan_en=0 --uniform-blocks 128
@@ -158,12 +171,12 @@ BOUND_PATCHED_NETLIST := $(BOUND_PNR_DIR)/patched.v
 
 bound-eco: $(BOUND_FINAL_DEF) $(BOUND_FINAL_NETLIST) $(BOUND_FINAL_GDS) $(BOUND_PATCHED_NETLIST)
 
-$(eval $(call content_stamp,bound-eco-place,$(BOUND_STAGE_FILES) flow/scan.tcl flow/bound_eco_place.tcl flow/fill_eco_median.tcl $(BOUND_PATCH) $(FILL_FINAL_ODB) $(FILL_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,bound-eco-place,$(BOUND_STAGE_FILES) flow/scan.tcl flow/bound_eco_place.tcl flow/fill_eco_median.tcl $(BOUND_PATCH) $(BOUND_EDIT) $(FILL_FINAL_ODB) $(FILL_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/bound-eco-place.hash: | $(FILL_FINAL_ODB)
 
 $(BOUND_PLACE_DIR)/s2tlb.odb: $(STAMPS)/bound-eco-place.hash $(PNR_RAM_FF) | bound-eco-patch
-	$(call bound_stage,bound_place,bound_eco_place,$(FILL_FINAL_ODB),ECO_PATCH=$(BOUND_PATCH) ECO_CHAINS_IN=$(FILL_CHAINS),$(ECO_PLACE_FLAGS))
+	$(call bound_stage,bound_place,bound_eco_place,$(FILL_FINAL_ODB),ECO_PATCH="$(BOUND_PATCH) $(BOUND_EDIT)" ECO_CHAINS_IN=$(FILL_CHAINS),$(ECO_PLACE_FLAGS))
 
 $(eval $(call content_stamp,bound-eco-route,$(BOUND_STAGE_FILES) flow/bound_eco_route.tcl $(BOUND_PLACE_DIR)/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 

@@ -37,17 +37,16 @@ SEEDS_FILL_MISSES   := \
                        misses:80:- misses:128:- misses:175:- misses:178:- misses:180:-
 
 # Release 1.2 bounds the tracker wait, so the misses seeds above pass the
-# wait on it. Its misses run resets the core while verdicts are pushed into an
-# empty verdict queue. The head register, whose data bits have no reset, loads
-# such a verdict at the first edge in reset, so vrd_data changes while
-# vrd_valid is low, against the interface specification. That is a fault of
-# the verdict queue, present since the frozen RTL (design review, finding
-# E20), and its seeds stay listed until the design is mended. Run r18 lists
-# them for the regression of record.
-SEEDS_VRD_MISSES      := misses:2:- misses:39:- misses:44:- misses:54:-
-SEEDS_BOUND_MISSES    := $(SEEDS_VRD_MISSES)
-SEEDS_CI_MISSES       := $(SEEDS_VRD_MISSES)
-SEEDS_CI_WAIT_MISSES  := misses:44:- misses:128:-
+# wait on it. Its misses run also resets the core while verdicts are pushed
+# into an empty verdict queue; the head register, whose data bits have no
+# reset, loaded such a verdict at the first edge in reset, so vrd_data changed
+# while vrd_valid was low (design review, finding E20; seeds 2, 39, 44, 54 and
+# 128 in run r18). The 1.2 RTL keeps the head from loading in a core reset, so
+# no seed of the 1.2 RTL is listed. The earlier benches do not reset the core
+# with verdicts in flight, so their lists hold no E20 seed.
+SEEDS_BOUND_MISSES    :=
+SEEDS_CI_MISSES       :=
+SEEDS_CI_WAIT_MISSES  :=
 
 # ------------------------------------------------------------------------------
 # Regressions
