@@ -569,13 +569,19 @@ The findings are listed in the following table.
        whose data bits have no reset, loads such a verdict at the first edge
        in reset, so vrd_data changes while vrd_valid is low, against the
        interface specification's rule that vrd_data then holds the last
-       verdict offered. Seeds 2, 39, 44 and 54 of test=misses fail so on
-       the 1.2 RTL.
+       verdict offered. Seeds 2, 39, 44, 54 and 128 of test=misses failed so
+       on the 1.2 RTL (run r18). vrd_valid stays low throughout, so no
+       client takes the value.
      - low
-     - None yet, in any release. vrd_valid is low throughout, so no client
-       takes the value. A fix gates the head's load with the core reset,
-       which puts a gate on the vrd_ready path that the plan keeps free, or
-       the interface text allows any value across a core reset. The seeds
-       stay listed.
-     - the seed regressions of run r18 and make seeds-ci, which list these
-       seeds as misses
+     - Fixed in release 1.2; open in the signed-off, 1.0 and 1.1 databases,
+       whose benches do not reset the core with verdicts in flight. The
+       core reset joins the head's two registered load terms ahead of the
+       vrd_ready select (eco/bound/verdict_head.patch), so vrd_ready keeps
+       its single gate. On the layout the fix is a written edit after the
+       generated patch (eco/bound/verdict_head.tcl): one AND2 in front of
+       the load enable's registered input. Synthesising the whole 1.2 RTL
+       again and finding the patch from it moved 578 cells instead of 515,
+       over the 1% goal, because synthesis mapped the tracker cones anew.
+     - the five seeds and seeds 1 to 200 of all 12 runs on the 1.2 RTL
+       (run r18), the bench and gate-level runs and the equivalence proof of
+       the 1.2 sign-off (run r19)
