@@ -5,14 +5,20 @@
 #
 # In the 1.1 netlist the head's load enable is _51401_ (OA21x2): vrd_ready or
 # an empty head (A1, A2), and B, the registered term that a verdict is ready
-# (_13391_). The 1.2 RTL joins the core reset to that registered term ahead of
-# the select, so the edit puts one AND2 with the core reset (net5516, which
+# (_13391_). The 1.2 RTL joins the core reset to the registered terms ahead of
+# the select, so the edit puts an AND2 with the core reset (net5516, which
 # also gates head_valid's next state) in front of pin B; vrd_ready keeps its
-# single gate. make bound-eco-patch proves every endpoint of the edited
-# netlist that the patch leaves alone, the head's 56 data registers among
-# them, equal to the synthesized 1.2 RTL.
+# single gate. Data bit 26 also loads from the store through a term of its
+# own, _16411_ (vrd_ready or an empty head, and a stored verdict), into pin
+# B2 of _51650_, and gets a second AND2 with the core reset there. Sign-off's
+# register check found that bit when the edit held only the first gate.
 eco_cell {eco_head_load} AND2x2_ASAP7_75t_R
 eco_connect {eco_head_load} A {_13391_}
 eco_connect {eco_head_load} B {net5516}
 eco_connect {eco_head_load} Y {eco_net_head_load}
 eco_move {_51401_} B {eco_net_head_load}
+eco_cell {eco_head_load_stored} AND2x2_ASAP7_75t_R
+eco_connect {eco_head_load_stored} A {_16411_}
+eco_connect {eco_head_load_stored} B {net5516}
+eco_connect {eco_head_load_stored} Y {eco_net_head_load_stored}
+eco_move {_51650_} B2 {eco_net_head_load_stored}
