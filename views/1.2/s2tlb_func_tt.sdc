@@ -8,7 +8,7 @@
 # Every port delay is a number against the clock edge at the block's clock
 # port. It is the port's budget moved by the mean arrival of its clock at the
 # block's registers, at TT in this layout:
-#   clk          181.16 ps
+#   clk          181.17 ps
 #   ring_clk      89.42 ps
 
 # ------------------------------------------------------------------------------
@@ -50,20 +50,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0 -
 # ------------------------------------------------------------------------------
 # clk ports
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 758.88 [get_ports {req_data[*] req_valid vrd_ready}]
-set_input_delay -clock clk -max 581.12 \
+set_input_delay -clock clk -max 758.89 [get_ports {req_data[*] req_valid vrd_ready}]
+set_input_delay -clock clk -max 581.13 \
     [get_ports {fil_data[*] fil_valid mis_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
         scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -max 536.68 [get_ports {inv_data[*] inv_valid}]
-set_input_delay -clock clk -min 181.16 \
+set_input_delay -clock clk -max 536.69 [get_ports {inv_data[*] inv_valid}]
+set_input_delay -clock clk -min 181.17 \
     [get_ports {fil_data[*] fil_valid inv_data[*] inv_valid mis_credit req_data[*] req_valid \
         scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] vrd_ready}]
-set_output_delay -clock clk -max 396.56 [get_ports {req_ready vrd_data[*] vrd_valid}]
-set_output_delay -clock clk -max 218.80 \
+set_output_delay -clock clk -max 396.55 [get_ports {req_ready vrd_data[*] vrd_valid}]
+set_output_delay -clock clk -max 218.79 \
     [get_ports {mis_data[*] mis_link_up mis_valid scan_out[0] scan_out[1] scan_out[2] \
         scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -max 174.36 [get_ports {inv_done inv_ready}]
-set_output_delay -clock clk -min -181.16 \
+set_output_delay -clock clk -max 174.35 [get_ports {inv_done inv_ready}]
+set_output_delay -clock clk -min -181.17 \
     [get_ports {inv_done inv_ready mis_data[*] mis_link_up mis_valid req_ready scan_out[0] \
         scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] vrd_data[*] \
         vrd_valid}]
