@@ -117,7 +117,10 @@ its verdict is offered, within 3R(L + 4) + 2L + 886 cycles of acceptance, with
 R = ceil(8 / N). The walker's latency is therefore part of the bound that the
 SoC can rely on. While a reserved retry pass waits for its slot, req_ready is
 low. ERRLOG sets overflow also for a stray fill that the block could not hold
-for the log. The timing views of release 1.2 are committed under views/1.2/,
+for the log. Across a core reset vrd_data now holds the last verdict while
+vrd_valid is low, which earlier releases broke when a verdict entered the
+empty queue at the reset's first edge. The timing views of release 1.2 are
+committed under views/1.2/,
 and the top must be timed again with them.
 
 The spare islands are listed in doc/spare_islands.rst with their places and

@@ -1310,12 +1310,22 @@ req_ready while a reserved       high                      low
 retry pass waits for its slot
 Stray fill while the holder is    not reported              sets ERRLOG overflow
 full
+vrd_data in a core reset that     may change to the         holds the last verdict
+meets a push into an empty        pushed verdict            offered
+verdict queue
 ID register version               3 (0x5332_030A)           4 (0x5332_040A)
 ================================  ========================  ========================
 
 Ports, message layouts, registers other than ID and the ERRLOG overflow rule,
 the pipeline, the hit latency, the lookup rate and the credit round robin are
 unchanged.
+
+The verdict queue row mends the head register, which loaded a verdict pushed
+at the first edge of a core reset although vrd_valid stayed low, against the
+rule of the interface specification that vrd_data holds the last verdict
+offered while vrd_valid is low. In release 1.2 the head loads nothing while
+the core is in reset; the core reset joins the head's registered load terms
+ahead of the vrd_ready select, so vrd_ready still passes one gate.
 
 The change adds 127 flip-flops. The wait queue holds 16 slot numbers with its
 head, tail and count (77), the reservation count (5), the pointer and count of
@@ -1333,7 +1343,8 @@ The ECO plan of release 1.2 keeps the outline, the pins and their order, the
 ports and the macros of the 1.1 database. At most 1% of the 1.1 database's
 instances may move or be removed, and at least 97% of the frozen instances of
 the signed-off database must stay in place. The patch is found by comparing
-the synthesized 1.2 RTL with the routed 1.1 netlist. A signal of the 1.2 RTL
+the synthesized 1.2 RTL, without the verdict head's fix, with the routed
+1.1 netlist; the verdict head's fix is a written edit of one gate after it. A signal of the 1.2 RTL
 is taken from a 1.1 net only when the two are equal in every state, and
 otherwise it is built from its registers. Every new flip-flop is a scan
 flip-flop, put on the nearest scan chain and clocked from the nearest leaf of
