@@ -402,7 +402,10 @@ bound-eco-cone-slack: $(CONE_DIR)/fill_eco/parasitics/SS.spef $(CONE_DIR)/bound_
 # test=misses must fail the wait check on the 1.2 RTL with a queue that never
 # gives a reservation (tests/cases/bound_queue_stuck.patch), and test=faults
 # must fail the fill phases case with the lost flag tied off
-# (tests/cases/bound_lost_flag_off.patch). With the hold taken out, as in
+# (tests/cases/bound_lost_flag_off.patch), and seed 2 of test=misses must
+# fail the vrd_data hold with the verdict head loading in a core reset, as
+# before the fix of finding E20 (tests/cases/bound_head_unheld.patch). With
+# the hold taken out, as in
 # release 1.1, test=misses still passed, because the bound is far above the
 # waits of that run (run r17).
 BOUND_CASE_BENCH_DIR := $(BOUND_DIR)/bench-case
@@ -414,7 +417,7 @@ define bound_bench_case
 	patch -s -p1 -d $(BOUND_CASE_BENCH_DIR)/$(1) --no-backup-if-mismatch < tests/cases/$(1).patch
 	poppy sim $(addprefix $(BOUND_CASE_BENCH_DIR)/$(1)/,$(RTL)) $(MACRO_MODEL) $(BOUND_SRC)/model/s2tlb_ref.sv $(BOUND_SRC)/tb/s2tlb_tb.sv \
 	    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    --top s2tlb_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS) --cache $(BOUND_CASE_BENCH_DIR)/$(1)/cache \
+	    --top s2tlb_tb --timescale 1ns/1ps --seed $(4) --threads $(THREADS) --cache $(BOUND_CASE_BENCH_DIR)/$(1)/cache \
 	    +test=$(2) +seed=$(4) +period_ns=$(KIT_SRAM_PERIOD) > $(BOUND_CASE_BENCH_DIR)/$(1)/$(2).log 2>&1 || true
 	grep '^BENCH' $(BOUND_CASE_BENCH_DIR)/$(1)/$(2).log | head -3 || true
 	if grep -q '^BENCH PASS' $(BOUND_CASE_BENCH_DIR)/$(1)/$(2).log || ! grep -q '$(3)' $(BOUND_CASE_BENCH_DIR)/$(1)/$(2).log; then \
@@ -427,4 +430,5 @@ endef
 bound-eco-bench-cases: $(BOUND_DESIGN)
 	$(call bound_bench_case,bound_queue_stuck,misses,^BENCH FAIL .*tracker wait: tag,1)
 	$(call bound_bench_case,bound_lost_flag_off,faults,^BENCH FAIL .*fill phases.*ERRLOG,1)
-	@echo "bound-eco-bench-cases: the stuck queue and the lost flag tied off fail as expected"
+	$(call bound_bench_case,bound_head_unheld,misses,^BENCH FAIL .*vrd_data changed .* while vrd_valid is low,2)
+	@echo "bound-eco-bench-cases: the stuck queue, the lost flag tied off and the unheld verdict head fail as expected"
