@@ -16,20 +16,21 @@ s2tlb,timed_endpoints,43730
 s2tlb,wire_length_um,560235
 s2tlb_bound_eco,bench_hit_latency_max_cycles,5
 s2tlb_bound_eco,bench_lookup_rate_pct,100
-s2tlb_bound_eco,cell_area_um2,8921.95
+s2tlb_bound_eco,bench_tracker_wait_max_cycles,438
+s2tlb_bound_eco,cell_area_um2,8918.5
 s2tlb_bound_eco,core_area_um2,41435.7
 s2tlb_bound_eco,die_area_um2,43319.7
-s2tlb_bound_eco,excepted_endpoints,8978
+s2tlb_bound_eco,excepted_endpoints,9090
 s2tlb_bound_eco,exceptions,20
 s2tlb_bound_eco,frozen_instances_moved_or_removed_pct,0.90408
 s2tlb_bound_eco,hold_slack_ns,0.010749
 s2tlb_bound_eco,max_delays_ns,15.8888
 s2tlb_bound_eco,period_ns,0.8888
-s2tlb_bound_eco,power_mw,138.067
-s2tlb_bound_eco,setup_slack_ns,0.018395
-s2tlb_bound_eco,synth_cells,58053
+s2tlb_bound_eco,power_mw,138.066
+s2tlb_bound_eco,setup_slack_ns,0.013538
+s2tlb_bound_eco,synth_cells,58055
 s2tlb_bound_eco,timed_endpoints,44542
-s2tlb_bound_eco,wire_length_um,626564
+s2tlb_bound_eco,wire_length_um,626265
 s2tlb_eco,bench_hit_latency_max_cycles,5
 s2tlb_eco,bench_lookup_rate_pct,100
 s2tlb_eco,cell_area_um2,8720.58
