@@ -579,9 +579,12 @@ The findings are listed in the following table.
        vrd_ready select (eco/bound/verdict_head.patch), so vrd_ready keeps
        its single gate. On the layout the fix is a written edit after the
        generated patch (eco/bound/verdict_head.tcl): one AND2 in front of
-       the load enable's registered input. Synthesising the whole 1.2 RTL
+       the load enable's registered input, and one on data bit 26's own
+       stored-load term, which sign-off's register check found ungated in
+       the first edit (run r19). Synthesising the whole 1.2 RTL
        again and finding the patch from it moved 578 cells instead of 515,
        over the 1% goal, because synthesis mapped the tracker cones anew.
      - the five seeds and seeds 1 to 200 of all 12 runs on the 1.2 RTL
-       (run r18), the bench and gate-level runs and the equivalence proof of
-       the 1.2 sign-off (run r19)
+       (run r18), the failing case of make bound-eco-bench-cases with the
+       fix taken out, and the bench, gate-level, equivalence and RTL checks
+       of the 1.2 sign-off (run r19)

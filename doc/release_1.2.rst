@@ -20,8 +20,9 @@ invalidation and a register ring, with security-state separation since
 release 1.0 and the stray-fill rule since release 1.1. Release 1.2 is a
 functional ECO on the 1.1 database. It bounds the wait of a request for a walk
 tracker (design review, finding E14), counts every stray fill that the block
-cannot log in ERRLOG's overflow bit (finding E10), and places islands of spare
-cells for later metal-only fixes. The specification is doc/spec.rst (sections
+cannot log in ERRLOG's overflow bit (finding E10), keeps vrd_data unchanged
+across a core reset while vrd_valid is low (finding E20), and places islands
+of spare cells for later metal-only fixes. The specification is doc/spec.rst (sections
 Wait for a tracker, Error handling and Release 1.2), and the ports, registers
 and integration rules are in doc/interface.rst and doc/integration.rst.
 
@@ -43,9 +44,13 @@ req_ready                         also low while a reserved retry pass
                                   while requests wait for trackers
 Stray fill that finds the holder  counted in ERRLOG overflow with the next
 full                              logged event
+vrd_data in a core reset          holds the last verdict while vrd_valid is
+                                  low; earlier releases could load a verdict
+                                  pushed at the reset's first edge
 ID register                       version 4 (0x5332_040A)
-Logic                             1,310 cells added, of them 127 flip-flops,
-                                  515 removed, no 1.1 cell moved (run r17)
+Logic                             1,312 cells added, of them 127 flip-flops,
+                                  515 removed, no 1.1 cell moved (runs r17
+                                  and r19)
 Spare cells                       14 islands, 36 flip-flops and 218 gates
                                   with 60 tie cells (doc/spare_islands.rst)
 Masks                             base layers (active, poly, contacts, M1)
@@ -59,7 +64,9 @@ rules. Under sustained misses a request that waits for a tracker is now served
 in order, and while a reserved retry pass waits for its slot req_ready is low,
 so the lookup rate falls a little during such bursts. An all-hit stream still
 gets one lookup per cycle with a hit latency of 5 cycles. Software that reads
-ERRLOG sees overflow set in cases where release 1.1 left it clear.
+ERRLOG sees overflow set in cases where release 1.1 left it clear. A client
+that samples vrd_data only with vrd_valid, as the interface asks, sees no
+change from the verdict head's fix.
 
 What did not change
 ===================
@@ -68,8 +75,9 @@ The following are those of release 1.1: the ports and their timing budgets,
 the outline, the pins and their order (doc/pin_order.rst), the macros and
 their places, the power grid, the scan chains' ports, the register map other
 than ID, the pipeline, the hit latency, the slot arbiter and the credit round
-robin. The differences of the timing models from the flat layout were not
-validated for release 1.2 (run r17).
+robin. The timing models differ from the flat layout as in release 1.1, with
+two more ports over 5 ps on the model's stricter side (vrd_ready 6.6 ps and
+inv_valid 6.4 ps at SS setup), and the resets must be timed flat (run r19).
 
 Spare cells
 ===========
@@ -79,7 +87,10 @@ Each island holds scan flip-flops and the gates that the patches of releases
 the spare flip-flops are clocked from the nearest leaf of clk and are on no
 scan chain. The islands and their cells are listed in doc/spare_islands.rst.
 The 1.2 fix itself needed 127 flip-flops and about 1,180 gates, far beyond
-the islands, so it could not have been made in metal alone. The islands are
+the islands, so it could not have been made in metal alone. The verdict
+head's part alone is two AND2 gates, and the front-end island holds two
+AND2x2 cells; whether the wire from that island to the verdict head would
+have met timing was not checked. The islands are
 sized for fixes of the size of release 1.1 (223 gates, no flip-flop).
 
 Databases
@@ -112,11 +123,15 @@ Open items
 
 The items below are open, and each is listed in the README with its run.
 
-- The signed-off, 1.0 and 1.1 databases keep findings E10 and E14, and the
-  signed-off and 1.0 databases finding E7.
+- The signed-off, 1.0 and 1.1 databases keep findings E10, E14 and E20, and
+  the signed-off and 1.0 databases finding E7.
 - A tracker whose miss leaves at the edge at which a command marks it stale
   walks stale and spends a walk (finding E11), as the specification states.
-- The timing models differ from the flat layout as in release 1.1, and the
-  1.2 models were not validated.
-- The 1.2 database is not signed off: its bench fails on finding E20, which
-  every release has, and the release run was not made (run r17).
+- The timing models differ from the flat layout by more than 5 ps at the
+  ports listed in run r19, on the model's stricter side, and the resets must
+  be timed flat.
+- The block's worst setup path at SS, +13.5 ps, runs from vrd_ready into the
+  verdict head (run r19).
+- The project's own equivalence check of the 1.2 netlist gives no answer;
+  sign-off's equivalence and RTL checks pass (run r19).
+- Three mutants of the 1.2 RTL survive the bench (run r19).

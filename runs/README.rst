@@ -27,6 +27,8 @@ r14    d030664   seed regression  n/a     n/a      n/a      n/a       n/a  n/a  
 r15    5424953   1.1 sign-off     +29.9   0        +10.8    0         0    56,944  8,744
 r16    ff2cbd6   1.1 release      +29.9   0        +10.8    0         0    56,944  8,744
 r17    9c7dfdb   1.2 sign-off     +18.4   0        +10.7    0         0    58,385  8,922
+r18    e6704a5   seed regression  n/a     n/a      n/a      n/a       n/a  n/a     n/a
+r19    735939e   1.2 release      +13.5   0        +10.7    0         0    58,342  8,919
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -46,8 +48,10 @@ r13 found where the wire of the 1.0 ECO went, r14 ran the bench over 200
 seeds on the three RTL versions, r15 is the stray-fill ECO of release 1.1 and
 r16 its release run, with the rebuild of the two earlier databases and the
 validation of the 1.1 timing models. r17 is the bounded-wait ECO of release
-1.2, whose sign-off failed on the bench (finding E20), and r18 the seed runs
-of the 1.2 RTL.
+1.2, whose sign-off failed on the bench (finding E20), r18 the seed runs
+of the 1.2 RTL, and r19 the verdict head's fix with the 1.2 sign-off and
+release runs, the 1.2 timing model validation and the rebuild of the earlier
+databases.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco and s2tlb_bound_eco). It is written by ``signoff run ...
