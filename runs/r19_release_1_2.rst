@@ -216,6 +216,21 @@ Open and not done
 
   No better test was written for them in this run.
 - The own equivalence check gives no answer (above).
-- CI with the fourth database was not timed on a quiet machine in this
-  run.
+- CI takes about 50 minutes, not the 20 that it should: see below.
 - The protocol models were not extended with the wait queue.
+
+CI
+==
+
+CI of commit df834a5 ran in a fresh clone with an empty HOME (``env -i
+PATH=... HOME=$(mktemp -d) .ci/run``), with build/ a new folder under
+/var/cache and nothing else running on the machine. It passed 20 of 20
+stages in 2,978 s (49 min 38 s), within its 3-hour limit. The bench
+group's lanes took 20 min (signed-off database: bench, coverage, mutants),
+40 min (1.0 and 1.1 benches and coverage, 16 and 24 min) and 50 min (1.2
+bench, coverage and mutants in one sign-off run of 44 min, its failing
+cases, and the CI seeds in 5 min, all passing with no listed miss), so the
+1.2 lane sets the time. The stages of the flow group took between 1 s and
+6.5 min each, the longest being the 1.2 place stage and the early
+sign-offs.
+
