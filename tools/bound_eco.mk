@@ -223,15 +223,19 @@ doc/layout_bound_eco.png: $(BOUND_FINAL_DEF) flow/picture.tcl
 # ------------------------------------------------------------------------------
 # eqcheck of the 1.2 netlist against the 1.2 RTL
 # ------------------------------------------------------------------------------
-# The job of eco-equivalence, with the 1.2 RTL as reference and the 1.2
-# synthesis stages as hints.
+# The job of eco-equivalence, with the 1.2 RTL as reference. Most registers
+# of the 1.2 layout come from the frozen synthesis through the two earlier
+# patches, so the stages of that synthesis, of the 1.1 synthesis and of the 1.2
+# base synthesis are all hints. With the 1.2 stages alone eqcheck found no
+# relation between the registers (exit 2).
 BOUND_EQ_DIR := $(EQ_DIR)/bound_eco
 
 .PHONY: bound-eco-equivalence
 
 bound-eco-equivalence: $(BOUND_EQ_DIR)/passed
 
-$(BOUND_EQ_DIR)/passed: $(BOUND_FINAL_NETLIST) $(BOUND_SYNTH_NETLIST) $(BOUND_DESIGN) $(EQ_JOB) tools/drop_ports.py
+$(BOUND_EQ_DIR)/passed: $(BOUND_FINAL_NETLIST) $(BOUND_SYNTH_NETLIST) $(FILL_SYNTH_NETLIST) $(SYNTH_NETLIST) \
+                        $(BOUND_DESIGN) $(EQ_JOB) tools/drop_ports.py
 	rm -rf $(BOUND_EQ_DIR)
 	mkdir -p $(BOUND_EQ_DIR)/in/lib
 	for lib in $(EQ_LIBS); do \
@@ -242,8 +246,12 @@ $(BOUND_EQ_DIR)/passed: $(BOUND_FINAL_NETLIST) $(BOUND_SYNTH_NETLIST) $(BOUND_DE
 	    --remove-port scan_out --findings $(BOUND_EQ_DIR)/in/ref.findings -o $(BOUND_EQ_DIR)/in/ref.v $(BOUND_RTL) \
 	    > $(BOUND_EQ_DIR)/ref.log 2>&1 || { tail -20 $(BOUND_EQ_DIR)/ref.log; exit 1; }
 	python3 tools/drop_ports.py s2tlb scan_out $(BOUND_FINAL_NETLIST) $(BOUND_EQ_DIR)/in/net.v
-	cp -r $(BOUND_SYNTH_DIR)/stages $(BOUND_EQ_DIR)/in/stages
-	cp $(EQ_JOB) $(BOUND_EQ_DIR)/job.yaml
+	cp -r $(BOUND_SYNTH_DIR)/stages $(BOUND_EQ_DIR)/in/stages_bound
+	cp -r $(FILL_SYNTH_DIR)/stages $(BOUND_EQ_DIR)/in/stages_fill
+	cp -r $(SYNTH_STAGES) $(BOUND_EQ_DIR)/in/stages_frozen
+	sed "s|^hints: .*|hints:       ['in/stages_bound', 'in/stages_fill', 'in/stages_frozen']|" \
+	    $(EQ_JOB) > $(BOUND_EQ_DIR)/job.yaml
+	grep -q "^hints: .*stages_frozen" $(BOUND_EQ_DIR)/job.yaml
 	cd $$(realpath $(BOUND_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { tail -20 run.log; exit 1; }
 	grep 'Verdict:' $(BOUND_EQ_DIR)/run.log
