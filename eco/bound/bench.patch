@@ -258,7 +258,20 @@ diff -ruN a/model/s2tlb_ref.sv b/model/s2tlb_ref.sv
 diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
 --- a/tb/s2tlb_tb.sv
 +++ b/tb/s2tlb_tb.sv
-@@ -220,6 +220,7 @@
+@@ -128,6 +128,12 @@
+         if (running)
+             ring_cycle <= ring_cycle + 1;
+ 
++    // time of the last rising clk edge, for the phase of a ring edge
++    realtime clk_rise_time;
++
++    always @(posedge clk)
++        clk_rise_time = $realtime;
++
+     // =========================================================================
+     // Reset edges
+     // =========================================================================
+@@ -220,6 +226,7 @@
      bit           request_directed;
      bit           junk_in_reset;              // offer junk requests and commands while rst_n is low
      longint       last_hit_accept;
@@ -266,7 +279,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
      // Window figures
      bit           window_open;
-@@ -334,6 +335,7 @@
+@@ -334,6 +341,7 @@
              s2tlb_request record;
              record = new(request_current, stamp, request_serial);
              record.cache_enabled = model.cache_enabled;
@@ -274,7 +287,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              outstanding[request_current.tag] = record;
              model.request_accepted(record);
              accept_cycle_of_serial[request_serial] = stamp;
-@@ -404,6 +406,8 @@
+@@ -404,6 +412,8 @@
          vrd_ready = resetting ? 1'b0 : sink_choice();
          if (!vrd_ready)
              sink_ready_all_window = 1'b0;
@@ -283,7 +296,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
          if (valid_now && !resetting) begin
              int tag;
-@@ -417,6 +421,7 @@
+@@ -417,6 +427,7 @@
                  if (record.offered < 0) begin
                      record.offered = cycle;
                      offer_cycle_of_serial[record.serial] = cycle;
@@ -291,7 +304,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
                      if (hold_broken.exists(tag) && cycle - hold_broken[tag] > 16)
                          fail($sformatf("inv_ready rose at %0d while tag %0d, sent back by a stale tracker, had no verdict in the queue",
                                         hold_broken[tag], tag));
-@@ -466,6 +471,8 @@
+@@ -466,6 +477,8 @@
          fill_t     result;
          key_t      result_key;
          longint    due;
@@ -300,7 +313,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      endclass
  
      s2tlb_walk_job walker_jobs[$];
-@@ -498,6 +505,8 @@
+@@ -498,6 +511,8 @@
      int      reset_fills_sent;
      bit      fill_check_expected;    // the fill checker is expected to fire, once
      int      fill_check_fired;
@@ -309,7 +322,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
      function automatic bit id_open(int id);
          foreach (walker_jobs[index])
-@@ -547,7 +556,9 @@
+@@ -547,7 +562,9 @@
                      walker_replay_old = 1'b0;
                      break;
                  end
@@ -320,7 +333,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          walker_jobs.push_back(job);
          trace($sformatf("miss id %0d key %h due %0d", miss.id, key, job.due));
          open_since_rise[miss.id] = 1'b1;
-@@ -718,8 +729,18 @@
+@@ -718,8 +735,18 @@
                      ready_jobs.push_back(index);
              if (ready_jobs.size() > 0) begin
                  int            pick;
@@ -339,7 +352,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
                  job  = walker_jobs[pick];
                  walker_jobs.delete(pick);
                  send_fill(job, stamp);
-@@ -751,6 +772,8 @@
+@@ -751,6 +778,8 @@
          fil_valid = 1'b1;
          fil_data  = job.result;
          fills_sent++;
@@ -348,7 +361,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          if (!model.fill_seen(id, stamp, 1'b0))
              fail($sformatf("walker fill for id %0d at edge %0d answers no miss that the model saw by then", id, stamp));
          model.fill_arrived(job.walk, job.result, stamp);
-@@ -868,6 +891,43 @@
+@@ -868,6 +897,43 @@
              fail("mis_link_up did not rise within 16 cycles of rst_n release");
      endfunction
  
@@ -392,7 +405,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      // =========================================================================
      // Core cycle
      // =========================================================================
-@@ -905,6 +965,7 @@
+@@ -905,6 +971,7 @@
              command_step(stamp, resetting);
              client_step(stamp, resetting);
              liveness_checks();
@@ -400,7 +413,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
              if (window_open)
                  window_cycles++;
-@@ -1436,6 +1497,8 @@
+@@ -1436,6 +1503,8 @@
      // misses: crowded sets, out-of-order walker, few then many credits
      // ---------------------------------------------------------------------
      task automatic run_misses();
@@ -409,13 +422,14 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          build_pool(160, 12, 7);
          client_hot_keys     = 24;
          client_hot_percent  = 50;
-@@ -1461,11 +1524,160 @@
+@@ -1461,11 +1530,250 @@
  
          client_rate = 0;
          wait_idle(4000);
 +        crowded_trackers();
 +        note($sformatf("walker latency at most %0d cycles before the cases that hold walks", walker_latency_max));
 +        trackers_shared_by_slots();
++        freed_tracker_to_oldest();
          review_nine_keys();
          full_set_refills();
          states_misses();
@@ -567,10 +581,99 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
 +            wait_cycles(8);
 +            check_trackers(8'd0, what);
 +        end
++    endtask
++
++    // Each tracker in turn is the only one freed while requests wait for a
++    // tracker, and the oldest of them must take it within the bound while
++    // the other walks are held.
++    int freed_latency_max;
++
++    task automatic freed_tracker_to_oldest();
++        freed_latency_max = 0;
++        for (int id = 0; id < TRACKERS; id++)
++            freed_tracker_round(id, 2'(id % 2));
++        note($sformatf("a freed tracker sent the oldest waiter's miss at most %0d cycles after its fill",
++                       freed_latency_max));
++    endtask
++
++    task automatic freed_tracker_round(int id, logic [1:0] state);
++        // Fill to release takes at most 18 + 51 cycles, the front request
++        // leaves the queue at the next edge and its retry pass reaches E4
++        // within 45, and with a credit held the miss is sent at the edge
++        // after E4 and taken one edge later.
++        localparam int RELEASE_BOUND = 18 + 51 + 1 + 45 + 2;
++        localparam int HOLD          = 3 * RELEASE_BOUND;
++        string         what;
++        key_t          waiters[3];
++        longint        walks_before;
++        longint        fill_edge;
++        int            waited;
++        s2tlb_walk_job job;
++
++        what                = $sformatf("tracker %0d freed alone, oldest waiter in state %0d", id, state);
++        walker_capacity     = 15;
++        walker_latency_low  = 2;
++        walker_latency_high = 10;
++        walker_hold         = 1'b1;
++
++        // every tracker walks, held by the walker
++        walks_before = misses_received;
++        for (int index = 0; index < TRACKERS; index++)
++            void'(issue(with_state(key_for_set(30 + 8 * id + index, 11'(1520 + id), 8'd190,
++                                               30'h6a_0000 + 30'(index << 8)), 2'(index % 2))));
++        wait_walks(walks_before, TRACKERS, what);
++        if (!id_open(id))
++            fail($sformatf("%s: no walk held on id %0d", what, id));
++
++        // three requests wait for a tracker, in both states
++        walks_before = misses_received;
++        foreach (waiters[index]) begin
++            waiters[index] = with_state(key_for_set(96 + 3 * id + index, 11'd1530, 8'd191,
++                                                    30'h6b_0000 + 30'((8 * id + index) << 8)),
++                                        state ^ 2'(index % 2));
++            void'(issue(waiters[index]));
++        end
++        wait_cycles(30);
++        if (outstanding.size() != TRACKERS + 3 || misses_received != walks_before || dut_credits == 0)
++            fail($sformatf("%s: %0d requests in the block, %0d misses and %0d credits unused with every tracker busy",
++                           what, outstanding.size(), misses_received - walks_before, dut_credits));
++
++        // only the walk of this tracker is answered
++        fill_edge = cycle + 3;
++        script_id_fill[fill_edge] = id;
++        waited = 0;
++        while (misses_received == walks_before && waited < RELEASE_BOUND + 8) begin
++            wait_cycles(1);
++            waited++;
++        end
++        if (misses_received == walks_before) begin
++            fail($sformatf("%s: no miss within %0d cycles of the fill at edge %0d", what, waited, fill_edge));
++        end else begin
++            job = walker_jobs[$];
++            if (last_miss_edge - fill_edge > freed_latency_max)
++                freed_latency_max = last_miss_edge - fill_edge;
++            if (page_key(job.result_key) != page_key(waiters[0]))
++                fail($sformatf("%s: the miss after the fill is for page %h, the oldest waiting request has %h",
++                               what, page_key(job.result_key), page_key(waiters[0])));
++            else if (last_miss_id != id)
++                fail($sformatf("%s: the oldest waiting request took id %0d", what, last_miss_id));
++            if (last_miss_edge - fill_edge > RELEASE_BOUND)
++                fail($sformatf("%s: miss taken %0d edges after the fill, more than %0d",
++                               what, last_miss_edge - fill_edge, RELEASE_BOUND));
++        end
++
++        // the other walks stay held well past the bound
++        wait_cycles(HOLD - waited);
++        if (misses_received - walks_before != 1)
++            fail($sformatf("%s: %0d misses with one tracker freed, expected 1", what, misses_received - walks_before));
++
++        walker_hold = 1'b0;
++        wait_idle(3000);
++        wait_walker_empty(2000);
      endtask
  
      // ---------------------------------------------------------------------
-@@ -1764,7 +1976,7 @@
+@@ -1764,7 +2072,7 @@
  
          // stale before its miss was sent: the tracker never walks, so fills
          // for its id at two successive edges are both stray, and the second
@@ -579,7 +682,128 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          key = phase_key(state, 11'h6c0 + 11'(id));
          stray_for(key);
          serial = issue(key);
-@@ -3908,7 +4120,7 @@
+@@ -2400,6 +2708,112 @@
+         return model.log_word(ERROR_CORRECTED, 8'(entry.set), 4'(entry.way), entry.macro, entry.syndrome, 3'd0);
+     endfunction
+ 
++    // ---------------------------------------------------------------------
++    // Lost stray fill against an ERRLOG write
++    // ---------------------------------------------------------------------
++    // The clk edge at which a ring write arrives is not seen at the ports. The
++    // simulation repeats exactly, though, so a write sent from a ring edge at
++    // one phase of clk arrives at one edge relative to that ring edge.
++    task automatic wait_ring_phase(realtime phase);
++        realtime distance;
++        int      waited;
++        waited = 0;
++        do begin
++            @(posedge ring_clk);
++            distance = $realtime - clk_rise_time - phase;
++            waited++;
++        end while ((distance > 0.0005 || distance < -0.0005) && waited < 1000);
++        if (distance > 0.0005 || distance < -0.0005)
++            fail($sformatf("no ring edge %0.4f ns after a clk edge within 1000 ring cycles", phase));
++    endtask
++
++    // Fill 1 is logged, fills 2 and 3 come at successive edges, so 3 finds
++    // the holder full, and the write is sent from a ring edge of the phase.
++    task automatic lost_stray_trial(realtime phase, int offset, output logic [31:0] value);
++        longint base;
++        ring_write(REG_ERRLOG, 32'd0);
++        script_stray_id[cycle + 3] = 1;
++        wait_cycles(12);
++        wait_ring_phase(phase);
++        base = cycle;
++        script_stray_id[base + offset]     = 2;
++        script_stray_id[base + offset + 1] = 3;
++        ring_write(REG_ERRLOG, 32'd0);
++        wait_cycles(12);
++        ring_read(REG_ERRLOG, value);
++    endtask
++
++    // Later fills meet an earlier write. The log must go from empty (fill 2
++    // logged and cleared), to fill 2 without overflow (the flag went with fill
++    // 1 before the write), to fill 2 with overflow (the flag outlived the
++    // write), and never back, whatever the edge of the write.
++    task automatic lost_stray_at_write();
++        realtime     phase;
++        int          last_outcome;
++        int          last_offset;
++        logic [31:0] last_value;
++        int          overflow_run;
++        bit          broken;
++        logic [31:0] stray_word;
++        logic [31:0] stray_mask;
++        string       outcomes;
++
++        // the ring edge nearest the middle of a clk cycle, so that no clk edge meets it
++        phase = 0.0;
++        for (int waited = 0; waited < 250 && (phase < 0.3 * period_ns || phase > 0.7 * period_ns); waited++) begin
++            realtime candidate;
++            @(posedge ring_clk);
++            candidate = $realtime - clk_rise_time;
++            if (waited == 0 || (candidate - 0.5 * period_ns) ** 2 < (phase - 0.5 * period_ns) ** 2)
++                phase = candidate;
++        end
++
++        stray_word   = model.log_word(ERROR_STRAY_FILL, 8'd0, 4'd0, 1'b0, 7'd0, 3'd2);
++        stray_mask   = model.log_mask(ERROR_STRAY_FILL) | 32'hf000_0000;
++        last_outcome = 0;
++        last_offset  = 0;
++        last_value   = 32'd0;
++        overflow_run = 0;
++        broken       = 1'b0;
++        outcomes     = "";
++        for (int offset = 2; offset <= 40 && overflow_run < 3 && !broken; offset++) begin
++            logic [31:0] value;
++            int          outcome;
++            lost_stray_trial(phase, offset, value);
++            if (value == 32'd0)
++                outcome = 0;
++            else if (((value ^ stray_word) & stray_mask) == 0)
++                outcome = 1;
++            else if (((value ^ stray_word ^ 32'h10) & stray_mask) == 0)
++                outcome = 2;
++            else
++                outcome = -1;
++
++            broken = 1'b1;
++            if (outcome < 0)
++                fail($sformatf("lost stray fill at an ERRLOG write, fills %0d edges after its ring edge: ERRLOG reads %h, expected 0 or fill 2 (%h) with or without overflow",
++                               offset, value, stray_word));
++            else if (offset == 2 && outcome != 0)
++                fail($sformatf("lost stray fill at an ERRLOG write: ERRLOG reads %h with fills 2 edges after the ring edge, so the sweep starts after the write",
++                               value));
++            else if (outcome < last_outcome)
++                fail($sformatf("lost stray fill at an ERRLOG write: ERRLOG reads %h with fills %0d edges after the ring edge, but %h with fills at %0d edges, where the write came later against them",
++                               value, offset, last_value, last_offset));
++            else
++                broken = 1'b0;
++            outcomes     = {outcomes, $sformatf("%0d", outcome)};
++            overflow_run = (outcome == 2) ? overflow_run + 1 : 0;
++            last_outcome = outcome;
++            last_offset  = offset;
++            last_value   = value;
++        end
++        if (overflow_run < 3 && !broken)
++            fail("lost stray fill at an ERRLOG write: the write came after the fills at every offset up to 40 edges");
++        note($sformatf("lost stray fill at an ERRLOG write, fills from 2 edges after the ring edge: log %s (0 empty, 1 fill 2, 2 fill 2 with overflow)",
++                       outcomes));
++        ring_write(REG_ERRLOG, 32'd0);
++    endtask
++
+     task automatic run_ecc();
+         key_t             key;
+         logic [63:0]      mask;
+@@ -2570,6 +2984,7 @@
+         end
+         ring_write(REG_ERRLOG, 32'd0);
+         check_counters("stray fills around corrected passes");
++        lost_stray_at_write();
+ 
+         // a tag code word turned into another key's makes a multi-hit
+         begin
+@@ -3908,7 +4323,7 @@
      task automatic run_test();
          case (test_name)
              "workload":     begin run_limit =  12000; run_workload();     end
@@ -588,7 +812,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              "faults":       begin run_limit =  40000; run_faults();       end
              "invalidate":   begin run_limit = 180000; run_invalidate();   end
              "ecc":          begin run_limit =  59000; run_ecc();          end
-@@ -4008,6 +4220,10 @@
+@@ -4008,6 +4423,10 @@
          walker_hold         = 1'b0;
          walker_misbehave    = 1'b0;
          walker_fill_percent = 100;
@@ -599,7 +823,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          dut_credits         = 0;
          misses_received     = 0;
          fills_sent          = 0;
-@@ -4083,7 +4299,7 @@
+@@ -4083,7 +4502,7 @@
          begin
              logic [31:0] identity;
              ring_read(REG_ID, identity);
