@@ -271,7 +271,15 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      // =========================================================================
      // Reset edges
      // =========================================================================
-@@ -220,6 +226,7 @@
+@@ -193,6 +199,7 @@
+     key_t     script_fill_key[longint];
+     int       script_stray_id[longint];
+     command_t script_command[longint];
++    bit       script_core_reset[longint];   // rst_n is first low at this edge
+ 
+     // =========================================================================
+     // Client: requests
+@@ -220,6 +227,7 @@
      bit           request_directed;
      bit           junk_in_reset;              // offer junk requests and commands while rst_n is low
      longint       last_hit_accept;
@@ -279,7 +287,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
      // Window figures
      bit           window_open;
-@@ -334,6 +341,7 @@
+@@ -334,6 +342,7 @@
              s2tlb_request record;
              record = new(request_current, stamp, request_serial);
              record.cache_enabled = model.cache_enabled;
@@ -287,8 +295,20 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              outstanding[request_current.tag] = record;
              model.request_accepted(record);
              accept_cycle_of_serial[request_serial] = stamp;
-@@ -404,6 +412,8 @@
-         vrd_ready = resetting ? 1'b0 : sink_choice();
+@@ -358,6 +367,7 @@
+     int       sink_mode;
+     int       sink_percent;
+     bit       sink_ready_all_window;
++    bit       sink_ready_in_reset;    // vrd_ready follows the sink mode at edges in reset too
+     bit       verdict_held;
+     verdict_t verdict_last;
+     bit       verdict_offered;        // a verdict has been offered since power-up
+@@ -401,9 +411,11 @@
+             verdict_offered_last = verdict;
+         end
+ 
+-        vrd_ready = resetting ? 1'b0 : sink_choice();
++        vrd_ready = (resetting && !sink_ready_in_reset) ? 1'b0 : sink_choice();
          if (!vrd_ready)
              sink_ready_all_window = 1'b0;
 +        if (valid_now && !vrd_ready && !resetting)
@@ -296,7 +316,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
          if (valid_now && !resetting) begin
              int tag;
-@@ -417,6 +427,7 @@
+@@ -417,6 +429,7 @@
                  if (record.offered < 0) begin
                      record.offered = cycle;
                      offer_cycle_of_serial[record.serial] = cycle;
@@ -304,7 +324,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
                      if (hold_broken.exists(tag) && cycle - hold_broken[tag] > 16)
                          fail($sformatf("inv_ready rose at %0d while tag %0d, sent back by a stale tracker, had no verdict in the queue",
                                         hold_broken[tag], tag));
-@@ -466,6 +477,8 @@
+@@ -466,6 +479,8 @@
          fill_t     result;
          key_t      result_key;
          longint    due;
@@ -313,7 +333,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      endclass
  
      s2tlb_walk_job walker_jobs[$];
-@@ -498,6 +511,8 @@
+@@ -498,6 +513,8 @@
      int      reset_fills_sent;
      bit      fill_check_expected;    // the fill checker is expected to fire, once
      int      fill_check_fired;
@@ -322,7 +342,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
      function automatic bit id_open(int id);
          foreach (walker_jobs[index])
-@@ -547,7 +562,9 @@
+@@ -547,7 +564,9 @@
                      walker_replay_old = 1'b0;
                      break;
                  end
@@ -333,7 +353,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          walker_jobs.push_back(job);
          trace($sformatf("miss id %0d key %h due %0d", miss.id, key, job.due));
          open_since_rise[miss.id] = 1'b1;
-@@ -718,8 +735,18 @@
+@@ -718,8 +737,18 @@
                      ready_jobs.push_back(index);
              if (ready_jobs.size() > 0) begin
                  int            pick;
@@ -352,7 +372,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
                  job  = walker_jobs[pick];
                  walker_jobs.delete(pick);
                  send_fill(job, stamp);
-@@ -751,6 +778,8 @@
+@@ -751,6 +780,8 @@
          fil_valid = 1'b1;
          fil_data  = job.result;
          fills_sent++;
@@ -361,7 +381,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          if (!model.fill_seen(id, stamp, 1'b0))
              fail($sformatf("walker fill for id %0d at edge %0d answers no miss that the model saw by then", id, stamp));
          model.fill_arrived(job.walk, job.result, stamp);
-@@ -868,6 +897,43 @@
+@@ -868,6 +899,43 @@
              fail("mis_link_up did not rise within 16 cycles of rst_n release");
      endfunction
  
@@ -405,7 +425,16 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      // =========================================================================
      // Core cycle
      // =========================================================================
-@@ -905,6 +971,7 @@
+@@ -879,6 +947,8 @@
+             bit     resetting;
+             stamp = cycle + 1;
+ 
++            if (script_core_reset.exists(stamp))
++                core_reset_hold = 1'b1;
+             if (core_reset_hold && rst_n) begin
+                 rst_n = 1'b0;
+                 note("rst_n asserted");
+@@ -905,6 +975,7 @@
              command_step(stamp, resetting);
              client_step(stamp, resetting);
              liveness_checks();
@@ -413,7 +442,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
              if (window_open)
                  window_cycles++;
-@@ -1436,6 +1503,8 @@
+@@ -1436,6 +1507,8 @@
      // misses: crowded sets, out-of-order walker, few then many credits
      // ---------------------------------------------------------------------
      task automatic run_misses();
@@ -422,7 +451,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          build_pool(160, 12, 7);
          client_hot_keys     = 24;
          client_hot_percent  = 50;
-@@ -1461,11 +1530,250 @@
+@@ -1461,11 +1534,250 @@
  
          client_rate = 0;
          wait_idle(4000);
@@ -673,7 +702,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      endtask
  
      // ---------------------------------------------------------------------
-@@ -1764,7 +2072,7 @@
+@@ -1764,7 +2076,7 @@
  
          // stale before its miss was sent: the tracker never walks, so fills
          // for its id at two successive edges are both stray, and the second
@@ -682,7 +711,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          key = phase_key(state, 11'h6c0 + 11'(id));
          stray_for(key);
          serial = issue(key);
-@@ -2400,6 +2708,112 @@
+@@ -2400,6 +2712,112 @@
          return model.log_word(ERROR_CORRECTED, 8'(entry.set), 4'(entry.way), entry.macro, entry.syndrome, 3'd0);
      endfunction
  
@@ -795,7 +824,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      task automatic run_ecc();
          key_t             key;
          logic [63:0]      mask;
-@@ -2570,6 +2984,7 @@
+@@ -2570,6 +2988,7 @@
          end
          ring_write(REG_ERRLOG, 32'd0);
          check_counters("stray fills around corrected passes");
@@ -803,7 +832,74 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
  
          // a tag code word turned into another key's makes a multi-hit
          begin
-@@ -3908,7 +4323,7 @@
+@@ -2872,10 +3291,66 @@
+         client_rate = 0;
+         wait_idle(4000);
+ 
++        reset_meets_push();
+         scan_mode_resets();
+         final_checks("reset_core");
+     endtask
+ 
++    // A hit accepted at E0 into an idle block is pushed into the empty
++    // verdict queue at E5. The first edge in reset is swept from E2 to E8, once
++    // with vrd_ready high at the edges in reset and once with it low, so that
++    // both head selects meet the reset at the push.
++    task automatic reset_meets_push();
++        key_t key;
++
++        key       = pool[0];
++        sink_mode = 0;
++        for (int level = 1; level >= 0; level--) begin
++            sink_ready_in_reset = level;
++            for (int offset = -3; offset <= 3; offset++)
++                reset_push_trial(key, offset);
++        end
++        sink_ready_in_reset = 1'b0;
++    endtask
++
++    task automatic reset_push_trial(key_t key, int offset);
++        verdict_t filled;
++        longint   accept_edge;
++        longint   push_edge;
++        longint   serial;
++
++        // key filled again after the last reset
++        lookup(key, filled);
++        wait_walker_empty(200);
++        wait_cycles(8);
++
++        // The fill's tag stays busy until the hit is accepted, so the hit
++        // verdict differs from the one that vrd_data holds.
++        accept_edge = cycle + 4;
++        push_edge   = accept_edge + 5;
++        script_request_key[accept_edge]           = key;
++        script_core_reset[push_edge + offset - 1] = 1'b1;
++        tag_busy[filled.tag]                      = 1'b1;
++        while (cycle <= push_edge + ((offset > 0) ? offset : 0) + 3)
++            wait_cycles(1);
++        tag_busy[filled.tag] = 1'b0;
++        core_reset_hold      = 1'b0;
++        wait_link(64);
++
++        // hit accepted at its edge and offered only before the reset
++        serial = script_request_serial.exists(accept_edge) ? script_request_serial[accept_edge] : -1;
++        if (!accept_cycle_of_serial.exists(serial) || accept_cycle_of_serial[serial] != accept_edge)
++            fail($sformatf("reset %0d edges from the push: hit not accepted at edge %0d", offset, accept_edge));
++        else if (offset > 0 && verdict_offered_last === filled)
++            fail($sformatf("reset %0d edges from the push: hit accepted at %0d not offered at %0d",
++                           offset, accept_edge, push_edge));
++        else if (offset <= 0 && verdict_offered_last !== filled)
++            fail($sformatf("reset %0d edges from the push: verdict %h offered from an edge in reset",
++                           offset, verdict_offered_last));
++        script_request_key.delete(accept_edge);
++        script_core_reset.delete(push_edge + offset - 1);
++    endtask
++
+     // With scan_mode high each reset pin acts at the first edge after it
+     // falls, one edge earlier than in func mode. The edge checks of both
+     // domains follow scan_mode; the direct checks below make sure that the
+@@ -3908,7 +4383,7 @@
      task automatic run_test();
          case (test_name)
              "workload":     begin run_limit =  12000; run_workload();     end
@@ -812,7 +908,15 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
              "faults":       begin run_limit =  40000; run_faults();       end
              "invalidate":   begin run_limit = 180000; run_invalidate();   end
              "ecc":          begin run_limit =  59000; run_ecc();          end
-@@ -4008,6 +4423,10 @@
+@@ -3996,6 +4471,7 @@
+         sink_mode             = 0;
+         sink_percent          = 100;
+         sink_ready_all_window = 1'b1;
++        sink_ready_in_reset   = 1'b0;
+         verdict_held          = 1'b0;
+         verdict_last          = '0;
+         verdict_offered       = 1'b0;
+@@ -4008,6 +4484,10 @@
          walker_hold         = 1'b0;
          walker_misbehave    = 1'b0;
          walker_fill_percent = 100;
@@ -823,7 +927,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
          dut_credits         = 0;
          misses_received     = 0;
          fills_sent          = 0;
-@@ -4083,7 +4502,7 @@
+@@ -4083,7 +4563,7 @@
          begin
              logic [31:0] identity;
              ring_read(REG_ID, identity);
