@@ -410,9 +410,10 @@ bound-eco-cone-slack: $(CONE_DIR)/fill_eco/parasitics/SS.spef $(CONE_DIR)/bound_
 # test=misses must fail the wait check on the 1.2 RTL with a queue that never
 # gives a reservation (tests/cases/bound_queue_stuck.patch), and test=faults
 # must fail the fill phases case with the lost flag tied off
-# (tests/cases/bound_lost_flag_off.patch), and seed 2 of test=misses must
-# fail the vrd_data hold with the verdict head loading in a core reset, as
-# before the fix of finding E20 (tests/cases/bound_head_unheld.patch). With
+# (tests/cases/bound_lost_flag_off.patch), and test=reset_core must fail the
+# vrd_data hold in its sweep of a core reset around a push into the empty
+# verdict queue, with the head loading in a core reset as before the fix of
+# finding E20 (tests/cases/bound_head_unheld.patch). With
 # the hold taken out, as in
 # release 1.1, test=misses still passed, because the bound is far above the
 # waits of that run (run r17).
@@ -438,5 +439,5 @@ endef
 bound-eco-bench-cases: $(BOUND_DESIGN)
 	$(call bound_bench_case,bound_queue_stuck,misses,^BENCH FAIL .*tracker wait: tag,1)
 	$(call bound_bench_case,bound_lost_flag_off,faults,^BENCH FAIL .*fill phases.*ERRLOG,1)
-	$(call bound_bench_case,bound_head_unheld,misses,^BENCH FAIL .*vrd_data changed .* while vrd_valid is low,2)
+	$(call bound_bench_case,bound_head_unheld,reset_core,^BENCH FAIL .*vrd_data changed .* while vrd_valid is low,1)
 	@echo "bound-eco-bench-cases: the stuck queue, the lost flag tied off and the unheld verdict head fail as expected"
