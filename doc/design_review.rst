@@ -585,6 +585,10 @@ The findings are listed in the following table.
        again and finding the patch from it moved 578 cells instead of 515,
        over the 1% goal, because synthesis mapped the tracker cones anew.
      - the five seeds and seeds 1 to 200 of all 12 runs on the 1.2 RTL
-       (run r18), the failing case of make bound-eco-bench-cases with the
-       fix taken out, and the bench, gate-level, equivalence and RTL checks
-       of the 1.2 sign-off (run r19)
+       (runs r18 and r20), the failing case of make bound-eco-bench-cases
+       with the fix taken out, the bench, gate-level, equivalence and RTL
+       checks of the 1.2 sign-off (runs r19 and r20), and from run r20 a
+       directed sweep in test=reset_core that puts the first edge of a core
+       reset at each edge from 3 before to 3 after a push into the empty
+       queue, with vrd_ready high and low, and fails at every seed with the
+       fix taken out

@@ -132,6 +132,6 @@ The items below are open, and each is listed in the README with its run.
   be timed flat.
 - The block's worst setup path at SS, +13.5 ps, runs from vrd_ready into the
   verdict head (run r19).
-- The project's own equivalence check of the 1.2 netlist gives no answer;
-  sign-off's equivalence and RTL checks pass (run r19).
-- Three mutants of the 1.2 RTL survive the bench (run r19).
+- One mutant of the 1.2 RTL survives the bench. It changes a queued slot's
+  release only in a state that no input reaches, so no test can catch it,
+  and no proof of that was completed (run r20).

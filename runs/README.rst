@@ -29,6 +29,7 @@ r16    ff2cbd6   1.1 release      +29.9   0        +10.8    0         0    56,94
 r17    9c7dfdb   1.2 sign-off     +18.4   0        +10.7    0         0    58,385  8,922
 r18    e6704a5   seed regression  n/a     n/a      n/a      n/a       n/a  n/a     n/a
 r19    735939e   1.2 release      +13.5   0        +10.7    0         0    58,342  8,919
+r20    a1baf2c   1.2 bench        +13.5   0        +10.7    0         0    58,342  8,919
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -51,7 +52,9 @@ validation of the 1.1 timing models. r17 is the bounded-wait ECO of release
 1.2, whose sign-off failed on the bench (finding E20), r18 the seed runs
 of the 1.2 RTL, and r19 the verdict head's fix with the 1.2 sign-off and
 release runs, the 1.2 timing model validation and the rebuild of the earlier
-databases.
+databases. r20 closed the 1.2 bench (new cases for two surviving mutants and
+a directed case of finding E20), proved the 1.2 layout netlist equal to the
+1.2 RTL, and signed off the unchanged 1.2 layout again with the final bench.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
 configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco and s2tlb_bound_eco). It is written by ``signoff run ...
