@@ -181,3 +181,17 @@ Open and not done
   resets in scan mode, are left to random runs.
 - CI was not timed again on a quiet machine in this run.
 - The protocol models were not extended with the wait queue.
+Release run
+===========
+
+``signoff run signoff/s2tlb_bound_eco.toml -j 14 --release`` in a clean
+clone of commit e4342ea beside the locked limits, with its own empty build
+folder, ended SIGNOFF PASS (31 passed, the record check among them with 19 of
+19 figures equal; antenna, levels and faults not applicable). The clone built
+the 1.2 database to the same sha256 as the working tree.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1724 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS s2tlb_bound_eco: 31 passed; not applicable: antenna, levels, faults
