@@ -162,6 +162,27 @@ have the sha256 of run r16 in all 13 files, and no flow file changed up to
 commit a1baf2c.
 
 
+CI
+==
+
+CI ran twice in a fresh clone with an empty HOME (``env -i PATH=...
+HOME=$(mktemp -d) .ci/run``), with build/ a new folder under /var/cache and
+nothing else running on the machine. Both passed 20 of 20 stages. The
+following table gives the times against run r19.
+
+=======  ========================================  ========  ======================
+Commit   Bench lanes                               CI time   Longest lane
+=======  ========================================  ========  ======================
+df834a5  3 lanes, 3 threads each (run r19)         49 min    1.2, 50 min
+d4e6f29  1.0 and 1.1 apart, 1.2 lane 5 threads     25.5 min  1.2, sign-off 23 min
+f1b5f70  as d4e6f29, 1.2 lane 8 threads            24.1 min  1.2, sign-off 22 min
+=======  ========================================  ========  ======================
+
+The flow group ended after about 14 minutes in both runs. The 1.0, frozen
+and 1.1 bench lanes took 13, 15 and 19 minutes, so the 1.2 lane's sign-off
+run of bench, coverage and mutants sets the time, most of it the simulator's
+compile of the bench.
+
 Open and not done
 =================
 
@@ -179,7 +200,7 @@ Open and not done
 - The E20 sweep covers a push into the empty queue with one key, in
   functional mode. A reset that meets a pop from the stored entries, and
   resets in scan mode, are left to random runs.
-- CI was not timed again on a quiet machine in this run.
+- CI still takes more than the 20 minutes that it should (below).
 - The protocol models were not extended with the wait queue.
 Release run
 ===========
