@@ -8,8 +8,9 @@ and the project's own equivalence check of the 1.2 layout without an answer.
 This run answers the survivors with new bench cases, makes the E20 case
 directed, proves the layout netlist equal to the 1.2 RTL, and signs off the
 unchanged 1.2 layout again with the final bench. Only eco/bound/bench.patch,
-the equivalence rule and the failing-case rule of tools/bound_eco.mk changed.
-The RTL, the layout patches and every database are those of run r19.
+the equivalence rule and the failing-case rule of tools/bound_eco.mk, and
+CI's bench lanes changed. The RTL, the layout patches and every database are
+those of run r19.
 
 Mutants
 =======
