@@ -4,9 +4,36 @@
 # Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# GRADE selects the core period and the outside share of it at each clk edge.
+# The 1200 grade keeps the neighbors' delays of the 1125 grade in ps, because
+# they come from the neighbors' own logic, so the whole cut falls inside.
+set grade 1125
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+switch -- $grade {
+    1125 {
+        set core_period  888.8
+        set west_budget  [expr {0.65 * $core_period}]
+        set east_budget  [expr {0.45 * $core_period}]
+        set north_budget [expr {0.40 * $core_period}]
+    }
+    1200 {
+        set core_period  833.3
+        set west_budget  578.0
+        set east_budget  400.0
+        set north_budget 356.0
+    }
+    default {
+        error "func.sdc: no speed grade $grade"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-set core_period 888.8
 set ring_period 5000.0
 
 create_clock -name clk      -period $core_period [get_ports clk]
@@ -54,7 +81,6 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 
 # west: request and verdict
-set west_budget [expr {0.65 * $core_period}]
 set west_inputs  [get_ports {req_valid req_data[*] vrd_ready}]
 set west_outputs [get_ports {req_ready vrd_valid vrd_data[*]}]
 set_input_delay  {*}$core_arrival -max $west_budget $west_inputs
@@ -63,7 +89,6 @@ set_output_delay {*}$core_arrival -max $west_budget $west_outputs
 set_output_delay {*}$core_arrival -min 0.0          $west_outputs
 
 # east: walker miss and fill
-set east_budget [expr {0.45 * $core_period}]
 set east_inputs  [get_ports {mis_credit fil_valid fil_data[*]}]
 set east_outputs [get_ports {mis_valid mis_data[*] mis_link_up}]
 set_input_delay  {*}$core_arrival -max $east_budget $east_inputs
@@ -72,7 +97,6 @@ set_output_delay {*}$core_arrival -max $east_budget $east_outputs
 set_output_delay {*}$core_arrival -min 0.0          $east_outputs
 
 # north: invalidation
-set north_budget [expr {0.40 * $core_period}]
 set north_inputs  [get_ports {inv_valid inv_data[*]}]
 set north_outputs [get_ports {inv_ready inv_done}]
 set_input_delay  {*}$core_arrival -max $north_budget $north_inputs
