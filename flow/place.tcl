@@ -161,6 +161,28 @@ foreach blockage [$block getBlockages] {
 scan_stitch $report/scan_chains.tsv
 
 # ------------------------------------------------------------------------------
+# Spare islands
+# ------------------------------------------------------------------------------
+
+# Islands come after the chains, which they stay off, and anchor on the
+# registers as global placement left them. Spare flops hang on the clk port
+# net, from which the tree reaches them. Every spare cell is held as it is,
+# because repair would remove cells whose outputs are open.
+if {$place_spare_islands} {
+    set db [ord::get_db]
+    set spare_anchor_status PLACED
+    proc spare_clock {inst} {
+        [$inst findITerm CLK] connect [[[ord::get_db_block] findBTerm clk] getNet]
+    }
+    source $flow_dir/spare_islands.tcl
+    foreach inst [concat {*}[dict values $::spare_islands]] {
+        $inst setDoNotTouch 1
+    }
+    global_connect
+    puts "place: [llength [concat {*}[dict values $::spare_islands]]] spare cells in [dict size $::spare_islands] islands"
+}
+
+# ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
@@ -183,7 +205,7 @@ set removed  0
 while {$unloaded > 0} {
     set unloaded 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             continue
         }
         set output "NULL"
@@ -263,6 +285,9 @@ foreach ram $rams {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+if {$place_spare_islands} {
+    write_spare_islands $report/spare_islands.tsv
+}
 write_stage $report
 write_verilog $report/$design_name.v
 

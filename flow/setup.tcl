@@ -9,6 +9,18 @@ set flow_dir     [file dirname [file normalize [info script]]]
 set_thread_count 8
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# GRADE names the settings file of the speed grade, which the constraints read
+# too. The 1125 grade is the one of the signed-off and ECO databases.
+set grade 1125
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+source $flow_dir/grade_$grade.tcl
+
+# ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 
