@@ -330,13 +330,16 @@ def stage_source(design, macros, nets, net):
     return None
 
 
-def check_stitching(design, macros, chains):
+def check_stitching(design, macros, chains, off_chain=None):
     results = []
     nets = net_of(design)
     flops = {name for name, component in design.components.items() if component.master.startswith("SDF")}
+    spare = {name for name in flops if off_chain and name.startswith(off_chain)}
+    flops -= spare
     listed = {name for entries in chains.values() for _, name, _ in entries}
+    kept_off = f", {len(spare)} spare flops off the chains" if spare else ""
     results.append((flops == listed, "chain_coverage",
-                    f"all {len(flops)} scan flops on a chain" if flops == listed
+                    f"all {len(flops)} scan flops on a chain{kept_off}" if flops == listed
                     else f"{len(flops - listed)} scan flops on no chain, {len(listed - flops)} listed flops not in the layout"))
 
     broken = []
@@ -376,6 +379,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage")
     parser.add_argument("--placed", help="DEF of the placed design")
     parser.add_argument("--chains", help="scan chain table written by the flow")
+    parser.add_argument("--off-chain", help="name prefix of the spare flops, which stay off the chains")
     args = parser.parse_args()
 
     results = []
@@ -396,7 +400,7 @@ def main():
         chains = read_chains(args.chains)
         results += check_chains(chains)
         if placed:
-            results += check_stitching(placed, macros, chains)
+            results += check_stitching(placed, macros, chains, args.off_chain)
     if not results:
         raise CheckError("nothing to check: give --flow, --floorplan, --placed or --chains")
     return report(results)
