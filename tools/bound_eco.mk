@@ -157,7 +157,7 @@ define bound_stage
 	mv $(BOUND_PNR_DIR)/$(1).new $(BOUND_PNR_DIR)/$(1)
 endef
 
-BOUND_STAGE_FILES := tools/bound_eco_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+BOUND_STAGE_FILES := tools/bound_eco_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
 BOUND_PLACE_DIR   := $(BOUND_PNR_DIR)/bound_place
 BOUND_CHAINS      := $(BOUND_PLACE_DIR)/scan_chains.tsv
 
@@ -171,7 +171,7 @@ BOUND_PATCHED_NETLIST := $(BOUND_PNR_DIR)/patched.v
 
 bound-eco: $(BOUND_FINAL_DEF) $(BOUND_FINAL_NETLIST) $(BOUND_FINAL_GDS) $(BOUND_PATCHED_NETLIST)
 
-$(eval $(call content_stamp,bound-eco-place,$(BOUND_STAGE_FILES) flow/scan.tcl flow/bound_eco_place.tcl flow/fill_eco_median.tcl $(BOUND_PATCH) $(BOUND_EDIT) $(FILL_FINAL_ODB) $(FILL_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,bound-eco-place,$(BOUND_STAGE_FILES) flow/scan.tcl flow/bound_eco_place.tcl flow/spare_islands.tcl flow/fill_eco_median.tcl $(BOUND_PATCH) $(BOUND_EDIT) $(FILL_FINAL_ODB) $(FILL_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/bound-eco-place.hash: | $(FILL_FINAL_ODB)
 

@@ -127,21 +127,21 @@ endef
 # estimates. The route stage times extracted wires.
 ECO_PLACE_FLAGS := --allow STA-9774
 
-$(eval $(call content_stamp,eco-place,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/scan.tcl flow/eco_place.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(ECO_PATCH) $(PNR_DIR)/finish/s2tlb.odb $(SCAN_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,eco-place,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/scan.tcl flow/eco_place.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(ECO_PATCH) $(PNR_DIR)/finish/s2tlb.odb $(SCAN_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/eco-place.hash: | $(PNR_DIR)/finish/s2tlb.odb
 
 $(ECO_PNR_DIR)/eco_place/s2tlb.odb: $(STAMPS)/eco-place.hash $(PNR_RAM_FF) | eco-patch
 	$(call eco_stage,eco_place,$(PNR_DIR)/finish/s2tlb.odb,ECO_PATCH=$(ECO_PATCH) ECO_CHAINS_IN=$(SCAN_CHAINS),$(ECO_PLACE_FLAGS))
 
-$(eval $(call content_stamp,eco-route,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/eco_route.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(ECO_PNR_DIR)/eco_place/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,eco-route,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/eco_route.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(ECO_PNR_DIR)/eco_place/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/eco-route.hash: | $(ECO_PNR_DIR)/eco_place/s2tlb.odb
 
 $(ECO_PNR_DIR)/eco_route/s2tlb.odb: $(STAMPS)/eco-route.hash $(PNR_RAM_FF)
 	$(call eco_stage,eco_route,$(ECO_PNR_DIR)/eco_place/s2tlb.odb,ECO_FROZEN_CELLS=$(ECO_PNR_DIR)/eco_place/frozen_cells.txt)
 
-$(eval $(call content_stamp,eco-finish,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/eco_finish.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(ECO_PNR_DIR)/eco_route/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,eco-finish,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/eco_finish.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(ECO_PNR_DIR)/eco_route/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/eco-finish.hash: | $(ECO_PNR_DIR)/eco_route/s2tlb.odb
 

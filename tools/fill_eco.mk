@@ -123,7 +123,7 @@ define fill_stage
 	mv $(FILL_PNR_DIR)/$(1).new $(FILL_PNR_DIR)/$(1)
 endef
 
-FILL_STAGE_FILES := tools/fill_eco_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
+FILL_STAGE_FILES := tools/fill_eco_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
 
 $(eval $(call content_stamp,fill-eco-place,$(FILL_STAGE_FILES) flow/scan.tcl flow/eco_place.tcl flow/fill_eco_place.tcl flow/fill_eco_median.tcl $(FILL_PATCH) $(ECO_FINAL_ODB) $(ECO_CHAINS),WAYS=$(WAYS) $(PNR_VERSION)))
 

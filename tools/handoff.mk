@@ -18,13 +18,14 @@ HANDOFF_FLAGS = $(PNR_FLAGS) --allow LPN-0006
 
 # $(call handoff_session,DATABASE,VIEW,ODB) runs flow/handoff.tcl for the
 # abstract, one corner or one mode of ODB in the work folder of DATABASE, and
-# moves the views up only when the session ends well.
+# moves the views up only when the session ends well. HANDOFF_ENV_DATABASE
+# gives a database's own settings, such as its speed grade.
 # The LEF and Liberty views lose laypnr's first comment line, which names the
 # tool and its build, so that committed copies compare equal across builds.
 define handoff_session
 	rm -rf $(HANDOFF_DIR)/$(1)/work/$(2)
 	mkdir -p $(HANDOFF_DIR)/$(1)/work/$(2)
-	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_VIEW=$(2) HANDOFF_DB=$(3) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
+	$(HANDOFF_ENV_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_VIEW=$(2) HANDOFF_DB=$(3) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
 	HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/work/$(2)/views \
 	PNR_SCRIPT=flow/handoff.tcl \
 	    $(LAYPNR) $(HANDOFF_FLAGS) -exit tools/pnr_stage.tcl > $(HANDOFF_DIR)/$(1)/work/$(2)/$(2).log 2>&1 \

@@ -43,7 +43,7 @@ $(PNR_RAM_FF): $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-$(eval $(call content_stamp,pnr-floorplan,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(SYNTH_NETLIST),WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,pnr-floorplan,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(SYNTH_NETLIST),WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/pnr-floorplan.hash: | $(SYNTH_NETLIST)
 
@@ -56,7 +56,7 @@ $(FLOORPLAN_DEF): $(PNR_DIR)/floorplan/s2tlb.odb
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-$(eval $(call content_stamp,pnr-place,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/floorplan/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,pnr-place,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/place.tcl flow/scan.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/floorplan/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/pnr-place.hash: | $(PNR_DIR)/floorplan/s2tlb.odb
 
@@ -74,7 +74,7 @@ place: $(PLACED_NETLIST)
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-$(eval $(call content_stamp,pnr-clock,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/clock.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/place/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,pnr-clock,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/clock.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/place/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/pnr-clock.hash: | $(PNR_DIR)/place/s2tlb.odb
 
@@ -87,7 +87,7 @@ $(CTS_DEF): $(PNR_DIR)/clock/s2tlb.odb
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-$(eval $(call content_stamp,pnr-groute,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/groute.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/clock/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,pnr-groute,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/groute.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/clock/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/pnr-groute.hash: | $(PNR_DIR)/clock/s2tlb.odb
 
@@ -97,7 +97,7 @@ $(PNR_DIR)/groute/s2tlb.odb: $(STAMPS)/pnr-groute.hash $(PNR_RAM_FF)
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-$(eval $(call content_stamp,pnr-route,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/route.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/groute/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,pnr-route,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/route.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/groute/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/pnr-route.hash: | $(PNR_DIR)/groute/s2tlb.odb
 
@@ -110,7 +110,7 @@ $(ROUTED_DEF): $(PNR_DIR)/route/s2tlb.odb
 # ------------------------------------------------------------------------------
 # Fill and final views
 # ------------------------------------------------------------------------------
-$(eval $(call content_stamp,pnr-finish,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/finish.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/route/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
+$(eval $(call content_stamp,pnr-finish,tools/pnr_stage.tcl tools/pnr_hooks.tcl flow/setup.tcl flow/grade_1125.tcl flow/finish.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(PNR_DIR)/route/s2tlb.odb,WAYS=$(WAYS) $(PNR_VERSION)))
 
 $(STAMPS)/pnr-finish.hash: | $(PNR_DIR)/route/s2tlb.odb
 
