@@ -72,11 +72,12 @@ FORCE:
 # Tool rules
 # ------------------------------------------------------------------------------
 # The ECO rules build on the stage results of the others, so they come last,
-# and each ECO builds on the one before.
-include $(sort $(filter-out tools/eco.mk tools/fill_eco.mk tools/bound_eco.mk,$(wildcard tools/*.mk)))
+# and each ECO builds on the one before. The 1.2 GHz grade takes the 1.2 sources.
+include $(sort $(filter-out tools/eco.mk tools/fill_eco.mk tools/bound_eco.mk tools/grade.mk,$(wildcard tools/*.mk)))
 include tools/eco.mk
 include tools/fill_eco.mk
 include tools/bound_eco.mk
+include tools/grade.mk
 
 # ------------------------------------------------------------------------------
 # Targets
