@@ -139,9 +139,9 @@ bytes as in the working tree. The own checks ran on those bytes:
   same pins), 1,706 new and 515 removed, on M2 to M7; the security-state nets
   unchanged (make bound-eco-wire-growth).
 
-The own equivalence check (make bound-eco-equivalence) did not pass: eqcheck
-ended with no answer (exit 2) after 10 to 12 minutes, finding no relation
-between the registers, and suggests a named reset. It did so on the
+The own equivalence check (make bound-eco-equivalence) did not pass: the
+equivalence checker ended with no answer (exit 2) after 10 to 12 minutes,
+finding no relation between the registers, and suggests a named reset. It did so on the
 one-gate layout and on the layout of commit b8b9862, there also with the
 stages of a synthesis of the whole 1.2 RTL as hints; it was not run again on
 the final layout, whose edit differs from b8b9862's in one gate input. A run with the resets named
