@@ -182,12 +182,56 @@ set west_pins [format "%.2f-%.2f" \
 # The walker pins sit in the band north of the array, beside the trackers
 set north_band [format "%.2f-%.2f" [expr {$array_y + $array_height}] $die_height]
 
-set_io_pin_constraint -pin_names [get_ports {req_* vrd_*}]           -region left:$west_pins
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}]             -region left:*
-set_io_pin_constraint -pin_names [get_ports {mis_* fil_*}]            -region right:$north_band
-set_io_pin_constraint -pin_names [get_ports {inv_*}]                  -region top:*
-set_io_pin_constraint -pin_names [get_ports {ring_* scan_*}]          -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+# A later grade takes the place of the signed-off block at the SoC top, so it
+# copies every signal pin, shape for shape, from the signed-off placed design
+# (PIN_DEF), where the scan pins have their final places, instead of placing
+# them for its own netlist.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set file  [open $def_file]
+    set text  [read $file]
+    close $file
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+        error "floorplan: $def_file has no PINS section"
+    }
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} $pins] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [regexp {\+ SPECIAL} $entry]} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+            error "floorplan: pin $name of $def_file is not one shape placed north"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: $def_file has a pin $name that the design lacks"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] \
+            [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: $def_file gives no pin for [$bterm getName]"
+        }
+    }
+    puts "floorplan: $copied pins copied from $def_file"
+}
+
+if {$copy_signed_off_pins} {
+    copy_pins $::env(PIN_DEF)
+} else {
+    set_io_pin_constraint -pin_names [get_ports {req_* vrd_*}]           -region left:$west_pins
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n}]             -region left:*
+    set_io_pin_constraint -pin_names [get_ports {mis_* fil_*}]            -region right:$north_band
+    set_io_pin_constraint -pin_names [get_ports {inv_*}]                  -region top:*
+    set_io_pin_constraint -pin_names [get_ports {ring_* scan_*}]          -region bottom:*
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+}
 
 # ------------------------------------------------------------------------------
 # Taps

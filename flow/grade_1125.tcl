@@ -8,3 +8,10 @@
 
 # The signed-off database has no spare cells. The ECOs add them.
 set place_spare_islands 0
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Pins are placed for the netlist
+set copy_signed_off_pins 0

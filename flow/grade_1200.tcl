@@ -8,3 +8,10 @@
 
 # The islands of release 1.2, placed with the design
 set place_spare_islands 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The grade keeps the pins of the signed-off block, which every ECO kept
+set copy_signed_off_pins 1

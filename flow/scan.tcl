@@ -214,7 +214,7 @@ proc connect_output {iterm} {
 # own. A chain never ends on a flop that samples another clock, so the scan
 # output never follows the first stage of a synchronizer.
 proc scan_stitch {chain_file} {
-    global scan_chain_count scan_chain_limit scan_strip_height scan_pin_layer
+    global scan_chain_count scan_chain_limit scan_strip_height scan_pin_layer copy_signed_off_pins
 
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
@@ -328,9 +328,13 @@ proc scan_stitch {chain_file} {
             }
             [[$driver getInst] findITerm A] connect $previous
 
-            # Scan pins on the south edge below the two ends of the chain
+            # Scan pins on the south edge below the two ends of the chain,
+            # unless the floorplan copied them from the signed-off block
             set last_inst [lindex $chain end]
             foreach {port inst} [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" $last_inst] {
+                if {$copy_signed_off_pins} {
+                    continue
+                }
                 set x [south_track [lindex [$inst getLocation] 0] [$block findBTerm $port]]
                 place_pin -pin_name $port -layer $scan_pin_layer -force_to_die_boundary \
                     -location [list [expr {double($x) / $dbu}] 0.0]
