@@ -62,15 +62,15 @@ grade-synth: $(GRADE_SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
-# $(call grade_stage,NAME,INPUT_DB) runs flow/NAME.tcl with the grade's
-# settings into $(GRADE_PNR_DIR)/NAME, as pnr_stage does for the signed-off
-# database.
+# $(call grade_stage,NAME,INPUT_DB[,ENV]) runs flow/NAME.tcl with the
+# grade's settings into $(GRADE_PNR_DIR)/NAME, as pnr_stage does for the
+# signed-off database.
 GRADE_PNR_DIR := $(GRADE_DIR)/pnr
 
 define grade_stage
 	rm -rf $(GRADE_PNR_DIR)/$(1).new
 	mkdir -p $(GRADE_PNR_DIR)/$(1).new
-	$(PNR_ENV) $(GRADE_ENV) DESIGN_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_STAGE=$(1) STAGE_IN=$(2) \
+	$(PNR_ENV) $(GRADE_ENV) $(3) DESIGN_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_STAGE=$(1) STAGE_IN=$(2) \
 	    STAGE_OUT=$(GRADE_PNR_DIR)/$(1).new \
 	    $(LAYPNR) $(PNR_FLAGS) -exit tools/pnr_stage.tcl > $(GRADE_PNR_DIR)/$(1).new/$(1).log 2>&1 \
 	    || { tail -30 $(GRADE_PNR_DIR)/$(1).new/$(1).log; exit 1; }
@@ -94,12 +94,14 @@ GRADE_FINAL_GDS     := $(GRADE_PNR_DIR)/final.gds
 GRADE_CHAINS        := $(GRADE_PNR_DIR)/place/scan_chains.tsv
 
 # Floorplan
-$(eval $(call content_stamp,grade-floorplan,$(GRADE_STAGE_FILES) flow/floorplan.tcl flow/scan.tcl $(GRADE_SYNTH_NETLIST),$(GRADE_STAMP_TEXT)))
+# The pins are copied from the signed-off placed design, whose pins every ECO
+# kept.
+$(eval $(call content_stamp,grade-floorplan,$(GRADE_STAGE_FILES) flow/floorplan.tcl flow/scan.tcl $(GRADE_SYNTH_NETLIST) $(PLACED_DEF),$(GRADE_STAMP_TEXT)))
 
-$(STAMPS)/grade-floorplan.hash: | $(GRADE_SYNTH_NETLIST)
+$(STAMPS)/grade-floorplan.hash: | $(GRADE_SYNTH_NETLIST) $(PLACED_DEF)
 
 $(GRADE_PNR_DIR)/floorplan/s2tlb.odb: $(STAMPS)/grade-floorplan.hash $(PNR_RAM_FF)
-	$(call grade_stage,floorplan,)
+	$(call grade_stage,floorplan,,PIN_DEF=$(PLACED_DEF))
 
 $(GRADE_FLOORPLAN_DEF): $(GRADE_PNR_DIR)/floorplan/s2tlb.odb
 	cp $(GRADE_PNR_DIR)/floorplan/s2tlb.def $@
@@ -206,10 +208,10 @@ grade-views-update: grade-views
 	mkdir -p views/1.3
 	cp $(GRADE_SMALL_VIEWS) views/1.3/
 
-# The grade's pin order document must equal that of the 1.2 database line for
-# line, since the grade takes the same place at the SoC top.
-grade-pin-order: $(GRADE_PIN_ORDER) $(BOUND_PIN_ORDER)
-	diff $(BOUND_PIN_ORDER) $(GRADE_PIN_ORDER)
+# The grade's pin order document must equal the committed one of the 1.2
+# database line for line, since the grade takes the same place at the SoC top.
+grade-pin-order: $(GRADE_PIN_ORDER)
+	diff views/1.2/s2tlb_pin_order.rst $(GRADE_PIN_ORDER)
 	@echo "grade-pin-order: the grade's pins, their order and the outline equal those of the 1.2 database"
 
 # ------------------------------------------------------------------------------
