@@ -319,13 +319,18 @@ def clock_port(design, macros, nets, component):
 
 
 def stage_source(design, macros, nets, net):
-    """The output that drives a net, through the buffers that repair adds."""
+    """The output that drives a net, through the buffers and inverter pairs
+    that repair adds. An odd number of inverters gives no source."""
+    inverted = False
     for _ in range(64):
         driver = driver_of(design, macros, net)
         if driver is None or driver[0] == "PIN":
-            return driver
-        if not design.components[driver[0]].master.startswith("BUF"):
-            return driver
+            return None if inverted else driver
+        master = design.components[driver[0]].master
+        if master.startswith("INV"):
+            inverted = not inverted
+        elif not master.startswith("BUF"):
+            return None if inverted else driver
         net = nets.get((driver[0], "A"))
     return None
 
