@@ -214,6 +214,14 @@ grade-pin-order: $(GRADE_PIN_ORDER)
 	diff views/1.2/s2tlb_pin_order.rst $(GRADE_PIN_ORDER)
 	@echo "grade-pin-order: the grade's pins, their order and the outline equal those of the 1.2 database"
 
+# The same on the placed design, in CI
+.PHONY: grade-pin-order-placed
+
+grade-pin-order-placed: $(GRADE_PLACED_DEF) scripts/pin_order.py scripts/layout_data.py
+	python3 scripts/pin_order.py $(GRADE_PLACED_DEF) -o $(GRADE_PNR_DIR)/placed_pin_order.rst
+	diff views/1.2/s2tlb_pin_order.rst $(GRADE_PNR_DIR)/placed_pin_order.rst
+	@echo "grade-pin-order-placed: the placed grade's pins, their order and the outline equal those of the 1.2 database"
+
 # ------------------------------------------------------------------------------
 # Spare island table
 # ------------------------------------------------------------------------------
@@ -275,10 +283,23 @@ grade-equivalence: $(GRADE_EQ_DIR)/final/passed
 # ------------------------------------------------------------------------------
 .PHONY: grade-check-floorplan grade-scan-shift grade-reset-sim grade-clock-report
 
-grade-check-floorplan: $(GRADE_FLOORPLAN_DEF) $(GRADE_PLACED_DEF) check-floorplan-cases
-	$(GRADE_ENV) $(LAYOUT_CHECK) --floorplan $(GRADE_FLOORPLAN_DEF) --placed $(GRADE_PLACED_DEF) \
+grade-check-floorplan: $(GRADE_FLOORPLAN_DEF) $(GRADE_PLACED_DEF) check-floorplan-cases grade-check-floorplan-cases
+	$(LAYOUT_CHECK) --floorplan $(GRADE_FLOORPLAN_DEF) --placed $(GRADE_PLACED_DEF) \
 	    --chains $(GRADE_CHAINS) --off-chain spare_
 	python3 scripts/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef $(GRADE_PLACED_DEF)
+
+# Two neighbouring flops swapped in the chain table must fail the stitching of
+# chain 0 alone, with exit code 1.
+.PHONY: grade-check-floorplan-cases
+
+grade-check-floorplan-cases: $(GRADE_PLACED_DEF)
+	mkdir -p $(GRADE_PNR_DIR)/cases
+	python3 tests/cases/chain_order_swapped.py $(GRADE_CHAINS) $(GRADE_PNR_DIR)/cases/chains_swapped.tsv
+	status=0; $(LAYOUT_CHECK) --placed $(GRADE_PLACED_DEF) --chains $(GRADE_PNR_DIR)/cases/chains_swapped.tsv \
+	    --off-chain spare_ > $(GRADE_PNR_DIR)/cases/chains_swapped.out || status=$$?; test $$status -eq 1
+	grep -q '^FAIL chain_stitching: chain 0: .* SI is not driven by' $(GRADE_PNR_DIR)/cases/chains_swapped.out
+	test "$$(grep -c '^FAIL' $(GRADE_PNR_DIR)/cases/chains_swapped.out)" -eq 1
+	@echo "grade-check-floorplan-cases: the swapped chain order fails the stitching as expected"
 
 grade-scan-shift-placed: $(GRADE_PLACED_NETLIST) $(NETLIST_CELLS) scan-shift-cases
 	$(call scan_shift,$(GRADE_PLACED_NETLIST),$(DFT_DIR)/scan_grade_placed,$(GRADE_CHAINS))
