@@ -230,7 +230,8 @@ GRADE_SPARE_TABLE := $(GRADE_DIR)/spare_islands.rst
 .PHONY: grade-spares grade-spares-update
 
 $(GRADE_SPARE_TABLE): $(GRADE_PNR_DIR)/place/s2tlb.odb scripts/spare_table.py
-	python3 scripts/spare_table.py $(GRADE_PNR_DIR)/place/spare_islands.tsv -o $@
+	python3 scripts/spare_table.py $(GRADE_PNR_DIR)/place/spare_islands.tsv --database "1.2 GHz grade's" \
+	    --target grade-spares -o $@
 
 grade-spares: $(GRADE_SPARE_TABLE)
 	cmp -s $(GRADE_SPARE_TABLE) doc/spare_islands_1200.rst || { \
