@@ -592,3 +592,63 @@ The findings are listed in the following table.
        reset at each edge from 3 before to 3 after a push into the empty
        queue, with vrd_ready high and low, and fails at every seed with the
        fix taken out
+
+
+1.2 GHz grade review
+====================
+
+The plan of the 1.2 GHz grade (the specification, section 1.2 GHz grade) and
+its limits were read once more in the same way before the limits were
+locked, against the requirements, the plan, the margin map of the 1.125 GHz
+layout and the 1.2 sign-off record. The grade changes no RTL, so no review
+of a design change followed. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The first limits kept the port budgets as 65%, 45% and 40% of the
+       period. At 833.3 ps that leaves 541.6 ps to the client caches, whose
+       hit multiplexer and merge take 578 ps, so the SoC request path would
+       take 869.7 ps in an 833.3 ps cycle. East and north miss by 25.0 and
+       22.7 ps the same way.
+     - high
+     - The limits give the neighbors' delays in ns (0.578, 0.400, 0.356),
+       and the constraints write them in ps with GRADE=1200, so the block
+       keeps 255.3, 433.3 and 477.3 ps inside.
+     - sign-off timing of the grade against the locked port delays, and its
+       sdc check (run r23)
+   * - G2
+     - The first targets came from the 1.125 GHz margin map, but the 1.2
+       worst path (vrd_ready into u_queue.head_data[26], +13.5 ps) comes to
+       about -42 ps at the grade, set mostly by the clock arrival at the
+       head register. The port register window was written as 30 ps,
+       while sign-off's clock check scales it with the period.
+     - medium
+     - The plan names the vrd_ready and tracker-state paths as the first
+       targets and refers the window to sign-off's clock check.
+     - the margin map of the 1.2 layout at 833.3 ps (run r21), and
+       sign-off's clocks check of the grade (runs r22 and r23)
+   * - G3
+     - The limits' comment called ``cells`` a ceiling, but sign-off fails
+       only above 1.5 times it.
+     - low
+     - Comment reworded; the setting stays at twice the planned count.
+     - sign-off's size check (run r23)
+   * - G4
+     - A period computed from 1,200 MHz (0.83333 ns) is longer than the
+       locked 0.8333 ns and fails the clock check.
+     - low
+     - The constraints write 833.3 ps and the grade's design file 0.8333 ns.
+     - sign-off's sdc and clocks checks (runs r22 and r23)
+   * - G5
+     - The plan's macro power total still counted 16 macros.
+     - low
+     - The plan gives 64 mW for the 20 macros at 3.2 mW each.
+     - the grade's IR drop in sign-off and the release note (run r23)
