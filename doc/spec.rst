@@ -1095,6 +1095,102 @@ requirements is made as an ECO on the signed-off database with this outline,
 the pins and the macros unchanged.
 
 
+1.2 GHz grade
+=============
+
+Grade
+-----
+
+The 1.2 GHz grade is the function of release 1.2 at a clk period of 833.3 ps,
+in the outline, ports, pins and pin order of the 1.2 database, so that it takes
+the same place at the SoC top. ring_clk stays at 200 MHz and scan shift at
+100 MHz. The grade is built from the 1.2 RTL without change, synthesized and
+laid out anew by the flow of the 1.125 GHz databases with GRADE=1200, which
+selects the period and port budgets in the functional constraints and the
+layout settings in flow/grade_1200.tcl. The ID register keeps version 4, so
+software cannot tell the two grades apart.
+
+Budgets
+-------
+
+The neighbors' delays at the ports come from their own logic, so they keep
+their values of the 1.125 GHz grade in ps, and the whole cut of 55.5 ps falls
+inside the block. The inside budgets at 833.3 ps are given in the following
+table.
+
+=========  ==========  ===========  ===========  ==========================
+Edge       Outside     Inside       At 888.8 ps  Inside path
+=========  ==========  ===========  ===========  ==========================
+West       578 ps      255.3 ps     311.1 ps     one buffer to or from a
+                                                 port flip-flop, vrd_ready
+                                                 to the head register
+East       400 ps      433.3 ps     488.8 ps     one buffer to or from a
+                                                 port flip-flop
+North      356 ps      477.3 ps     533.3 ps     one buffer to or from a
+                                                 port flip-flop
+South      2.25 ns     2.75 ns      2.75 ns      ring node flip-flops
+Scan, clk  375.0 ps    458.3 ps     488.8 ps     45% of the period outside
+=========  ==========  ===========  ===========  ==========================
+
+An input on the west edge is launched from the mean clock arrival with the
+late derate and captured at its port flip-flop with the early derate, so the
+5% derate takes about 10% of the insertion delay from its budget. Its minimum
+input delay is 0 ps from the same mean, so the hold repair at FF puts delay
+into every input path, which costs about three times as much at SS. The
+split of the west input budget on the grade's layout (run r22, req_data[1]
+at SS) is given below.
+
+=====================================  ===========
+Item                                   req_data
+=====================================  ===========
+Inside budget                          255.3 ps
+Setup uncertainty                      25.0 ps
+Derate gap, late mean against early    42.0 ps
+capture
+Library setup                          18.4 ps
+Pin, port buffer and hold buffers      159.7 ps
+Slack                                  10.2 ps
+=====================================  ===========
+
+Classes and levers
+------------------
+
+Before the grade's first layout, the 1.2 layout was timed by path class at
+833.3 ps (run r21). The classes that failed there are given in the following
+table with the lever that each was planned to take, in the order floorplan
+and placement, SLVT, scheduled clock skew at internal registers and, within
+the port window of the mean arrival, at port registers, then sizing and
+buffering. The grade's first layout (run r22) met every class with the
+first lever, a new synthesis and placement at the grade's period.
+
+====================  ========  ================================  ========
+Class, worst path     1.2 at    Cause and lever                   Grade
+                      833.3 ps                                    (r22)
+====================  ========  ================================  ========
+West input, vrd_ready -42.2 ps  the written edit of finding E20   +21.0 ps
+to head_data[26]                and two hold buffers on the
+                                load select; new synthesis of
+                                the 1.2 RTL and placement
+West input, req_data  -27.0 ps  a port buffer and four hold       +10.2 ps
+to request_q                    buffers; placement with repair
+                                at the grade's period
+Tracker state to      -39.3 ps  the bounded-wait patch's cone     +28.3 ps
+u_arbiter.e1_request            around the frozen placement;
+                                new synthesis and placement
+Fill tag word         -14.0 ps  same cone, write_pending fanout   +43.7 ps
+Register to macro     -4.9 ps   slot tracker to the macro         +39.4 ps
+                                address; placement
+====================  ========  ================================  ========
+
+Beyond the flow's own repair, which takes SLVT cells where a path needs them
+as at 1.125 GHz, no SLVT, skew or RTL change was needed. The levers that
+were kept in reserve are, for the west inputs, an earlier clock at the input
+port flip-flops within the port window, which trades setup for hold where
+hold buffers dominate the path, and for the E1 request register a later
+clock, which the tag compare classes (at least +74.7 ps in run r22) can
+give.
+
+
 SRAM model
 ==========
 
