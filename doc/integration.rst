@@ -129,6 +129,23 @@ flip-flops are clocked from clk and are on no scan chain, and they count in
 the block's cell, power and drop figures. A later metal-only fix uses them by
 routing to their pins in M2 to M7.
 
+1.2 GHz grade
+=============
+
+The 1.2 GHz grade (release 1.3) is the release 1.2 function at a clk period
+of 833.3 ps, for the faster bin of the SoC. It takes the place of the 1.2
+block at the SoC top: its outline, ports, pins, pin order and supply straps
+are those of release 1.2, and its ID register reads version 4 as in 1.2. Its
+cells and macros are placed anew, so its timing views (views/1.3/) differ
+from those of 1.2 and the top must be timed with them. The neighbors keep
+their delays in ps (578 ps west, 400 ps east, 356 ps north), so the top's
+port budgets are the same numbers against the shorter period. ring_clk stays
+at 200 MHz and scan shift at 100 MHz. ``make grade`` builds its database
+into build/grade_1200/pnr and ``make handoff-grade_1200`` its views into
+build/handoff/grade_1200. Each macro is taken at 3.2 mW for the grade's IR
+drop, 64 mW for the 20 macros. Its spare islands are listed in
+doc/spare_islands_1200.rst.
+
 Outline, pins and power
 =======================
 
