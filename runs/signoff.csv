@@ -14,6 +14,22 @@ s2tlb,setup_slack_ns,0.035224
 s2tlb,synth_cells,45395
 s2tlb,timed_endpoints,43730
 s2tlb,wire_length_um,560235
+s2tlb_1200,bench_hit_latency_max_cycles,5
+s2tlb_1200,bench_lookup_rate_pct,100
+s2tlb_1200,bench_tracker_wait_max_cycles,405
+s2tlb_1200,cell_area_um2,8739.51
+s2tlb_1200,core_area_um2,41435.7
+s2tlb_1200,die_area_um2,43319.7
+s2tlb_1200,excepted_endpoints,9090
+s2tlb_1200,exceptions,20
+s2tlb_1200,hold_slack_ns,0.009985
+s2tlb_1200,max_delays_ns,15.8333
+s2tlb_1200,period_ns,0.8333
+s2tlb_1200,power_mw,146.098
+s2tlb_1200,setup_slack_ns,0.010164
+s2tlb_1200,synth_cells,46088
+s2tlb_1200,timed_endpoints,44542
+s2tlb_1200,wire_length_um,580473
 s2tlb_bound_eco,bench_hit_latency_max_cycles,5
 s2tlb_bound_eco,bench_lookup_rate_pct,100
 s2tlb_bound_eco,bench_tracker_wait_max_cycles,438
