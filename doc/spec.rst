@@ -1163,24 +1163,24 @@ the port window of the mean arrival, at port registers, then sizing and
 buffering. The grade's first layout (run r22) met every class with the
 first lever, a new synthesis and placement at the grade's period.
 
-====================  ========  ================================  ========
-Class, worst path     1.2 at    Cause and lever                   Grade
-                      833.3 ps                                    (r22)
-====================  ========  ================================  ========
-West input, vrd_ready -42.2 ps  the written edit of finding E20   +21.0 ps
-to head_data[26]                and two hold buffers on the
-                                load select; new synthesis of
-                                the 1.2 RTL and placement
-West input, req_data  -27.0 ps  a port buffer and four hold       +10.2 ps
-to request_q                    buffers; placement with repair
-                                at the grade's period
-Tracker state to      -39.3 ps  the bounded-wait patch's cone     +28.3 ps
-u_arbiter.e1_request            around the frozen placement;
-                                new synthesis and placement
-Fill tag word         -14.0 ps  same cone, write_pending fanout   +43.7 ps
-Register to macro     -4.9 ps   slot tracker to the macro         +39.4 ps
-                                address; placement
-====================  ========  ================================  ========
+=======================  ========  ================================  ========
+Class, worst path        1.2 at    Cause and lever                   Grade
+                         833.3 ps                                    (r22)
+=======================  ========  ================================  ========
+West input, vrd_ready    -42.2 ps  the written edit of finding E20   +21.0 ps
+to head_data[26]                   and two hold buffers on the
+                                   load select; new synthesis of
+                                   the 1.2 RTL and placement
+West input, req_data     -27.0 ps  a port buffer and four hold       +10.2 ps
+to request_q                       buffers; placement with repair
+                                   at the grade's period
+Tracker state to         -39.3 ps  the bounded-wait patch's cone     +28.3 ps
+u_arbiter.e1_request               around the frozen placement;
+                                   new synthesis and placement
+Fill tag word            -14.0 ps  same cone, write_pending fanout   +43.7 ps
+Register to macro        -4.9 ps   slot tracker to the macro         +39.4 ps
+                                   address; placement
+=======================  ========  ================================  ========
 
 Beyond the flow's own repair, which takes SLVT cells where a path needs them
 as at 1.125 GHz, no SLVT, skew or RTL change was needed. The levers that
@@ -1402,7 +1402,7 @@ Misses while requests wait        take a free tracker       join the wait queue,
 Retry passes of waiting requests  every waiting request     one request an edge,
                                   while a tracker is free   from the queue, with a
                                                             reservation, in order
-req_ready while a reserved       high                      low
+req_ready while a reserved        high                      low
 retry pass waits for its slot
 Stray fill while the holder is    not reported              sets ERRLOG overflow
 full

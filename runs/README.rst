@@ -30,6 +30,9 @@ r17    9c7dfdb   1.2 sign-off     +18.4   0        +10.7    0         0    58,38
 r18    e6704a5   seed regression  n/a     n/a      n/a      n/a       n/a  n/a     n/a
 r19    735939e   1.2 release      +13.5   0        +10.7    0         0    58,342  8,919
 r20    a1baf2c   1.2 bench        +13.5   0        +10.7    0         0    58,342  8,919
+r21    645bd3e   grade map        -42.2   n/a      +10.7    n/a       n/a  58,342  n/a
+r22    dfdfd83   grade route      +10.2   0        +10.0    0         n/a  55,642  8,926
+r23    b1b74fc   grade sign-off   +10.2   0        +10.0    0         0    55,642  8,740
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -54,8 +57,13 @@ of the 1.2 RTL, and r19 the verdict head's fix with the 1.2 sign-off and
 release runs, the 1.2 timing model validation and the rebuild of the earlier
 databases. r20 closed the 1.2 bench (new cases for two surviving mutants and
 a directed case of finding E20), proved the 1.2 layout netlist equal to the
-1.2 RTL, and signed off the unchanged 1.2 layout again with the final bench.
+1.2 RTL, and signed off the unchanged 1.2 layout again with the final bench. r21 timed
+the 1.2 layout under the 1.2 GHz grade's constraints, r22 made the grade's
+first layouts, whose figures are sign-off's slack check, and r23 is the
+grade's sign-off with the rebuild of the earlier databases. The area of r22
+is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
-configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco and s2tlb_bound_eco). It is written by ``signoff run ...
+configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco, s2tlb_bound_eco and
+s2tlb_1200). It is written by ``signoff run ...
 --record`` and compared by the sign-off's record check on every later run.
