@@ -120,8 +120,9 @@ flow reads a settings file of its grade, the floorplan can copy pins, and the
 stage of the four earlier databases ran again. A clean clone of commit
 3b4f617 built them with ``make THREADS=8 finish eco fill-eco bound-eco`` in
 10 min 25 s, and the working build did so again at commit f139c5a, after the
-pin copy and the scan pin change, in 8 min 18 s. All 18 files of the tables
-of runs r16 and r19 came out with their recorded sha256 both times. The
+pin copy and the scan pin change, in 8 min 18 s, from a frozen synthesis that
+had run with 4 threads. All 18 files of the tables of runs r16 and r19 came
+out with their recorded sha256 both times. The
 grade's database files are given in the following table.
 
 =========  =========================================  ================================================================
