@@ -338,7 +338,7 @@ grade-clock-report: $(GRADE_FINAL_DEF) $(PNR_RAM_FF) clock-report-cases
 .PHONY: grade-signoff grade-own-checks grade-early
 
 # The [frozen] start is the 1.2 DEF, which the grade's stages do not read.
-grade-signoff: grade grade-views $(BOUND_FINAL_DEF)
+grade-signoff: grade grade-views $(BOUND_FINAL_DEF) $(GRADE_DESIGN)
 	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(GRADE_SIGNOFF) || status=$$?; \
 	$(MAKE) THREADS=$(THREADS) grade-own-checks || status=1; \
 	exit $$status
