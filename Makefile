@@ -308,6 +308,52 @@ views-update: eco-views
 	mkdir -p views
 	cp $(ECO_SMALL_VIEWS) views/
 
+# ------------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ------------------------------------------------------------------------------
+MUTANT_DIR     := $(BUILD)/mutant_proof
+SURVIVOR_109   := tests/cases/survivor_109
+SURVIVOR_FILES := $(SURVIVOR_109).patch $(SURVIVOR_109).sby $(SURVIVOR_109).sv
+
+.PHONY: survivor-109-proof survivor-109-proof-cases
+
+# $(call survivor_run,NAME,PATCH_FILTER,TASK) copies the 1.2 RTL into
+# $(MUTANT_DIR)/NAME, applies the survivor's patch through PATCH_FILTER and
+# runs TASK of the proof there. The status of the run is left in NAME/status.
+define survivor_run
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)
+	cp -r $(BOUND_SRC)/rtl $(MUTANT_DIR)/$(1)/
+	$(2) < $(SURVIVOR_109).patch | patch -s -p1 -d $(MUTANT_DIR)/$(1) --no-backup-if-mismatch
+	cp $(SURVIVOR_109).sby $(SURVIVOR_109).sv $(MUTANT_DIR)/$(1)/
+	status=0; (cd $(MUTANT_DIR)/$(1) && sby -f survivor_109.sby $(3) > $(3).log 2>&1) || status=$$?; \
+	    echo $$status > $(MUTANT_DIR)/$(1)/status
+	grep -E 'failed assertion|DONE' $(MUTANT_DIR)/$(1)/$(3).log | tail -3
+endef
+
+# The mutant holds the wait state term of a slot's release at 1. The proof
+# shows by induction that every slot's release equals the 1.2 term in every
+# state reached after a reset, so the mutant and the 1.2 RTL move alike.
+survivor-109-proof: $(MUTANT_DIR)/survivor_109/passed survivor-109-proof-cases
+
+$(MUTANT_DIR)/survivor_109/passed: $(BOUND_DESIGN) $(SURVIVOR_FILES)
+	$(call survivor_run,survivor_109,cat,prove)
+	test "$$(cat $(MUTANT_DIR)/survivor_109/status)" -eq 0
+	grep -q 'DONE (PASS, rc=0)' $(MUTANT_DIR)/survivor_109/prove.log
+	touch $@
+
+# The same term held at 0 leaves a released slot unreserved, so the release
+# term must fail within the 12 cycles of the bounded run. A miss joins the
+# queue and is released in about 7.
+survivor-109-proof-cases: $(BOUND_DESIGN) $(SURVIVOR_FILES)
+	$(call survivor_run,survivor_109_stuck_at_0,sed "s/^+\(.*\)1'b1 &&/+\11'b0 \&\&/",bmc)
+	grep -q "1'b0 && queue_released" $(MUTANT_DIR)/survivor_109_stuck_at_0/rtl/s2tlb_front.v
+	test "$$(cat $(MUTANT_DIR)/survivor_109_stuck_at_0/status)" -eq 2
+	grep -q 'failed assertion .*g_release\[[0-9]*\]\.release_term' $(MUTANT_DIR)/survivor_109_stuck_at_0/bmc.log
+	@echo "survivor-109-proof-cases: the term held at 0 fails the release term as expected"
+
+CLEAN_DIRS += $(MUTANT_DIR)
+
 ci:
 	bash .ci/run
 
