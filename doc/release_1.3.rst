@@ -137,4 +137,3 @@ The items below are open, and each is listed in the README with its run.
   inv_valid (19.7 ps at SS setup) and at ring inputs (up to 18.4 ps at SS
   hold), on the model's stricter side, and the resets must be timed flat
   (run r23).
-- One mutant of the 1.2 RTL survives the bench, as in release 1.2 (run r20).
