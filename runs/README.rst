@@ -33,6 +33,7 @@ r20    a1baf2c   1.2 bench        +13.5   0        +10.7    0         0    58,34
 r21    645bd3e   grade map        -42.2   n/a      +10.7    n/a       n/a  58,342  n/a
 r22    dfdfd83   grade route      +10.2   0        +10.0    0         n/a  55,642  8,926
 r23    b1b74fc   grade sign-off   +10.2   0        +10.0    0         0    55,642  8,740
+r24    3b637cb   proof and CI     n/a     n/a      n/a      n/a       n/a  n/a     n/a
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -60,7 +61,8 @@ a directed case of finding E20), proved the 1.2 layout netlist equal to the
 1.2 RTL, and signed off the unchanged 1.2 layout again with the final bench. r21 timed
 the 1.2 layout under the 1.2 GHz grade's constraints, r22 made the grade's
 first layouts, whose figures are sign-off's slack check, and r23 is the
-grade's sign-off with the rebuild of the earlier databases. The area of r22
+grade's sign-off, its release run and the rebuild of the earlier databases.
+r24 proved survivor 109 equivalent and timed CI with the grade's stages. The area of r22
 is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each

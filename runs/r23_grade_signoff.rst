@@ -135,8 +135,26 @@ grade      build/grade_1200/pnr/final.v               a1ea2b1f7213dca48bb94ca0d0
 grade      build/grade_1200/synth/s2tlb.v             c8b50f8de37733c943f532d853c1c9fc35edf54ff11ae18a9a2e7155d595ae81
 =========  =========================================  ================================================================
 
+Release run
+===========
+
+The release run (``make THREADS=12 grade-signoff SIGNOFF_FLAGS=--release``)
+ran in a clean clone of commit d619826 beside the locked limits, after
+``make THREADS=8 bound-eco grade grade-views`` had built the databases there
+from committed files in 11 min 20 s. It ended SIGNOFF FAIL in 28 min with 27
+checks passed, the record check among them (18 of 18 figures within their
+bounds of runs/signoff.csv), and failed only on the listed ecc watchdog:
+bench, gate-level simulation, coverage and mutants, which a release run
+counts as failed although they are listed. A first attempt at commit b1c274c
+stopped at once, because the grade's design file was made only by the
+grade's bench target; grade-signoff now makes it (commit d619826).
+
+The five files of the grade's table above came out in the clone with the
+same sha256, and ``make THREADS=8 finish eco fill-eco`` then rebuilt the
+remaining files of the earlier databases there, so all 18 files of the
+tables of runs r16 and r19 carry their recorded sha256 at commit d619826.
+
 Not done
 ========
 
 - The grade is not signed off, for the locked bench's ecc watchdog above.
-- No release run of the grade was made from a clean clone in this run.
