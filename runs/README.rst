@@ -34,6 +34,7 @@ r21    645bd3e   grade map        -42.2   n/a      +10.7    n/a       n/a  58,34
 r22    dfdfd83   grade route      +10.2   0        +10.0    0         n/a  55,642  8,926
 r23    b1b74fc   grade sign-off   +10.2   0        +10.0    0         0    55,642  8,740
 r24    3b637cb   proof and CI     n/a     n/a      n/a      n/a       n/a  n/a     n/a
+r25    d5847d8   CI and release   +10.2   0        +10.0    0         0    55,642  8,740
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -62,7 +63,8 @@ a directed case of finding E20), proved the 1.2 layout netlist equal to the
 the 1.2 layout under the 1.2 GHz grade's constraints, r22 made the grade's
 first layouts, whose figures are sign-off's slack check, and r23 is the
 grade's sign-off, its release run and the rebuild of the earlier databases.
-r24 proved survivor 109 equivalent and timed CI with the grade's stages. The area of r22
+r24 proved survivor 109 equivalent and timed CI with the grade's stages. r25
+shortened CI and repeated the grade's release run at the final flow. The area of r22
 is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
