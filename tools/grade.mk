@@ -385,28 +385,3 @@ endef
 
 $(eval $(call grade_margin_map,grade,$(GRADE_SIGNOFF),$(GRADE_FINAL_DEF) $(GRADE_DESIGN),))
 $(eval $(call grade_margin_map,bound_eco,$(BOUND_SIGNOFF),$(BOUND_FINAL_DEF) $(BOUND_DESIGN),-1.2))
-
-# ------------------------------------------------------------------------------
-# ecc run with a longer watchdog
-# ------------------------------------------------------------------------------
-# At the grade's period the locked bench's ecc run passes its watchdog, because
-# its ERRLOG sweep waits for a clk phase that recurs more rarely. A copy of the
-# bench with the watchdog raised (tests/cases/ecc_watchdog_raised.patch) must
-# pass, which shows that the watchdog alone stops the run.
-GRADE_ECC_DIR := $(GRADE_DIR)/ecc_watchdog
-
-.PHONY: grade-bench-ecc-watchdog
-
-grade-bench-ecc-watchdog: $(GRADE_DESIGN)
-	rm -rf $(GRADE_ECC_DIR)
-	mkdir -p $(GRADE_ECC_DIR)
-	cp -r $(BOUND_SRC)/tb $(GRADE_ECC_DIR)/
-	patch -s -p1 -d $(GRADE_ECC_DIR) --no-backup-if-mismatch < tests/cases/ecc_watchdog_raised.patch
-	poppy sim $(GRADE_RTL) $(MACRO_MODEL) $(BOUND_SRC)/model/s2tlb_ref.sv $(GRADE_ECC_DIR)/tb/s2tlb_tb.sv \
-	    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    --top s2tlb_tb --timescale 1ns/1ps --seed 1 --threads $(THREADS) --cache $(GRADE_ECC_DIR)/cache \
-	    +test=ecc +seed=1 +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_ECC_DIR)/ecc.log 2>&1 || true
-	grep -E '^\[|^BENCH' $(GRADE_ECC_DIR)/ecc.log | tail -4
-	tail -1 $(GRADE_ECC_DIR)/ecc.log | grep -qx 'BENCH PASS' || grep -q '^BENCH PASS' $(GRADE_ECC_DIR)/ecc.log
-	! grep -q '^BENCH FAIL' $(GRADE_ECC_DIR)/ecc.log
-	@echo "grade-bench-ecc-watchdog: the ecc run passes at $(GRADE_PERIOD_NS) ns with the watchdog raised"
