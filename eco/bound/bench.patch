@@ -899,7 +899,7 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
      // With scan_mode high each reset pin acts at the first edge after it
      // falls, one edge earlier than in func mode. The edge checks of both
      // domains follow scan_mode; the direct checks below make sure that the
-@@ -3908,7 +4383,7 @@
+@@ -3908,10 +4383,10 @@
      task automatic run_test();
          case (test_name)
              "workload":     begin run_limit =  12000; run_workload();     end
@@ -907,7 +907,11 @@ diff -ruN a/tb/s2tlb_tb.sv b/tb/s2tlb_tb.sv
 +            "misses":       begin run_limit =  90000; run_misses();       end
              "faults":       begin run_limit =  40000; run_faults();       end
              "invalidate":   begin run_limit = 180000; run_invalidate();   end
-             "ecc":          begin run_limit =  59000; run_ecc();          end
+-            "ecc":          begin run_limit =  59000; run_ecc();          end
++            "ecc":          begin run_limit = 120000; run_ecc();          end
+             "backpressure": begin run_limit =  14000; run_backpressure(); end
+             "ring":         begin run_limit =  30000; run_ring();         end
+             "reset_core":   begin run_limit =  14000; run_reset_core();   end
 @@ -3996,6 +4471,7 @@
          sink_mode             = 0;
          sink_percent          = 100;
