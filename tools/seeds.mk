@@ -76,4 +76,12 @@ seeds-ci: bound-eco-sources
 	DESIGN_JSON=$(BOUND_DESIGN) $(SEEDS_TOOL) -m "$(SEEDS_CI_WAIT_MISSES)" \
 	    $(SEEDS_DIR)/ci_waits $(SEEDS_CI_WAITS) misses
 
+# The ecc run at the grade's period, where the locked bench's ERRLOG sweep
+# waits longest for its clk phase (about 60,800 cycles against 34,400 at
+# 0.8888 ns)
+.PHONY: seeds-ci-grade
+
+seeds-ci-grade: grade-sources
+	DESIGN_JSON=$(GRADE_DESIGN) $(SEEDS_TOOL) $(SEEDS_DIR)/ci_grade $(SEEDS_CI) ecc
+
 CLEAN_DIRS += $(SEEDS_DIR)
