@@ -354,6 +354,50 @@ survivor-109-proof-cases: $(BOUND_DESIGN) $(SURVIVOR_FILES)
 
 CLEAN_DIRS += $(MUTANT_DIR)
 
+# ------------------------------------------------------------------------------
+# Power, hold buffers and clock gates of a sign-off run
+# ------------------------------------------------------------------------------
+# power-breakdown-NAME reads the whole sign-off run of NAME in build/signoff
+# (make bound-eco-signoff or grade-signoff first) and the stage DEFs of its
+# database, times every hold buffer in both modes at SS and FF with the run's
+# own libraries, parasitics and constraints, and prints the breakdown tables.
+BREAKDOWN_DIR := $(BUILD)/breakdown
+
+define power_breakdown
+.PHONY: power-breakdown-$(1)
+
+power-breakdown-$(1):
+	mkdir -p $(BREAKDOWN_DIR)/$(1)
+	for session in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$$$${session%:*}; corner=$$$${session#*:}; \
+	    RECOVERY_TIMING=build/signoff/$(1) RECOVERY_MODE=$$$$mode RECOVERY_CORNER=$$$$corner \
+	    RECOVERY_TABLE=$(BREAKDOWN_DIR)/$(1)/hold_$$$${mode}_$$$$corner.tsv \
+	    RECOVERY_CELLS=$(BREAKDOWN_DIR)/$(1)/cells_$$$${mode}_$$$$corner.tsv \
+	        openroad -no_splash -no_init -threads 2 -exit scripts/recovery_timing.tcl \
+	        > $(BREAKDOWN_DIR)/$(1)/timing_$$$${mode}_$$$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$$$(jobs -p); do wait $$$$job || status=1; done; \
+	if [ $$$$status -ne 0 ]; then tail -3 $(BREAKDOWN_DIR)/$(1)/timing_*.log; exit 1; fi
+	python3 scripts/power_breakdown.py --run build/signoff/$(1) --lef-dir $(PLATFORM_DIR)/lef \
+	    $$(foreach session,func_SS func_FF shift_SS shift_FF,--timing $$(session)=$(BREAKDOWN_DIR)/$(1)/hold_$$(session).tsv) \
+	    --cells $(BREAKDOWN_DIR)/$(1)/cells_func_SS.tsv \
+	    $$(foreach stage,$(2),--stage $$(stage)) \
+	    | tee $(BREAKDOWN_DIR)/$(1)/breakdown.txt
+endef
+
+BOUND_REPAIR_STAGES := clock=$(PNR_DIR)/clock/s2tlb.def groute=$(PNR_DIR)/groute/s2tlb.def \
+                       route=$(PNR_DIR)/route/s2tlb.def eco_place=$(ECO_DIR)/pnr/eco_place/s2tlb.def \
+                       eco_route=$(ECO_DIR)/pnr/eco_route/s2tlb.def fill_place=$(FILL_DIR)/pnr/fill_place/s2tlb.def \
+                       fill_route=$(FILL_DIR)/pnr/fill_route/s2tlb.def bound_place=$(BOUND_DIR)/pnr/bound_place/s2tlb.def \
+                       bound_route=$(BOUND_DIR)/pnr/bound_route/s2tlb.def
+GRADE_REPAIR_STAGES := clock=$(GRADE_PNR_DIR)/clock/s2tlb.def groute=$(GRADE_PNR_DIR)/groute/s2tlb.def \
+                       route=$(GRADE_PNR_DIR)/route/s2tlb.def
+
+$(eval $(call power_breakdown,s2tlb_bound_eco,$(BOUND_REPAIR_STAGES)))
+$(eval $(call power_breakdown,s2tlb_1200,$(GRADE_REPAIR_STAGES)))
+
+CLEAN_DIRS += $(BREAKDOWN_DIR)
+
 ci:
 	bash .ci/run
 
