@@ -415,7 +415,8 @@ def main():
         + (["Could go", "Area", "Power"] if timing else [])
     print(table(rows, header))
     for kind, entry in sorted(classes.items()):
-        print(f"worst buffer of {kind}: " + ", ".join(f"{key} {entry['worst'][key]}" for key in keys))
+        if keys:
+            print(f"worst buffer of {kind}: " + ", ".join(f"{key} {entry['worst'][key]}" for key in keys))
     everything = sum(entry["buffers"] for entry in classes.values())
     print(f"{everything} hold buffers, {sum(entry['area'] for entry in classes.values()):.1f} um2, "
           f"{sum(entry['power'] for entry in classes.values()) * 1e3:.3f} mW; removal keeps {args.margin:.0f} ps "
