@@ -652,3 +652,76 @@ of a design change followed. The findings are listed in the following table.
      - low
      - The plan gives 64 mW for the 20 macros at 3.2 mW each.
      - the grade's IR drop in sign-off and the release note (run r23)
+
+Power and area plan review
+==========================
+
+A first plan for a low-power layout of the 1.2 function at 1.125 GHz, with a
+locked goal of 124.3 mW for the workload (10% below release 1.2), was read
+once more in the same way, against the requirements, the plan, the 1.2 and
+grade records and the sign-off manual, together with the change of the ecc
+run's watchdog in the locked 1.2 bench. The goal was withdrawn before it was
+locked, and the next release sets its goal from the measured breakdown. The
+watchdog change was found sound: 120,000 cycles is 3.4 times the run's length
+at 0.8888 ns, and a hang still fails within the mutant check's time limit.
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Sign-off adds the limits' 3 mW to each macro's own power, and the
+       macro's view charges 1.345 pJ on every clock edge whether or not it
+       is enabled, plus 128.9 uW of leakage. The standard cells take about
+       15 mW of the 138.1 mW, so a cut of 13.8 mW would need over 90% of all
+       cell power.
+     - high
+     - No power goal is locked before the breakdown. The next goal is set on
+       the part that the levers move.
+     - the breakdown of the 1.2 and grade workload power by group and kind,
+       with the macros' own and added shares (run r27)
+   * - P2
+     - The limits fixed only the macro power, so the workload run, its
+       window, the corner and the mode were the project's settings. Another
+       run, a shorter window or the SS corner lowers the figure without
+       changing the block, and the IR drop uses the same figure.
+     - high
+     - Any power goal is locked with its mode, corner, workload run and
+       window, and a least workload length near the 1.2 run's.
+     - open until a goal is locked; run r27 states the conditions of its
+       figures
+   * - P3
+     - The equivalence check keeps the macros as black boxes, so a macro
+       clock or enable stopped on idle cycles differs at those pins by
+       design, and a sequential proof through the macros' memory does not
+       end.
+     - high
+     - The proof covers everything but the named macro pins, and an
+       assertion in the SRAM wrapper states that every read captured at E2
+       had its clock and enable, over the locked bench and 200 seeds.
+     - open until such a change is made
+   * - P4
+     - Hold buffers removed by the flow's own timing with scan_en held at 1
+       leave gated registers unclocked there, so their scan links look
+       unconstrained and the removal fails sign-off's shift hold at FF.
+     - medium
+     - Each removal is decided on sign-off's own slack in both modes at SS
+       and FF, keeping hold above the uncertainty plus a stated margin.
+     - the hold-buffer estimate of run r27, made on sign-off's slack in
+       both modes; open for a removal
+   * - P5
+     - Clock gating left to synthesis would put gates outside the RTL patch,
+       the proof, the review and the seed regression, with their test pin
+       tied by the tool, and a group whose enable is low in shift would not
+       shift.
+     - medium
+     - Every new gate is an instance of the clock gate wrapper in the RTL
+       patch, with its test enable on scan_en.
+     - open until such a change is made; the scan flush and four-state
+       reset checks on the new netlist

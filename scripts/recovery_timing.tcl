@@ -120,6 +120,6 @@ if {[info exists ::env(RECOVERY_PATHS)]} {
     set report $::env(RECOVERY_PATH_REPORT)
     file delete $report
     foreach name $::env(RECOVERY_PATHS) {
-        report_checks -path_delay min -through [get_pins $name/Y] -format full_clock_expanded -digits 1 >> $report
+        report_checks -path_delay min -through [get_pins $name/Y] -format full_clock_expanded -digits 4 >> $report
     }
 }
