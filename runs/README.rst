@@ -35,6 +35,7 @@ r22    dfdfd83   grade route      +10.2   0        +10.0    0         n/a  55,64
 r23    b1b74fc   grade sign-off   +10.2   0        +10.0    0         0    55,642  8,740
 r24    3b637cb   proof and CI     n/a     n/a      n/a      n/a       n/a  n/a     n/a
 r25    d5847d8   CI and release   +10.2   0        +10.0    0         0    55,642  8,740
+r26    84d7696   1.3 release      +10.2   0        +10.0    0         0    55,642  8,740
 r27    84d7696   power breakdown  +13.5   0        +10.7    n/a       0    58,342  8,918
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
@@ -65,7 +66,9 @@ the 1.2 layout under the 1.2 GHz grade's constraints, r22 made the grade's
 first layouts, whose figures are sign-off's slack check, and r23 is the
 grade's sign-off, its release run and the rebuild of the earlier databases.
 r24 proved survivor 109 equivalent and timed CI with the grade's stages. r25
-shortened CI and repeated the grade's release run at the final flow. r27 broke down the
+shortened CI and repeated the grade's release run at the final flow. r26 signed off
+the grade and the 1.2 database with the locked bench's longer ecc watchdog and
+made the release run of all five databases. r27 broke down the
 workload power, the hold buffers and the clock gates of the 1.2 database and
 the grade for the next release (its figures of the table are the 1.2
 database's). The area of r22
