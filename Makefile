@@ -72,12 +72,13 @@ FORCE:
 # Tool rules
 # ------------------------------------------------------------------------------
 # The ECO rules build on the stage results of the others, so they come last,
-# and each ECO builds on the one before. The 1.2 GHz grade takes the 1.2 sources.
-include $(sort $(filter-out tools/eco.mk tools/fill_eco.mk tools/bound_eco.mk tools/grade.mk,$(wildcard tools/*.mk)))
-include tools/eco.mk
-include tools/fill_eco.mk
-include tools/bound_eco.mk
-include tools/grade.mk
+# and each ECO builds on the one before. The 1.2 GHz grade and the low-power
+# layout take the 1.2 sources, and the rules of the low-power layout's own
+# checks (lp_*.mk) follow its sources.
+LAYER_RULES := tools/eco.mk tools/fill_eco.mk tools/bound_eco.mk tools/grade.mk tools/lp.mk
+include $(sort $(filter-out $(LAYER_RULES) tools/lp_%.mk,$(wildcard tools/*.mk)))
+include $(LAYER_RULES)
+include $(sort $(wildcard tools/lp_*.mk))
 
 # ------------------------------------------------------------------------------
 # Targets
