@@ -82,9 +82,20 @@ proc ungated_port {net} {
 # The tree builder gives macros a tree of their own, clocked well apart from
 # the flops, which costs hold buffers on every macro input. Their clock pins
 # are taken off for the build and hung on the register tree after it.
+#
+# A macro with a clock gate of its own stays on its gate, whose clock pin is
+# then the leaf. The tree balances the time behind a gate into its branch, so
+# the gate's clock pin is reached earlier by the gate's delay and the macro
+# pin meets the register leaves.
 set ram_clocks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && $macro_clock_gates} {
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]] ||
+            [ungated_port [[$gate findITerm CLK] getNet]] eq ""} {
+            error "clock: [$inst getName] is not clocked through a gate of its own on the clock port"
+        }
+    } elseif {[[$inst getMaster] isBlock]} {
         set iterm [$inst findITerm clk]
         set port  [ungated_port [$iterm getNet]]
         if {$port eq ""} {

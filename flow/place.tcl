@@ -141,6 +141,14 @@ foreach {inst target} [lsort -stride 2 -index 1 -integer $west_flops] {
 puts "place: [dict size $west_flops] west port flops in columns at the west edge"
 
 # ------------------------------------------------------------------------------
+# SRAM clock gates
+# ------------------------------------------------------------------------------
+
+if {$macro_clock_gates} {
+    source $flow_dir/macro_gates.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Global placement and scan chains
 # ------------------------------------------------------------------------------
 

@@ -13,12 +13,22 @@ set_thread_count 8
 # ------------------------------------------------------------------------------
 
 # GRADE names the settings file of the speed grade, which the constraints read
-# too. The 1125 grade is the one of the signed-off and ECO databases.
+# too. The 1125 grade is the one of the signed-off and ECO databases. A layout
+# with settings of its own at a grade's constraints names its file in
+# LAYOUT_SETTINGS instead.
 set grade 1125
 if {[info exists ::env(GRADE)]} {
     set grade $::env(GRADE)
 }
-source $flow_dir/grade_$grade.tcl
+set settings_file $flow_dir/grade_$grade.tcl
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    set settings_file $flow_dir/$::env(LAYOUT_SETTINGS).tcl
+}
+
+# Settings that only some layouts change
+set macro_clock_gates 0
+
+source $settings_file
 
 # ------------------------------------------------------------------------------
 # Libraries
