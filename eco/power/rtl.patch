@@ -1,6 +1,6 @@
-diff -ruN a/rtl/s2tlb.v b/rtl/s2tlb.v
+diff -ruN a/rtl/s2tlb.v c/rtl/s2tlb.v
 --- a/rtl/s2tlb.v
-+++ b/rtl/s2tlb.v
++++ c/rtl/s2tlb.v
 @@ -104,6 +104,8 @@
  
      // macros
@@ -59,9 +59,9 @@ diff -ruN a/rtl/s2tlb.v b/rtl/s2tlb.v
                  .read_e2               (e2_read),
                  .sweep_e2              (e2_sweep),
                  .key_e2                (e2_key),
-diff -ruN a/rtl/s2tlb_clock_gate_strong.v b/rtl/s2tlb_clock_gate_strong.v
+diff -ruN a/rtl/s2tlb_clock_gate_strong.v c/rtl/s2tlb_clock_gate_strong.v
 --- a/rtl/s2tlb_clock_gate_strong.v
-+++ b/rtl/s2tlb_clock_gate_strong.v
++++ c/rtl/s2tlb_clock_gate_strong.v
 @@ -0,0 +1,18 @@
 +// -----------------------------------------------------------------------------
 +// s2tlb_clock_gate_strong.v  Clock gate wrapper with four-drive cell
@@ -81,9 +81,9 @@ diff -ruN a/rtl/s2tlb_clock_gate_strong.v b/rtl/s2tlb_clock_gate_strong.v
 +    );
 +
 +endmodule
-diff -ruN a/rtl/s2tlb_slot_arbiter.v b/rtl/s2tlb_slot_arbiter.v
+diff -ruN a/rtl/s2tlb_slot_arbiter.v c/rtl/s2tlb_slot_arbiter.v
 --- a/rtl/s2tlb_slot_arbiter.v
-+++ b/rtl/s2tlb_slot_arbiter.v
++++ c/rtl/s2tlb_slot_arbiter.v
 @@ -6,6 +6,7 @@
  ) (
      input  wire            clk,
@@ -150,7 +150,7 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v b/rtl/s2tlb_slot_arbiter.v
      assign e1_write     = (e1_kind == KIND_WRITE);
      assign e2_read      = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_SWEEP);
      assign e2_sweep     = (e2_kind == KIND_SWEEP);
-@@ -233,8 +258,18 @@
+@@ -233,8 +258,31 @@
      always @(posedge clk) begin
          e3_set     <= e2_set;
          e3_slot    <= e2_slot;
@@ -169,10 +169,23 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v b/rtl/s2tlb_slot_arbiter.v
 +        e3_request <= e2_request;
 +    end
 +
++    // -------------------------------------------------------------------------
++    // Checks
++    // -------------------------------------------------------------------------
++
++    // A pass that is not idle uses the request word loaded at its own edge.
++    // The gated clock is sampled just before the falling edge, while a passed
++    // pulse is still high.
++    assert property (@(negedge clk) ((e2_kind != KIND_IDLE) === 1'b1) |-> (e2_request_clk === 1'b1))
++        else $error("s2tlb_slot_arbiter: a pass at E2 uses a request word that was not loaded with it");
++
++    assert property (@(negedge clk) ((e3_kind != KIND_IDLE) === 1'b1) |-> (e3_request_clk === 1'b1))
++        else $error("s2tlb_slot_arbiter: a pass at E3 uses a request word that was not loaded with it");
++
  endmodule
-diff -ruN a/rtl/s2tlb_sram.v b/rtl/s2tlb_sram.v
+diff -ruN a/rtl/s2tlb_sram.v c/rtl/s2tlb_sram.v
 --- a/rtl/s2tlb_sram.v
-+++ b/rtl/s2tlb_sram.v
++++ c/rtl/s2tlb_sram.v
 @@ -1,8 +1,10 @@
  // -----------------------------------------------------------------------------
 -// s2tlb_sram.v  256x64 SRAM macro wrapper
@@ -222,9 +235,9 @@ diff -ruN a/rtl/s2tlb_sram.v b/rtl/s2tlb_sram.v
 +        else $error("s2tlb_sram: chip enable high at an edge that the clock gate held");
 +
  endmodule
-diff -ruN a/rtl/s2tlb_sweep.v b/rtl/s2tlb_sweep.v
+diff -ruN a/rtl/s2tlb_sweep.v c/rtl/s2tlb_sweep.v
 --- a/rtl/s2tlb_sweep.v
-+++ b/rtl/s2tlb_sweep.v
++++ c/rtl/s2tlb_sweep.v
 @@ -64,11 +64,13 @@
      reg  [80:0] command;
      wire        command_clk;
@@ -251,9 +264,21 @@ diff -ruN a/rtl/s2tlb_sweep.v b/rtl/s2tlb_sweep.v
      reg  [1:0] state;
  
      always @(posedge clk) begin
-diff -ruN a/rtl/s2tlb_way.v b/rtl/s2tlb_way.v
+@@ -91,6 +91,11 @@
+         end
+     end
+ 
++    // The ways load their copies of the command in the cycle after
++    // acceptance, from the word that the gate let in at acceptance.
++    assert property (@(negedge clk) (accept_q === 1'b1) |-> (command_clk === 1'b1))
++        else $error("s2tlb_sweep: an accepted command was not loaded");
++
+     assign inv_ready        = ready_q;
+     assign command_accepted = accept_q;
+     assign command_op       = command[1:0];
+diff -ruN a/rtl/s2tlb_way.v c/rtl/s2tlb_way.v
 --- a/rtl/s2tlb_way.v
-+++ b/rtl/s2tlb_way.v
++++ c/rtl/s2tlb_way.v
 @@ -5,6 +5,8 @@
      input  wire        clk,
  
@@ -362,7 +387,7 @@ diff -ruN a/rtl/s2tlb_way.v b/rtl/s2tlb_way.v
      end
  
      // The hit gates the word after the flops, so that the key compare stays
-@@ -245,4 +279,20 @@
+@@ -245,4 +279,24 @@
          clear_e3 <= read_e2 & valid_e2 & (uncorrectable | (sweep_e2 & command_match));
      end
  
@@ -370,16 +395,20 @@ diff -ruN a/rtl/s2tlb_way.v b/rtl/s2tlb_way.v
 +    // Checks
 +    // -------------------------------------------------------------------------
 +
-+    // A gated macro holds its last word where an ungated one would give an
-+    // unknown one. The word that a pass at E2 uses must come from a read of
-+    // both macros at the edge before: chip enables high before that edge,
-+    // and both gated clocks still high before the falling edge after it.
-+    assert property (@(negedge clk) (read_e1 === 1'b1) |->
-+                     $past(tag_enable === 1'b1) && $past(data_enable === 1'b1) &&
-+                     (u_tag.macro_clk === 1'b1) && (u_data.macro_clk === 1'b1))
-+        else $error("s2tlb_way: a pass reads a word that its macros did not read");
++    // A gated macro or register holds its last value where 1.2 loaded an
++    // unknown or unused one, so every use must follow its own loads. Gated
++    // clocks are sampled just before a falling edge, while a passed pulse is
++    // still high, and enables one falling edge before the rising edge.
 +
-+    assert property (@(posedge clk) (read_e2 === 1'b1) |-> $past(read_e1 === 1'b1))
-+        else $error("s2tlb_way: a pass at E2 uses a word that was not loaded at E1");
++    // word used at E2: macros read at E1, E2 registers loaded at E2
++    assert property (@(negedge clk) (read_e2 === 1'b1) |->
++                     (word_clk === 1'b1) &&
++                     $past((u_tag.macro_clk === 1'b1) && (u_data.macro_clk === 1'b1)) &&
++                     $past((tag_enable === 1'b1) && (data_enable === 1'b1), 2))
++        else $error("s2tlb_way: a pass at E2 uses a word that its macros and registers did not load");
++
++    // combined word loaded with its hit
++    assert property (@(negedge clk) (hit_e3 === 1'b1) |-> (combined_clk === 1'b1))
++        else $error("s2tlb_way: a hit drives a combined word that was not loaded with it");
 +
  endmodule
