@@ -725,3 +725,114 @@ The findings are listed in the following table.
        patch, with its test enable on scan_en.
      - open until such a change is made; the scan flush and four-state
        reset checks on the new netlist
+
+Low-power plan review
+=====================
+
+The plan of the low-power layout (doc/power_plan.rst), its limits and its
+work were read once more before the limits were locked, against the
+requirements, the r27 breakdown, the sign-off command's power documentation
+and the 1.2 RTL. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The first limits named the power corner "tt", while the kit's corners
+       are SS, TT and FF and the name must match, so the power and IR checks
+       could not run.
+     - high
+     - The limits name corner TT.
+     - sign-off's power and IR checks of s2tlb_lp
+   * - L2
+     - A macro clock gate whose enable copies the chip enable misses its
+       setup at 888.8 ps, because the gate's clock pin sees the clock
+       earlier than the macro by the gate's own delay and needs its own
+       setup. A gate for two macros exceeds the one-drive cell's load.
+     - high
+     - One four-drive gate for each macro, on an enable that leaves out the
+       slot grants, and every gate's enable timed at SS on a placement
+       before routing.
+     - ``make lp-gate-timing`` on the placement and the routed layout, and
+       sign-off's gating slack (run r28)
+   * - L3
+     - A configuration could give the macro another Liberty, one that charges
+       its clock energy only while enabled, and meet the goal with no gate.
+     - high
+     - The lock holds the macro's simulation model, and s2tlb_lp.toml gives
+       the kit's Liberty and LEF and adds no corner.
+     - sign-off's lock check, and s2tlb_lp.toml as committed
+   * - L4
+     - Register gating was counted at r27's bound of 3.0 mW, which counts
+       cycles that change no bit. As first worded, the E2 assertion fired on
+       the first idle cycle, since E2 loaded on every edge.
+     - medium
+     - Register gating is planned at 0.4 mW, the macro enables' share of
+       the idle edges is stated (99.6%), and the E2 assertion is written on
+       the use of the word.
+     - the plan, and the breakdown of the sign-off run
+   * - L5
+     - A surviving mutant on a power enable cannot get a better test in the
+       locked bench, and sign-off's one-minute proof was undecided on this
+       design before.
+     - medium
+     - A survivor is listed with the project's own proof or with the test it
+       needs as a case for the next lock. Enables stay local to their gates.
+     - both mutant draws of s2tlb_lp
+
+Power layer review
+==================
+
+The power layer (eco/power/rtl.patch) was read before the layout by a
+reviewer who had no part in it, against the requirements, the plan, the
+specification and the 1.2 RTL. The reviewer ran the power layer and the 1.2
+RTL side by side in the four-state simulator on the same inputs and compared
+every output, the valid bits, the error log, the counters and every macro's
+enables, address and write data: all 12 runs of the locked bench with seeds
+1 to 40, and 210 runs of 30,000 cycles of random traffic with both resets at
+random phases, error injection, stray fills and long verdict stalls. No
+difference was found. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - The assertions did not show that no held value is used. The E2 check
+       (read_e2 follows read_e1) held by construction, no check covered the
+       gated register groups, and the equivalence proof shares the macros'
+       read data between the two designs, so it cannot tell a held word
+       from a fresh one. A word gate enabled one edge late passed every
+       power assertion and failed the workload run only through other
+       checks.
+     - medium
+     - Each gated group is checked at its use: a word used at E2 was read by
+       both macros at E1 and loaded at E2, a hit's combined word was loaded
+       with it, a pass's request word at E2 and E3 was loaded at its edge,
+       and an accepted command was loaded. A lockstep simulation against
+       the 1.2 RTL is added as the evidence that no held value reaches an
+       output.
+     - ``make lp-assertion-cases`` (each check fails on a gate enabled one
+       edge off), ``make lp-lockstep`` with its failing case, and the
+       200-seed regression
+   * - Q2
+     - The sweep command register's gate is enabled by inv_valid and
+       inv_ready, so the north input pin reaches a gate enable.
+     - low
+     - No change. The command register is the north port register, and
+       inv_valid with inv_ready is the only signal that marks a command at
+       its edge. Loading on acceptance is what the release asks for, and the
+       path has over 200 ps of slack at SS.
+     - ``make lp-gate-timing`` (command gate +228 ps on the routed layout,
+       run r28) and sign-off's gating slack
