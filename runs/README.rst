@@ -37,6 +37,7 @@ r24    3b637cb   proof and CI     n/a     n/a      n/a      n/a       n/a  n/a  
 r25    d5847d8   CI and release   +10.2   0        +10.0    0         0    55,642  8,740
 r26    84d7696   1.3 release      +10.2   0        +10.0    0         0    55,642  8,740
 r27    84d7696   power breakdown  +13.5   0        +10.7    n/a       0    58,342  8,918
+r28    9001655   lp route         +19.7   0        +9.5     0         n/a  55,656  n/a
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -71,7 +72,9 @@ the grade and the 1.2 database with the locked bench's longer ecc watchdog and
 made the release run of all five databases. r27 broke down the
 workload power, the hold buffers and the clock gates of the 1.2 database and
 the grade for the next release (its figures of the table are the 1.2
-database's). The area of r22
+database's). r28 measured the power layer's macro edges, timed every new
+gate's enable, and made the low-power layout's first routed database, whose
+figures are sign-off's slack check and whose workload power is 119.0 mW. The area of r22
 is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
