@@ -1191,6 +1191,69 @@ clock, which the tag compare classes (at least +74.7 ps in run r22) can
 give.
 
 
+Low-power layout
+================
+
+Layout
+------
+
+The low-power layout (release 1.4) is the function of release 1.2 at
+1.125 GHz in the outline, ports, pins and pin order of the 1.2 database, so
+that it takes the same place at the SoC top. It is built from the 1.2 RTL with
+a power layer (eco/power/rtl.patch), synthesized and laid out anew by the flow
+of the other databases with the settings of flow/lp.tcl. Every port behaves
+cycle for cycle as in release 1.2, and the ID register keeps version 4.
+
+Power layer
+-----------
+
+Each SRAM macro has a clock gate of its own in its wrapper, a four-drive ICG
+whose test enable is scan_en. The gate is open on every edge at which the
+macro's chip enable is high. Its enable is a superset of the chip enable,
+taken ahead of the slot grants, and is high when one of the following holds:
+
+- a lookup is in the E1 slot,
+- the sweep asks for a slot,
+- a retry is at the head of the retry queue and no replay is at the head of
+  the replay queue,
+- a fill write asks for a slot and the way is its victim.
+
+A macro that gets no edge keeps its last read word at its outputs, where an
+ungated macro returns an unknown word. Four register groups are gated in the
+same way, each by a one-drive gate on its stage's own kind register. Each
+group and its enable are given in the following table.
+
+===================================  =========================================
+Group                                Loads on
+===================================  =========================================
+Way stored key, security and data    a lookup, retry or sweep pass at E1
+(E2)
+Way combined word (E3)               a lookup or retry pass at E2
+Request word at E2                   a pass at E1 that is not idle
+Request word at E3                   a pass at E2 that is not idle
+Sweep command register               acceptance of a command (inv_valid and
+                                     inv_ready)
+===================================  =========================================
+
+Every use of a gated value is qualified by the pass that loaded it, so no held
+word or held register value reaches a port. RTL assertions check each use: a
+macro edge with chip enable high passes its gate, a word used at E2 was read
+by both macros at E1 and loaded at E2, a hit's combined word was loaded with
+it, a pass's request word was loaded at its own edge, and an accepted command
+was loaded. In shift mode scan_en opens every gate, so every flip-flop and
+macro is clocked as in release 1.2.
+
+Power
+-----
+
+The macro view charges 2.69 pJ a clock cycle, so each cycle that a gate stops
+saves that energy, 3.03 mW for a macro stopped on every cycle at 1.125 GHz.
+In the all-hit window of the workload run every macro is enabled on every
+cycle and the gates save nothing. The saving lies in the reset, fill and
+drain phases, and it grows with the share of cycles without a lookup, sweep,
+retry or fill write.
+
+
 SRAM model
 ==========
 
