@@ -12,7 +12,8 @@ LP_NEW_FILES      := rtl/s2tlb_clock_gate_strong.v
 LP_DESIGN         := $(LP_DIR)/design.json
 LP_SIGNOFF        := signoff/s2tlb_lp.toml
 
-.PHONY: lp lp-sources lp-bench lp-synth lp-floorplan lp-place lp-cts lp-route lp-finish
+.PHONY: lp lp-sources lp-bench lp-synth lp-floorplan lp-place lp-cts lp-route lp-hold-recovery \
+        lp-size-recovery lp-finish
 
 lp: lp-finish
 
@@ -163,13 +164,117 @@ $(LP_PNR_DIR)/route/s2tlb.odb: $(STAMPS)/lp-route.hash $(PNR_RAM_FF)
 $(LP_ROUTED_DEF): $(LP_PNR_DIR)/route/s2tlb.odb
 	cp $(LP_PNR_DIR)/route/s2tlb.def $@
 
-# Fill and final views
-$(eval $(call content_stamp,lp-finish,$(LP_STAGE_FILES) flow/finish.tcl $(LP_PNR_DIR)/route/s2tlb.odb,$(LP_STAMP_TEXT)))
+# ------------------------------------------------------------------------------
+# Recovery on the routed design
+# ------------------------------------------------------------------------------
+# Each recovery stage is chosen on a sign-off slack run of the design before
+# it, whose sessions scripts/recovery_timing.tcl reads in both modes at SS and
+# FF. The run's verdict is not judged here, only its sessions, since the run
+# after the last stage judges the layout.
+LP_RECOVERY_DIR   := $(LP_DIR)/recovery
+LP_LATE_FILES     := $(subst tools/pnr_stage.tcl,tools/pnr_late_stage.tcl,$(LP_STAGE_FILES))
+LP_HOLD_DEF       := $(LP_PNR_DIR)/hold_recovered.def
+LP_SIZED_DEF      := $(LP_PNR_DIR)/sized.def
+SIGNOFF_THREADS   ?= $(THREADS)
+RECOVERY_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-$(STAMPS)/lp-finish.hash: | $(LP_PNR_DIR)/route/s2tlb.odb
+# $(call lp_late_stage,NAME,INPUT_DB,ENV) runs flow/NAME.tcl as lp_stage does,
+# through the entry of the stages that edit a routed design.
+define lp_late_stage
+	rm -rf $(LP_PNR_DIR)/$(1).new
+	mkdir -p $(LP_PNR_DIR)/$(1).new
+	$(PNR_ENV) $(LP_ENV) $(3) DESIGN_NETLIST=$(LP_SYNTH_NETLIST) PNR_STAGE=$(1) STAGE_IN=$(2) \
+	    STAGE_OUT=$(LP_PNR_DIR)/$(1).new \
+	    $(LAYPNR) $(PNR_FLAGS) -exit tools/pnr_late_stage.tcl > $(LP_PNR_DIR)/$(1).new/$(1).log 2>&1 \
+	    || { tail -30 $(LP_PNR_DIR)/$(1).new/$(1).log; exit 1; }
+	rm -rf $(LP_PNR_DIR)/$(1)
+	mv $(LP_PNR_DIR)/$(1).new $(LP_PNR_DIR)/$(1)
+endef
+
+# $(call lp_timing,NAME,LAYOUT) runs sign-off's slack check on
+# $(LP_PNR_DIR)/LAYOUT.def into $(LP_RECOVERY_DIR)/NAME/signoff and times every
+# hold buffer and cell in its four sessions.
+define lp_timing
+$(LP_RECOVERY_DIR)/$(1)/cells_func_SS.tsv: $(LP_PNR_DIR)/$(2).def $(LP_DESIGN) scripts/recovery_timing.tcl
+	rm -rf $(LP_RECOVERY_DIR)/$(1)
+	mkdir -p $(LP_RECOVERY_DIR)/$(1)
+	signoff run $(LP_SIGNOFF) -j $(SIGNOFF_THREADS) --only slack -D layout=$(2) \
+	    --out $(LP_RECOVERY_DIR)/$(1)/signoff > $(LP_RECOVERY_DIR)/$(1)/signoff.log 2>&1 || true
+	test -f $(LP_RECOVERY_DIR)/$(1)/signoff/parasitics/SS.spef || { tail -20 $(LP_RECOVERY_DIR)/$(1)/signoff.log; exit 1; }
+	for session in $(RECOVERY_SESSIONS); do \
+	    RECOVERY_TIMING=$(LP_RECOVERY_DIR)/$(1)/signoff RECOVERY_MODE=$$$${session%_*} \
+	    RECOVERY_CORNER=$$$${session#*_} RECOVERY_TABLE=$(LP_RECOVERY_DIR)/$(1)/hold_$$$$session.tsv \
+	    RECOVERY_CELLS=$(LP_RECOVERY_DIR)/$(1)/cells_$$$$session.new \
+	        openroad -no_splash -no_init -threads 2 -exit scripts/recovery_timing.tcl \
+	        > $(LP_RECOVERY_DIR)/$(1)/timing_$$$$session.log 2>&1 & \
+	done; \
+	status=0; for job in $$$$(jobs -p); do wait $$$$job || status=1; done; \
+	if [ $$$$status -ne 0 ]; then tail -3 $(LP_RECOVERY_DIR)/$(1)/timing_*.log; exit 1; fi
+	for session in $(RECOVERY_SESSIONS); do \
+	    mv $(LP_RECOVERY_DIR)/$(1)/cells_$$$$session.new $(LP_RECOVERY_DIR)/$(1)/cells_$$$$session.tsv; \
+	done
+	grep figures $(LP_RECOVERY_DIR)/$(1)/signoff.log
+endef
+
+$(eval $(call lp_timing,routed,routed))
+$(eval $(call lp_timing,hold_recovered,hold_recovered))
+$(eval $(call lp_timing,sized,sized))
+
+# Hold recovery
+# The hold buffers that sign-off's routed timing shows unneeded go, and their
+# nets are routed again.
+LP_ROUTED_TABLES := $(LP_RECOVERY_DIR)/routed
+
+$(eval $(call content_stamp,lp-hold-recovery,$(LP_LATE_FILES) flow/hold_recovery.tcl scripts/hold_removal.py scripts/power_breakdown.py scripts/layout_data.py $(LP_PNR_DIR)/route/s2tlb.odb $(foreach session,$(RECOVERY_SESSIONS),$(LP_ROUTED_TABLES)/hold_$(session).tsv),$(LP_STAMP_TEXT)))
+
+$(STAMPS)/lp-hold-recovery.hash: | $(LP_PNR_DIR)/route/s2tlb.odb $(LP_ROUTED_TABLES)/cells_func_SS.tsv
+
+$(LP_PNR_DIR)/hold_recovery/s2tlb.odb: $(STAMPS)/lp-hold-recovery.hash $(PNR_RAM_FF)
+	$(call lp_late_stage,hold_recovery,$(LP_PNR_DIR)/route/s2tlb.odb,RECOVERY_TABLES=$(LP_ROUTED_TABLES) RECOVERY_DEF=$(LP_ROUTED_TABLES)/signoff/layout/final.def)
+
+$(LP_HOLD_DEF): $(LP_PNR_DIR)/hold_recovery/s2tlb.odb
+	cp $(LP_PNR_DIR)/hold_recovery/s2tlb.def $@
+
+# Size recovery
+# Cells with slack in sign-off's timing after hold recovery take smaller sizes
+# and slower thresholds.
+LP_HOLD_TABLES := $(LP_RECOVERY_DIR)/hold_recovered
+
+$(eval $(call content_stamp,lp-size-recovery,$(LP_LATE_FILES) flow/size_recovery.tcl $(LP_PNR_DIR)/hold_recovery/s2tlb.odb $(LP_HOLD_TABLES)/cells_func_SS.tsv,$(LP_STAMP_TEXT)))
+
+$(STAMPS)/lp-size-recovery.hash: | $(LP_PNR_DIR)/hold_recovery/s2tlb.odb $(LP_HOLD_TABLES)/cells_func_SS.tsv
+
+$(LP_PNR_DIR)/size_recovery/s2tlb.odb: $(STAMPS)/lp-size-recovery.hash $(PNR_RAM_FF)
+	$(call lp_late_stage,size_recovery,$(LP_PNR_DIR)/hold_recovery/s2tlb.odb,RECOVERY_CELLS=$(LP_HOLD_TABLES)/cells_func_SS.tsv)
+
+$(LP_SIZED_DEF): $(LP_PNR_DIR)/size_recovery/s2tlb.odb
+	cp $(LP_PNR_DIR)/size_recovery/s2tlb.def $@
+
+lp-hold-recovery: $(LP_HOLD_DEF) lp-hold-removal-cases
+lp-size-recovery: $(LP_SIZED_DEF)
+
+# A table without one of the routed design's hold buffers must stop the choice
+# with exit code 2, since it was not timed on this layout.
+.PHONY: lp-hold-removal-cases
+
+lp-hold-removal-cases: $(LP_ROUTED_TABLES)/cells_func_SS.tsv
+	mkdir -p $(LP_RECOVERY_DIR)/cases
+	python3 tests/cases/hold_row_dropped.py $(LP_ROUTED_TABLES)/hold_func_FF.tsv $(LP_RECOVERY_DIR)/cases/hold_func_FF.tsv
+	status=0; python3 scripts/hold_removal.py --def $(LP_ROUTED_TABLES)/signoff/layout/final.def \
+	    --lef-dir $(PLATFORM_DIR)/lef \
+	    $(foreach session,func_SS shift_SS shift_FF,--timing $(session)=$(LP_ROUTED_TABLES)/hold_$(session).tsv) \
+	    --timing func_FF=$(LP_RECOVERY_DIR)/cases/hold_func_FF.tsv -o $(LP_RECOVERY_DIR)/cases/removal.tsv \
+	    > $(LP_RECOVERY_DIR)/cases/removal.out || status=$$?; test $$status -eq 2
+	grep -q '^ERROR table func_FF has [0-9]* buffers against [0-9]* in the DEF' $(LP_RECOVERY_DIR)/cases/removal.out
+	@echo "lp-hold-removal-cases: the table without one buffer stops the choice as expected"
+
+# Fill and final views
+$(eval $(call content_stamp,lp-finish,$(LP_STAGE_FILES) flow/finish.tcl $(LP_PNR_DIR)/size_recovery/s2tlb.odb,$(LP_STAMP_TEXT)))
+
+$(STAMPS)/lp-finish.hash: | $(LP_PNR_DIR)/size_recovery/s2tlb.odb
 
 $(LP_FINAL_ODB): $(STAMPS)/lp-finish.hash $(PNR_RAM_FF)
-	$(call lp_stage,finish,$(LP_PNR_DIR)/route/s2tlb.odb)
+	$(call lp_stage,finish,$(LP_PNR_DIR)/size_recovery/s2tlb.odb)
 
 $(LP_FINAL_DEF): $(LP_FINAL_ODB)
 	cp $(LP_PNR_DIR)/finish/s2tlb.def $@
@@ -266,3 +371,142 @@ lp-clock-report: $(LP_FINAL_DEF) $(PNR_RAM_FF) clock-report-cases
 # Constraints and taps on the placed design, in CI
 lp-early: $(LP_PLACED_DEF) $(LP_DESIGN)
 	signoff run $(LP_SIGNOFF) -j $(THREADS) --early $(LP_PLACED_DEF) --out $(BUILD)/signoff-ci-lp-early
+
+# ------------------------------------------------------------------------------
+# Figures of the recovery stages
+# ------------------------------------------------------------------------------
+# Cells, hold buffers, area and sign-off's slack in both modes at SS and FF,
+# before and after each recovery stage
+.PHONY: lp-recovery-figures
+
+LP_RECOVERY_STAGES := routed hold_recovered sized
+
+lp-recovery-figures: $(foreach stage,$(LP_RECOVERY_STAGES),$(LP_RECOVERY_DIR)/$(stage)/cells_func_SS.tsv)
+	for stage in $(LP_RECOVERY_STAGES); do \
+	    echo "== $$stage"; \
+	    echo "hold buffers $$(grep -cE '^\s*- hold[0-9]+ ' $(LP_PNR_DIR)/$$stage.def)"; \
+	    python3 scripts/slvt_share.py $(LP_PNR_DIR)/$$stage.def | grep '^PASS\|^FAIL'; \
+	    python3 scripts/utilization.py --lef-dir $(PLATFORM_DIR)/lef $(LP_PNR_DIR)/$$stage.def | grep FIGURE; \
+	    python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	        print(" ".join("%s %s %s %+.1f ps" % (kind, mode, corner, 1000 * f["%s_slack_%s_%s_ns" % (kind, mode, corner)]) \
+	            for kind in ("setup", "hold") for mode in ("func", "shift") for corner in ("SS", "FF")))' \
+	        $(LP_RECOVERY_DIR)/$$stage/signoff/report.json; \
+	done
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The rules of tools/handoff.mk for the database named lp, whose sessions read
+# the constraints at the 1.125 GHz grade. views/1.4/ holds its small views,
+# which sign-off of the low-power layout proves equal to the built ones.
+$(eval $(call handoff_views,lp,$(LP_FINAL_ODB),$(LP_FINAL_GDS),$(LP_FINAL_NETLIST),$(LP_FINAL_DEF)))
+
+LP_VIEW_DIR    := $(HANDOFF_DIR)/lp
+LP_PIN_ORDER   := $(LP_VIEW_DIR)/s2tlb_pin_order.rst
+LP_SMALL_VIEWS  = $(LP_VIEW_DIR)/s2tlb.lef $(wildcard $(LP_VIEW_DIR)/s2tlb_*.lib) \
+                  $(wildcard $(LP_VIEW_DIR)/s2tlb_*.sdc) $(LP_PIN_ORDER)
+
+$(LP_PIN_ORDER): $(LP_FINAL_DEF) scripts/pin_order.py scripts/layout_data.py
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py $(LP_FINAL_DEF) -o $@
+
+.PHONY: lp-views lp-views-update lp-validate lp-pin-order
+
+lp-views: handoff-lp $(LP_PIN_ORDER)
+
+lp-views-update: lp-views
+	mkdir -p views/1.4
+	cp $(LP_SMALL_VIEWS) views/1.4/
+
+# Each corner's model is written in a session of its own and timed against
+# the flat layout, as for the grade.
+lp-validate: handoff-validate-lp
+
+# The final pins and their order must equal those of the 1.2 database line for
+# line, since the layout takes its place at the SoC top.
+lp-pin-order: $(LP_PIN_ORDER)
+	diff views/1.2/s2tlb_pin_order.rst $(LP_PIN_ORDER)
+	@echo "lp-pin-order: the final pins, their order and the outline equal those of the 1.2 database"
+
+# ------------------------------------------------------------------------------
+# Spare island table
+# ------------------------------------------------------------------------------
+LP_SPARE_TABLE := $(LP_DIR)/spare_islands.rst
+
+.PHONY: lp-spares lp-spares-update
+
+$(LP_SPARE_TABLE): $(LP_PNR_DIR)/place/s2tlb.odb scripts/spare_table.py
+	python3 scripts/spare_table.py $(LP_PNR_DIR)/place/spare_islands.tsv --database "low-power layout's" \
+	    --target lp-spares -o $@
+
+lp-spares: $(LP_SPARE_TABLE)
+	cmp -s $(LP_SPARE_TABLE) doc/spare_islands_lp.rst || { \
+	    diff doc/spare_islands_lp.rst $(LP_SPARE_TABLE) | head -20; \
+	    echo "lp-spares: doc/spare_islands_lp.rst differs from the islands placed now; run make lp-spares-update"; \
+	    exit 1; }
+	@echo "lp-spares: doc/spare_islands_lp.rst lists the islands placed now"
+
+lp-spares-update: $(LP_SPARE_TABLE)
+	cp $(LP_SPARE_TABLE) doc/spare_islands_lp.rst
+
+# ------------------------------------------------------------------------------
+# Equivalence of the layout netlist with the low-power RTL
+# ------------------------------------------------------------------------------
+# The job of make equivalence, with the RTL of the power layer as reference
+# and the layout's own synthesis stages as hints.
+LP_CHECK_DIR := $(LP_DIR)/checks
+LP_EQ_DIR    := $(LP_CHECK_DIR)/eqcheck
+
+.PHONY: lp-equivalence
+
+$(LP_EQ_DIR)/passed: $(LP_FINAL_NETLIST) $(LP_SYNTH_NETLIST) $(LP_DESIGN) $(EQ_JOB) tools/drop_ports.py
+	rm -rf $(LP_EQ_DIR)
+	mkdir -p $(LP_EQ_DIR)/in/lib
+	for lib in $(EQ_LIBS); do \
+	    if [ -f $(EQ_KIT_LIB)/$$lib.gz ]; then zcat $(EQ_KIT_LIB)/$$lib.gz; else cat $(EQ_KIT_LIB)/$$lib; fi \
+	        > $(LP_EQ_DIR)/in/lib/$$lib; \
+	done
+	gatesyn ref --top s2tlb -G WAYS=$(WAYS) $(foreach lib,$(EQ_LIBS),--lib $(LP_EQ_DIR)/in/lib/$(lib)) \
+	    --remove-port scan_out --findings $(LP_EQ_DIR)/in/ref.findings -o $(LP_EQ_DIR)/in/ref.v \
+	    $(LP_RTL) > $(LP_EQ_DIR)/ref.log 2>&1 || { tail -20 $(LP_EQ_DIR)/ref.log; exit 1; }
+	python3 tools/drop_ports.py s2tlb scan_out $(LP_FINAL_NETLIST) $(LP_EQ_DIR)/in/net.v
+	cp -r $(LP_SYNTH_DIR)/stages $(LP_EQ_DIR)/in/stages
+	cp $(EQ_JOB) $(LP_EQ_DIR)/job.yaml
+	cd $$(realpath $(LP_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	grep 'Verdict:' $(LP_EQ_DIR)/run.log
+	touch $@
+
+lp-equivalence: $(LP_EQ_DIR)/passed
+
+# ------------------------------------------------------------------------------
+# Scan shift and reset simulation
+# ------------------------------------------------------------------------------
+.PHONY: lp-scan-shift lp-reset-sim
+
+lp-scan-shift: $(LP_FINAL_NETLIST) $(NETLIST_CELLS) scan-shift-cases
+	$(call scan_shift,$(LP_FINAL_NETLIST),$(LP_CHECK_DIR)/scan,$(LP_CHAINS))
+	$(call scan_passed,$(LP_CHECK_DIR)/scan)
+
+lp-reset-sim: $(LP_DESIGN) $(LP_FINAL_NETLIST) $(NETLIST_CELLS) reset-sim-cases
+	$(call reset_known,$(RTL_SIM),$(LP_RTL),$(LP_CHECK_DIR)/reset_rtl)
+	$(call reset_passed,$(LP_CHECK_DIR)/reset_rtl)
+	$(call reset_known,$(NETLIST_SIM),$(LP_FINAL_NETLIST),$(LP_CHECK_DIR)/reset_final)
+	$(call reset_passed,$(LP_CHECK_DIR)/reset_final)
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks
+# ------------------------------------------------------------------------------
+.PHONY: lp-signoff lp-own-checks
+
+# The [frozen] start is the 1.2 DEF, which the layout's stages do not read.
+lp-signoff: lp lp-views $(BOUND_FINAL_DEF) $(LP_DESIGN)
+	status=0; signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(LP_SIGNOFF) || status=$$?; \
+	$(MAKE) THREADS=$(THREADS) lp-own-checks || status=1; \
+	exit $$status
+
+lp-own-checks: lp lp-check-floorplan lp-scan-shift lp-reset-sim lp-clock-report lp-pin-order \
+               lp-equivalence lp-spares
+	python3 scripts/slvt_share.py --lef-dir $(PLATFORM_DIR)/lef $(LP_FINAL_DEF)
+	python3 scripts/utilization.py --lef-dir $(PLATFORM_DIR)/lef $(LP_FINAL_DEF)
+	python3 scripts/chain_lengths.py $(LP_CHAINS)
