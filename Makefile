@@ -394,8 +394,13 @@ BOUND_REPAIR_STAGES := clock=$(PNR_DIR)/clock/s2tlb.def groute=$(PNR_DIR)/groute
 GRADE_REPAIR_STAGES := clock=$(GRADE_PNR_DIR)/clock/s2tlb.def groute=$(GRADE_PNR_DIR)/groute/s2tlb.def \
                        route=$(GRADE_PNR_DIR)/route/s2tlb.def
 
+LP_REPAIR_STAGES    := clock=$(LP_PNR_DIR)/clock/s2tlb.def groute=$(LP_PNR_DIR)/groute/s2tlb.def \
+                       route=$(LP_PNR_DIR)/route/s2tlb.def hold_recovery=$(LP_PNR_DIR)/hold_recovery/s2tlb.def \
+                       size_recovery=$(LP_PNR_DIR)/size_recovery/s2tlb.def
+
 $(eval $(call power_breakdown,s2tlb_bound_eco,$(BOUND_REPAIR_STAGES)))
 $(eval $(call power_breakdown,s2tlb_1200,$(GRADE_REPAIR_STAGES)))
+$(eval $(call power_breakdown,s2tlb_lp,$(LP_REPAIR_STAGES)))
 
 CLEAN_DIRS += $(BREAKDOWN_DIR)
 

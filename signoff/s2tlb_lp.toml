@@ -7,14 +7,16 @@ include = "signoff/s2tlb_lp.limits.toml"
 name    = "s2tlb_lp"
 design  = "$build/lp/design.json"
 
-# A layout built in another folder is judged with -D build=FOLDER.
+# A layout built in another folder is judged with -D build=FOLDER, and the DEF
+# of an earlier stage of the layout with -D layout=NAME (routed, for one).
 [vars]
-build = "build"
+build  = "build"
+layout = "final"
 
 [files]
 synth = "$build/lp/synth/s2tlb.v"
-def   = "$build/lp/pnr/final.def"
-gds   = "$build/lp/pnr/final.gds"
+def   = "$build/lp/pnr/$layout.def"
+gds   = "$build/lp/pnr/$layout.gds"
 
 # ------------------------------------------------------------------------------
 # Place in the SoC
