@@ -457,27 +457,35 @@ lp-spares-update: $(LP_SPARE_TABLE)
 LP_CHECK_DIR := $(LP_DIR)/checks
 LP_EQ_DIR    := $(LP_CHECK_DIR)/eqcheck
 
-.PHONY: lp-equivalence
+.PHONY: lp-equivalence lp-equivalence-placed
 
-$(LP_EQ_DIR)/passed: $(LP_FINAL_NETLIST) $(LP_SYNTH_NETLIST) $(LP_DESIGN) $(EQ_JOB) tools/drop_ports.py
-	rm -rf $(LP_EQ_DIR)
-	mkdir -p $(LP_EQ_DIR)/in/lib
+# $(call lp_equivalence,NAME,NETLIST) proves NETLIST into $(LP_EQ_DIR)/NAME
+define lp_equivalence
+$(LP_EQ_DIR)/$(1)/passed: $(2) $(LP_SYNTH_NETLIST) $(LP_DESIGN) $(EQ_JOB) tools/drop_ports.py
+	rm -rf $(LP_EQ_DIR)/$(1)
+	mkdir -p $(LP_EQ_DIR)/$(1)/in/lib
 	for lib in $(EQ_LIBS); do \
-	    if [ -f $(EQ_KIT_LIB)/$$lib.gz ]; then zcat $(EQ_KIT_LIB)/$$lib.gz; else cat $(EQ_KIT_LIB)/$$lib; fi \
-	        > $(LP_EQ_DIR)/in/lib/$$lib; \
+	    if [ -f $(EQ_KIT_LIB)/$$$$lib.gz ]; then zcat $(EQ_KIT_LIB)/$$$$lib.gz; else cat $(EQ_KIT_LIB)/$$$$lib; fi \
+	        > $(LP_EQ_DIR)/$(1)/in/lib/$$$$lib; \
 	done
-	gatesyn ref --top s2tlb -G WAYS=$(WAYS) $(foreach lib,$(EQ_LIBS),--lib $(LP_EQ_DIR)/in/lib/$(lib)) \
-	    --remove-port scan_out --findings $(LP_EQ_DIR)/in/ref.findings -o $(LP_EQ_DIR)/in/ref.v \
-	    $(LP_RTL) > $(LP_EQ_DIR)/ref.log 2>&1 || { tail -20 $(LP_EQ_DIR)/ref.log; exit 1; }
-	python3 tools/drop_ports.py s2tlb scan_out $(LP_FINAL_NETLIST) $(LP_EQ_DIR)/in/net.v
-	cp -r $(LP_SYNTH_DIR)/stages $(LP_EQ_DIR)/in/stages
-	cp $(EQ_JOB) $(LP_EQ_DIR)/job.yaml
-	cd $$(realpath $(LP_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	gatesyn ref --top s2tlb -G WAYS=$(WAYS) $(foreach lib,$(EQ_LIBS),--lib $(LP_EQ_DIR)/$(1)/in/lib/$(lib)) \
+	    --remove-port scan_out --findings $(LP_EQ_DIR)/$(1)/in/ref.findings -o $(LP_EQ_DIR)/$(1)/in/ref.v \
+	    $$(LP_RTL) > $(LP_EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(LP_EQ_DIR)/$(1)/ref.log; exit 1; }
+	python3 tools/drop_ports.py s2tlb scan_out $(2) $(LP_EQ_DIR)/$(1)/in/net.v
+	cp -r $(LP_SYNTH_DIR)/stages $(LP_EQ_DIR)/$(1)/in/stages
+	cp $(EQ_JOB) $(LP_EQ_DIR)/$(1)/job.yaml
+	cd $$$$(realpath $(LP_EQ_DIR)/$(1)) && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { tail -20 run.log; exit 1; }
-	grep 'Verdict:' $(LP_EQ_DIR)/run.log
-	touch $@
+	grep 'Verdict:' $(LP_EQ_DIR)/$(1)/run.log
+	touch $$@
+endef
 
-lp-equivalence: $(LP_EQ_DIR)/passed
+$(eval $(call lp_equivalence,placed,$(LP_PLACED_NETLIST)))
+$(eval $(call lp_equivalence,final,$(LP_FINAL_NETLIST)))
+
+lp-equivalence-placed: $(LP_EQ_DIR)/placed/passed
+
+lp-equivalence: $(LP_EQ_DIR)/final/passed
 
 # ------------------------------------------------------------------------------
 # Scan shift and reset simulation
