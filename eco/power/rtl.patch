@@ -1,6 +1,6 @@
-diff -ruN a/rtl/s2tlb.v c/rtl/s2tlb.v
+diff -ruN a/rtl/s2tlb.v d/rtl/s2tlb.v
 --- a/rtl/s2tlb.v
-+++ c/rtl/s2tlb.v
++++ d/rtl/s2tlb.v
 @@ -104,6 +104,8 @@
  
      // macros
@@ -59,9 +59,9 @@ diff -ruN a/rtl/s2tlb.v c/rtl/s2tlb.v
                  .read_e2               (e2_read),
                  .sweep_e2              (e2_sweep),
                  .key_e2                (e2_key),
-diff -ruN a/rtl/s2tlb_clock_gate_strong.v c/rtl/s2tlb_clock_gate_strong.v
+diff -ruN a/rtl/s2tlb_clock_gate_strong.v d/rtl/s2tlb_clock_gate_strong.v
 --- a/rtl/s2tlb_clock_gate_strong.v
-+++ c/rtl/s2tlb_clock_gate_strong.v
++++ d/rtl/s2tlb_clock_gate_strong.v
 @@ -0,0 +1,18 @@
 +// -----------------------------------------------------------------------------
 +// s2tlb_clock_gate_strong.v  Clock gate wrapper with four-drive cell
@@ -81,9 +81,9 @@ diff -ruN a/rtl/s2tlb_clock_gate_strong.v c/rtl/s2tlb_clock_gate_strong.v
 +    );
 +
 +endmodule
-diff -ruN a/rtl/s2tlb_slot_arbiter.v c/rtl/s2tlb_slot_arbiter.v
+diff -ruN a/rtl/s2tlb_slot_arbiter.v d/rtl/s2tlb_slot_arbiter.v
 --- a/rtl/s2tlb_slot_arbiter.v
-+++ c/rtl/s2tlb_slot_arbiter.v
++++ d/rtl/s2tlb_slot_arbiter.v
 @@ -6,6 +6,7 @@
  ) (
      input  wire            clk,
@@ -183,9 +183,9 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v c/rtl/s2tlb_slot_arbiter.v
 +        else $error("s2tlb_slot_arbiter: a pass at E3 uses a request word that was not loaded with it");
 +
  endmodule
-diff -ruN a/rtl/s2tlb_sram.v c/rtl/s2tlb_sram.v
+diff -ruN a/rtl/s2tlb_sram.v d/rtl/s2tlb_sram.v
 --- a/rtl/s2tlb_sram.v
-+++ c/rtl/s2tlb_sram.v
++++ d/rtl/s2tlb_sram.v
 @@ -1,8 +1,10 @@
  // -----------------------------------------------------------------------------
 -// s2tlb_sram.v  256x64 SRAM macro wrapper
@@ -235,9 +235,9 @@ diff -ruN a/rtl/s2tlb_sram.v c/rtl/s2tlb_sram.v
 +        else $error("s2tlb_sram: chip enable high at an edge that the clock gate held");
 +
  endmodule
-diff -ruN a/rtl/s2tlb_sweep.v c/rtl/s2tlb_sweep.v
+diff -ruN a/rtl/s2tlb_sweep.v d/rtl/s2tlb_sweep.v
 --- a/rtl/s2tlb_sweep.v
-+++ c/rtl/s2tlb_sweep.v
++++ d/rtl/s2tlb_sweep.v
 @@ -64,11 +64,13 @@
      reg  [80:0] command;
      wire        command_clk;
@@ -276,9 +276,9 @@ diff -ruN a/rtl/s2tlb_sweep.v c/rtl/s2tlb_sweep.v
      assign inv_ready        = ready_q;
      assign command_accepted = accept_q;
      assign command_op       = command[1:0];
-diff -ruN a/rtl/s2tlb_way.v c/rtl/s2tlb_way.v
+diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
 --- a/rtl/s2tlb_way.v
-+++ c/rtl/s2tlb_way.v
++++ d/rtl/s2tlb_way.v
 @@ -5,6 +5,8 @@
      input  wire        clk,
  
@@ -387,7 +387,7 @@ diff -ruN a/rtl/s2tlb_way.v c/rtl/s2tlb_way.v
      end
  
      // The hit gates the word after the flops, so that the key compare stays
-@@ -245,4 +279,24 @@
+@@ -245,4 +279,26 @@
          clear_e3 <= read_e2 & valid_e2 & (uncorrectable | (sweep_e2 & command_match));
      end
  
@@ -398,12 +398,14 @@ diff -ruN a/rtl/s2tlb_way.v c/rtl/s2tlb_way.v
 +    // A gated macro or register holds its last value where 1.2 loaded an
 +    // unknown or unused one, so every use must follow its own loads. Gated
 +    // clocks are sampled just before a falling edge, while a passed pulse is
-+    // still high, and enables one falling edge before the rising edge.
++    // still high, and enables one falling edge before the rising edge. Each
++    // SRAM wrapper checks that its enabled edges reach the macro, because a
++    // gated clock named through the hierarchy is not sampled before the
++    // falling edge in every simulator.
 +
-+    // word used at E2: macros read at E1, E2 registers loaded at E2
++    // word used at E2: both macros enabled at E1, E2 registers loaded at E2
 +    assert property (@(negedge clk) (read_e2 === 1'b1) |->
 +                     (word_clk === 1'b1) &&
-+                     $past((u_tag.macro_clk === 1'b1) && (u_data.macro_clk === 1'b1)) &&
 +                     $past((tag_enable === 1'b1) && (data_enable === 1'b1), 2))
 +        else $error("s2tlb_way: a pass at E2 uses a word that its macros and registers did not load");
 +
