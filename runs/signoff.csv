@@ -79,3 +79,16 @@ s2tlb_fill_eco,setup_slack_ns,0.029895
 s2tlb_fill_eco,synth_cells,56857
 s2tlb_fill_eco,timed_endpoints,44034
 s2tlb_fill_eco,wire_length_um,612481
+s2tlb_lp,cell_area_um2,8638.23
+s2tlb_lp,core_area_um2,41435.7
+s2tlb_lp,die_area_um2,43319.7
+s2tlb_lp,excepted_endpoints,9090
+s2tlb_lp,exceptions,20
+s2tlb_lp,hold_slack_ns,0.00916
+s2tlb_lp,max_delays_ns,15.8888
+s2tlb_lp,period_ns,0.8888
+s2tlb_lp,power_mw,118.771
+s2tlb_lp,setup_slack_ns,0.021128
+s2tlb_lp,synth_cells,46246
+s2tlb_lp,timed_endpoints,44626
+s2tlb_lp,wire_length_um,566500
