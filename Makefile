@@ -404,6 +404,29 @@ $(eval $(call power_breakdown,s2tlb_lp,$(LP_REPAIR_STAGES)))
 
 CLEAN_DIRS += $(BREAKDOWN_DIR)
 
+# ------------------------------------------------------------------------------
+# Power of the all-hit window
+# ------------------------------------------------------------------------------
+# The power check of signoff/window/NAME_window.toml measures the workload
+# run over its all-hit window alone, on the 1.2 and the low-power databases.
+# The two runs have no goal, and the target fails when a run gives no power.
+WINDOW_DIR := $(BUILD)/window
+
+.PHONY: window-power
+
+window-power: $(BOUND_FINAL_DEF) $(LP_FINAL_DEF) $(BOUND_DESIGN) $(LP_DESIGN)
+	mkdir -p $(WINDOW_DIR)
+	for name in s2tlb_bound_eco s2tlb_lp; do \
+	    signoff run -j $(THREADS) signoff/window/$${name}_window.toml --only power \
+	        --out $(WINDOW_DIR)/$$name > $(WINDOW_DIR)/$$name.log 2>&1 || true; \
+	    python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	        print("%s window %.1f ns: %.2f mW, macros %.2f mW, %.1f nJ" % (sys.argv[2], f["workload_ns"], \
+	        f["power_mw"], f["macro_power_mw"], f["workload_energy_nj"]))' \
+	        $(WINDOW_DIR)/$$name/report.json $$name || { tail -5 $(WINDOW_DIR)/$$name.log; exit 1; }; \
+	done
+
+CLEAN_DIRS += $(WINDOW_DIR)
+
 ci:
 	bash .ci/run
 

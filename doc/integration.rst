@@ -146,6 +146,26 @@ build/handoff/grade_1200. Each macro is taken at 3.2 mW for the grade's IR
 drop, 64 mW for the 20 macros. Its spare islands are listed in
 doc/spare_islands_1200.rst.
 
+Low-power layout
+================
+
+The low-power layout (release 1.4) is the release 1.2 function at 1.125 GHz
+with a clock gate in front of every SRAM macro and gated pipeline registers.
+It takes the place of the 1.2 block at the SoC top: its outline, ports, pins,
+pin order, supply straps, clocks and port budgets are those of release 1.2,
+and its ID register reads version 4 as in 1.2. Its cells and macros are
+placed anew, so its timing views (views/1.4/) differ from those of 1.2 and
+the top must be timed with them. ``make lp`` builds its database into
+build/lp/pnr and ``make handoff-lp`` its views into build/handoff/lp. Its
+spare islands are listed in doc/spare_islands_lp.rst.
+
+The block's workload power is 118.8 mW against 138.1 mW for 1.2, in the
+1.2 bench's workload run at TT. The saving comes from cycles without a
+lookup, sweep, retry or fill write, on which the macros get no clock edge, so
+it depends on the SoC's traffic: in a stream of lookups on every cycle the
+macros draw as in 1.2. The release note gives the saving per idle macro
+cycle. In shift mode scan_en opens every gate, so test power is that of 1.2.
+
 Outline, pins and power
 =======================
 

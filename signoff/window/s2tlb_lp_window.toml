@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# s2tlb_lp_window.toml  Power of the all-hit window, low-power layout
+# ------------------------------------------------------------------------------
+# A measurement, not a sign-off: the workload run's power over its all-hit
+# window alone (2,200 cycles of 888 ps, from 673.4 to 2,627.0 ns), on the
+# low-power layout's final netlist, with the 1.125 GHz limits and no goal.
+# make window-power runs its power check beside the one of 1.2.
+include = "signoff/s2tlb.limits.toml"
+name    = "s2tlb_lp_window"
+design  = "$build/lp/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/lp/synth/s2tlb.v"
+def   = "$build/lp/pnr/final.def"
+gds   = "$build/lp/pnr/final.gds"
+
+[power]
+mode     = "func"
+corner   = "TT"
+workload = "test=workload"
+from_ns  = 673.4
+to_ns    = 2627.0
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/model/fakeram_256x64.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "layout swaps in the scan flops and stitches the chains, while the RTL ties scan_out low and leaves scan_in unread"
