@@ -79,6 +79,9 @@ s2tlb_fill_eco,setup_slack_ns,0.029895
 s2tlb_fill_eco,synth_cells,56857
 s2tlb_fill_eco,timed_endpoints,44034
 s2tlb_fill_eco,wire_length_um,612481
+s2tlb_lp,bench_hit_latency_max_cycles,5
+s2tlb_lp,bench_lookup_rate_pct,100
+s2tlb_lp,bench_tracker_wait_max_cycles,438
 s2tlb_lp,cell_area_um2,8638.23
 s2tlb_lp,core_area_um2,41435.7
 s2tlb_lp,die_area_um2,43319.7
