@@ -68,12 +68,14 @@ for item in ${seed_text//,/ }; do
     fi
 done
 
+# A run simulates two designs in four states, and under CI's load the longest
+# took 68 s of the bench's 40 s, so the hang limit is six times the bench's.
 bench=$(python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print(bench["top"])
-print(2 * bench.get("seconds", 60))
+print(6 * bench.get("seconds", 60))
 print(design["clocks"][0]["period_ns"])
 print(" ".join(p.split("=", 1)[1] for p in bench["plusargs"] if p.startswith("+test=")))
 ' "$design_json") || { echo "lp_lockstep: $design_json has no readable bench" >&2; exit 2; }
