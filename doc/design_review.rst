@@ -705,7 +705,11 @@ The findings are listed in the following table.
      - The proof covers everything but the named macro pins, and an
        assertion in the SRAM wrapper states that every read captured at E2
        had its clock and enable, over the locked bench and 200 seeds.
-     - open until such a change is made
+     - the proofs of the low-power layout's placed and final netlists
+       against its RTL, the lockstep run against the 1.2 RTL (``make
+       lp-lockstep``), the SRAM wrapper's check over the locked bench and
+       the 200-seed regression (run r29); the RTL-to-RTL proof ended
+       undecided and is listed as open
    * - P4
      - Hold buffers removed by the flow's own timing with scan_en held at 1
        leave gated registers unclocked there, so their scan links look
@@ -713,8 +717,9 @@ The findings are listed in the following table.
      - medium
      - Each removal is decided on sign-off's own slack in both modes at SS
        and FF, keeping hold above the uncertainty plus a stated margin.
-     - the hold-buffer estimate of run r27, made on sign-off's slack in
-       both modes; open for a removal
+     - the hold recovery stage of the low-power layout, chosen on sign-off's
+       slack in both modes at SS and FF with 8 ps kept, and the sign-off of
+       the recovered layout (run r29)
    * - P5
      - Clock gating left to synthesis would put gates outside the RTL patch,
        the proof, the review and the seed regression, with their test pin
@@ -723,8 +728,8 @@ The findings are listed in the following table.
      - medium
      - Every new gate is an instance of the clock gate wrapper in the RTL
        patch, with its test enable on scan_en.
-     - open until such a change is made; the scan flush and four-state
-       reset checks on the new netlist
+     - the scan flush through every chain and the four-state reset check on
+       the low-power layout's final netlist (run r29)
 
 Low-power plan review
 =====================
