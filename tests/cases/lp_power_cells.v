@@ -1,0 +1,31 @@
+// -----------------------------------------------------------------------------
+// lp_power_cells.v  Pin lists of the kit cells for the open proof
+// -----------------------------------------------------------------------------
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+endmodule
+
+(* blackbox *)
+module ICGx4_ASAP7_75t_R (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x64 (
+    output [63:0] rd_out,
+    input  [7:0]  addr_in,
+    input         we_in,
+    input  [63:0] wd_in,
+    input         clk,
+    input         ce_in
+);
+endmodule
