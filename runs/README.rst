@@ -38,6 +38,7 @@ r25    d5847d8   CI and release   +10.2   0        +10.0    0         0    55,64
 r26    84d7696   1.3 release      +10.2   0        +10.0    0         0    55,642  8,740
 r27    84d7696   power breakdown  +13.5   0        +10.7    n/a       0    58,342  8,918
 r28    9001655   lp route         +19.7   0        +9.5     0         n/a  55,656  n/a
+r29    06a7341   1.4 release      +21.1   0        +9.2     0         0    54,350  8,638
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -74,10 +75,14 @@ workload power, the hold buffers and the clock gates of the 1.2 database and
 the grade for the next release (its figures of the table are the 1.2
 database's). r28 measured the power layer's macro edges, timed every new
 gate's enable, and made the low-power layout's first routed database, whose
-figures are sign-off's slack check and whose workload power is 119.0 mW. The area of r22
+figures are sign-off's slack check and whose workload power is 119.0 mW.
+r29 added hold and size recovery, signed the low-power layout off with its
+release run from a clean checkout, rebuilt the five earlier databases to
+their recorded bytes, and broke the power down against 1.2, the all-hit
+window included. The area of r22
 is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
-configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco, s2tlb_bound_eco and
-s2tlb_1200). It is written by ``signoff run ...
+configuration (s2tlb, s2tlb_eco, s2tlb_fill_eco, s2tlb_bound_eco,
+s2tlb_1200 and s2tlb_lp). It is written by ``signoff run ...
 --record`` and compared by the sign-off's record check on every later run.

@@ -1,6 +1,6 @@
-=================================================================
+===================================================================
 Run r28: power layer, gate enable timing and first low-power layout
-=================================================================
+===================================================================
 
 The low-power layout needs 13.8 mW less than release 1.2 in the workload run
 (at most 124.3 mW against 138.07 mW). Run r27 put 63.4 mW in the macros' own
@@ -67,25 +67,25 @@ none, and detailed routing ended with no violation. The clock arrivals in ps
 (``make lp-clock-report``, extracted, no derates) are given in the following
 table.
 
-======  ======  ===========  ==================  =============
-Corner  Clock   Group        Mean (min to max)   Skew
-======  ======  ===========  ==================  =============
-SS      clk     registers    271.2 (259.9-278.9)  19.0
-SS      clk     macros       268.4 (262.5-278.9)  16.4
-FF      clk     registers    155.4 (146.1-161.6)  15.4
-FF      clk     macros       154.8 (149.1-163.8)  14.7
-======  ======  ===========  ==================  =============
+======  ======  ===========  ====================  =============
+Corner  Clock   Group        Mean (min to max)     Skew
+======  ======  ===========  ====================  =============
+SS      clk     registers    271.2 (259.9-278.9)   19.0
+SS      clk     macros       268.4 (262.5-278.9)   16.4
+FF      clk     registers    155.4 (146.1-161.6)   15.4
+FF      clk     macros       154.8 (149.1-163.8)   14.7
+======  ======  ===========  ====================  =============
 
 Sign-off's slack, electrical and clocks checks passed on this layout
 (``signoff run signoff/s2tlb_lp.toml --only slack,electrical,clocks``). The
 worst slacks are given in the following table.
 
-=====  ========  ========  ========  ========
-Mode   Setup SS  Setup FF  Hold SS   Hold FF
-=====  ========  ========  ========  ========
-func   +19.7 ps  +145.8 ps +30.2 ps  +9.5 ps
-shift  +3.209 ns +3.335 ns +30.2 ps  +9.5 ps
-=====  ========  ========  ========  ========
+=====  =========  =========  ========  ========
+Mode   Setup SS   Setup FF   Hold SS   Hold FF
+=====  =========  =========  ========  ========
+func   +19.7 ps   +145.8 ps  +30.2 ps  +9.5 ps
+shift  +3.209 ns  +3.335 ns  +30.2 ps  +9.5 ps
+=====  =========  =========  ========  ========
 
 The worst setup path is vrd_ready into u_queue.write_select[11], and the worst
 hold path ring_in_data[33] into u_ring_node.command_data[17]. Port skew on clk
@@ -100,16 +100,16 @@ Sign-off's power and IR checks ran on this layout at commit 9001655
 5.3 mW under the goal of 124.3 mW. The parts are given in the following table,
 in mW.
 
-===========================  ========  ========  ========
-Part                         1.2 (r27) r28       Change
-===========================  ========  ========  ========
-Macros, own view             63.38     46.66     -16.72
-Macros, added for IR drop    60.00     60.00     0
-Clock network                3.14      4.33      +1.19
-Flip-flops                   6.04      4.96      -1.08
-Combinational cells          5.51      3.05      -2.46
-Total                        138.07    119.00    -19.07
-===========================  ========  ========  ========
+===========================  =========  ========  ========
+Part                         1.2 (r27)  r28       Change
+===========================  =========  ========  ========
+Macros, own view             63.38      46.66     -16.72
+Macros, added for IR drop    60.00      60.00     0
+Clock network                3.14       4.33      +1.19
+Flip-flops                   6.04       4.96      -1.08
+Combinational cells          5.51       3.05      -2.46
+Total                        138.07     119.00    -19.07
+===========================  =========  ========  ========
 
 The macros' saving equals the edge count above (18,924 edges at 0.887 uW).
 The clock network grew by the 45 new gates and the buffers behind them. Static
