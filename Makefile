@@ -111,8 +111,9 @@ bench: bench-rtl
 
 # The project's own checks run after sign-off, also when it fails, so that one
 # run shows every miss. make signoff judges the signed-off database, the
-# three ECO databases and the 1.2 GHz grade, and signoff-frozen, eco-signoff,
-# fill-eco-signoff, bound-eco-signoff and grade-signoff one each.
+# three ECO databases, the 1.2 GHz grade and the low-power layout, and
+# signoff-frozen, eco-signoff, fill-eco-signoff, bound-eco-signoff,
+# grade-signoff and lp-signoff one each.
 # SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
 
@@ -130,6 +131,7 @@ signoff:
 	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" fill-eco-signoff || status=1; \
 	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bound-eco-signoff || status=1; \
 	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" grade-signoff || status=1; \
+	$(MAKE) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" lp-signoff || status=1; \
 	exit $$status
 
 # Targets that sign-off does not measure, on the final layout
