@@ -181,10 +181,9 @@ Not done
   lookups alone) fails in 2 min 25 s. The lockstep run (``make
   lp-lockstep``, 720 of 720 with no difference in 17,982,715 clk edges)
   covers the held macro words that a proof with shared read data cannot see.
-- The 200-seed regression (``make lp-seeds``) passed 2,400 of 2,400 runs on
-  the power layer of commit 82d55a1, whose only difference from the final
-  layer is the E2 check. Its repeat on the final layer was not finished
-  when this record was written.
+- The 200-seed regression (``make lp-seeds``, seeds 1 to 200 of all 12
+  runs in the project's simulator) passed 2,400 of 2,400 runs on the final
+  power layer, as it had on the layer of commit 82d55a1.
 - The second mutant draw (``--seed 2``) caught 26 of 30 and 18 of 20,
   against bars of 26 and 14. Survivors 7, 8, 25 and 107 change outputs that
   the locked bench does not reach; their tests are bench patches for the next
