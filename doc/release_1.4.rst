@@ -146,6 +146,8 @@ The items below are open, and each is listed in the README with its run.
   activity leaves glitch power out.
 - Four survivors of the second mutant draw change outputs that the locked
   bench does not reach. Their tests wait as bench patches for the next lock.
+  A fifth (survivor 11, the sweep's drain search term) has neither a test
+  nor a proof, and the draw sits exactly on its bar.
 - The power layer's proof against the 1.2 RTL uses the equivalence checker
   for the macro clock gates only, and sby for the register gates, where the
   checker ended undecided.

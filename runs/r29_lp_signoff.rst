@@ -190,6 +190,13 @@ Not done
   lock (tests/cases/lp_bench_*.patch), each seen to fail with its survivor
   forced. Survivor 95 is proved by induction to change no output (``make
   lp-survivor-95-proof``, with the term held at 0 as its failing case).
+  Survivor 11 (e2_search held at 1 in the sweep's drain) is open: it could
+  only delay inv_done by 3 edges when a fill write to set 254 or 255 is
+  granted right after the last sweep read, 30 directed trials of fills into
+  those sets did not reach that slot order, and no proof was made. The
+  draw's 26 of 30 sits exactly on its bar. Survivor 109 of the release
+  run's draw is that of 1.2, whose proof also passed on the power layer's
+  RTL, run by hand and not as a make target.
 - The failing cases of the power assertions, the 200-seed regression and
   the lockstep run beyond seeds 1 to 10 are not in CI.
 - The timing models were compared with the flat layout (``make
