@@ -194,8 +194,11 @@ first verdict.
 
 req_ready is low while all 16 request slots are held, and in the cycles that
 the fairness rule gives to other work (the specification, section Slot
-arbitration). With vrd_ready high, no command and no miss, req_ready stays high
-and one lookup is taken every cycle.
+arbitration). req_ready does not count a verdict taken at the edge that it is
+computed for, so the request slot of a verdict taken at edge n takes a request
+from edge n + 2. With 15 requests held, a request accepted at the edge of a pop
+makes req_ready low for one cycle. With vrd_ready high, no command and no miss,
+req_ready stays high and one lookup is taken every cycle.
 
 inv_ready is low from the cycle after a command is accepted until the cycle
 after its inv_done, and longer under the requeue hold (the specification,
@@ -225,14 +228,17 @@ and every response (kind 2 or 3).
 
 A request for this node is consumed, and it is unanswered from the edge at
 which the node takes it until the edge at which its response goes out. The
-response goes out at the first free edge after it is ready, which is an edge
-at which the node neither passes a packet nor sends a busy answer. With the
-clocks at their functional rates and no passing traffic, a request seen at
-edge n is answered at edge n + 5, or n + 6 when the acknowledge meets a
-ring_clk edge. The response carries node = ring_node, the request's addr, and
-in its data field the read data (a read), the written value (a write) or a
-status code (an error). ring_out_data has no defined value while
-ring_out_valid is low.
+response goes out at the first free edge after it is ready, which is an edge at
+which the node neither passes a packet nor sends a busy answer. With the clocks
+at their functional rates and no passing traffic, a request seen at edge n is
+answered at edge n + 5, or n + 6 when the acknowledge meets a ring_clk edge.
+Edge n is the ring_clk edge at which the node samples the request on ring_in,
+and the answer edge is the one that loads the response into ring_out, after
+which ring_out_valid is high. A passed packet is loaded at the edge that
+samples it. The response carries node = ring_node, the request's addr, and in
+its data field the read data (a read), the written value (a write) or a status
+code (an error). ring_out_data has no defined value while ring_out_valid is
+low.
 
 An error response has kind 3 and one of the status codes below in its data
 field. A request that gets an error response is not performed. Status 1 takes
@@ -308,7 +314,8 @@ Bits     Field                Content
 0        sweep_active         a command is being swept
 1        link_up              the level of mis_link_up
 11:4     trackers_busy        bit 4 + n set while tracker n is not free
-16:12    credits              credits held, 0 to 15
+16:12    credits              credits held, 0 to 15, each counted one edge
+                              after mis_credit is registered
 =======  ===================  ================================================
 
 ERRLOG holds the first error event, with the fields below. A later event while
@@ -411,9 +418,11 @@ Verdict order across tags
    leave before or after any other, including a later request of the same key.
 
 Command against requeued requests
-   A command is not taken until every request sent back by a stale tracker
-   has its verdict in the verdict queue. That verdict may still be waiting for
-   vrd_ready.
+   From the third edge after the arrival edge of a stale fill, no command is
+   taken until every request sent back by that tracker has its verdict in the
+   verdict queue. A command may still be taken at each of the three edges
+   after the arrival, and the requests are sent back at most once. The
+   verdict may still be waiting for vrd_ready.
 
 Fill or credit during a core reset
    It is ignored. The walker sends neither while mis_link_up is low.

@@ -217,25 +217,26 @@ tracker stale. A lookup that read the set before the write lands would
 otherwise take a new tracker for a key that the write has just cached, and the
 key would end in two ways.
 
-The walker link is credit based. The block holds 0 to 15 credits. A rising edge
-of clk at which mis_credit and mis_link_up are both high adds one credit, and a
-miss sent takes one. The walker must not grant a credit that would raise the
-count above 15. When a credit is held, one tracker that waits for a credit and
-is not stale sends the page of its key as one mis_valid cycle. The trackers are
-served round robin, starting after the last id that sent a miss (at id 0 after
-a core reset), because lowest id first would let a high id wait without bound
-when there are fewer credits than waiting trackers. At most one miss leaves per
-cycle.
+The walker link is credit based. The block holds 0 to 15 credits. mis_credit is
+registered at the port, and the credit is counted at the following edge while
+mis_link_up is high. A credit is taken at the edge that sends a miss, after
+which mis_valid is high. The walker must not grant a credit that would raise
+the count above 15. When a credit is held, one tracker that waits for a credit
+and is not stale sends the page of its key as one mis_valid cycle. The trackers
+are served round robin, starting after the last id that sent a miss (at id 0
+after a core reset), because lowest id first would let a high id wait without
+bound when there are fewer credits than waiting trackers. At most one miss
+leaves per cycle.
 
 mis_link_up comes from a flip-flop. It is low while the core is in reset, rises
-four cycles after the core leaves reset, and falls at the first edge in reset,
-with the other outputs of the core domain. The credit count is zero while it
-is low. The walker grants credits only while mis_link_up is high. When
-mis_link_up falls, the walker forgets its grants and cancels every walk it has
-accepted, including walks in progress, and it never sends their fills after the
-link rises again. This rule is needed because the trackers are cleared by the
-reset, and an old fill for a reused id would otherwise answer a new miss with
-another key's page.
+at the fourth edge after the last edge in reset (`Resets`_), and falls at the
+first edge in reset, with the other outputs of the core domain. The credit
+count is zero while it is low. The walker grants credits only while mis_link_up
+is high. When mis_link_up falls, the walker forgets its grants and cancels
+every walk it has accepted, including walks in progress, and it never sends
+their fills after the link rises again. This rule is needed because the
+trackers are cleared by the reset, and an old fill for a reused id would
+otherwise answer a new miss with another key's page.
 
 Wait for a tracker
 ------------------
@@ -544,9 +545,12 @@ that started before the command from delivering a translation that the
 command removed.
 
 While any requeued request has no verdict in the verdict queue, inv_ready stays
-low, also after the current inv_done. Without this hold, a stream of commands
-could send the same requests back again and again, so that they keep their
-slots and trackers until first the misses and then the lookups stop.
+low, also after the current inv_done. The hold starts when inv_ready falls at
+the third edge after the arrival edge of the stale fill, so a command can still
+be taken at each of the three edges after that arrival, and the requests are
+still sent back at most once. Without this hold, a stream of commands could
+send the same requests back again and again, so that they keep their slots and
+trackers until first the misses and then the lookups stop.
 
 inv_done is a one-cycle pulse from a flip-flop. It rises once the last sweep
 pass's clear has been applied at its E4 and the verdicts that may still carry
@@ -674,10 +678,13 @@ Five kinds of pass share the slots: lookup (a request's first pass), fill
 write, replay, retry and sweep read. req_ready comes from a flip-flop and is
 high in cycle n only when a request slot will be free for a request accepted at
 edge n. A high req_ready in cycle n reserves the slot at edge n+1 for that
-request, so an accepted request cannot lose its slot. A reserved slot that no
-acceptance uses may go to other work. Unreserved slots go to fill writes, then
-replays, then retries, then sweep reads. While a reserved retry pass waits for
-its slot, req_ready is low (`Wait for a tracker`_).
+request, so an accepted request cannot lose its slot. req_ready does not count
+a verdict taken at the edge that it is computed for, so the request slot of a
+verdict taken at edge n takes a request from edge n + 2. With 15 requests held,
+a request accepted at the edge of a pop makes req_ready low for one cycle. A
+reserved slot that no acceptance uses may go to other work. Unreserved slots go
+to fill writes, then replays, then retries, then sweep reads. While a reserved
+retry pass waits for its slot, req_ready is low (`Wait for a tracker`_).
 
 The fairness rule keeps a full-rate stream of hits from starving the other
 passes. While a fill write, replay or retry is pending, req_ready is held low
@@ -885,8 +892,10 @@ alone          ring_out_valid is low, packets that arrive on ring_in are
 
 After a ring reset the ring half of the bridge waits until the synchronized
 acknowledge is low before it sends a new request, because the acknowledge
-synchronizer resets to 1. The outcome of a ring access that meets either reset
-is given in the interface specification, section Requests that meet.
+synchronizer resets to 1. ring_clk may be stopped while ring_rst_n is held low.
+Lookups, fills and commands do not need it. The outcome of a ring access that
+meets either reset is given in the interface specification, section Requests
+that meet.
 
 
 Scan
@@ -1291,12 +1300,12 @@ Scan chains                         at most 2,000 flip-flops each
 Uncontended sweep                   at most 512 cycles
 ==================================  ==========================================
 
-The testbench measures the lookup rate as lookup_rate_pct, the accepted
-lookups per 100 cycles over an all-hit window of at least 2,000 cycles with a
-request offered every cycle, vrd_ready high and no command. It measures the hit
-latency as hit_latency_max_cycles, the largest count of cycles from the
-acceptance edge to the edge at which the verdict queue head loads the hit
-verdict, over all hits with vrd_ready high. From that edge vrd_valid is high
+The testbench measures the lookup rate as lookup_rate_pct, the accepted lookups
+per 100 cycles over an all-hit window of at least 2,000 cycles with a request
+offered every cycle, vrd_ready high and no command. It measures the hit latency
+as hit_latency_max_cycles, the largest count of cycles from the acceptance edge
+to the edge at which the verdict queue head loads the hit verdict, over all
+hits of a run in which vrd_ready is held high. From that edge vrd_valid is high
 with the verdict's tag.
 
 
