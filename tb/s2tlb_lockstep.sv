@@ -1,9 +1,9 @@
 // -----------------------------------------------------------------------------
-// s2tlb_lockstep.sv  Power layer run in lockstep with the 1.2 RTL
+// s2tlb_lockstep.sv  Power layer run in lockstep with its base RTL
 // -----------------------------------------------------------------------------
 // Both designs are copies whose module names carry the prefix lp_ (power
-// layer) or r12_ (release 1.2). Values are compared in four states as they
-// stand just before each rising edge.
+// layer) or base_ (release 1.2 with the cache-enable fix). Values are compared
+// in four states as they stand just before each rising edge.
 `timescale 1ns/1ps
 
 module s2tlb #(
@@ -55,17 +55,17 @@ module s2tlb #(
     // =========================================================================
     // Designs
     // =========================================================================
-    wire        lp_req_ready,      r12_req_ready;
-    wire        lp_vrd_valid,      r12_vrd_valid;
-    wire [55:0] lp_vrd_data,       r12_vrd_data;
-    wire        lp_mis_valid,      r12_mis_valid;
-    wire [51:0] lp_mis_data,       r12_mis_data;
-    wire        lp_mis_link_up,    r12_mis_link_up;
-    wire        lp_inv_ready,      r12_inv_ready;
-    wire        lp_inv_done,       r12_inv_done;
-    wire        lp_ring_out_valid, r12_ring_out_valid;
-    wire [47:0] lp_ring_out_data,  r12_ring_out_data;
-    wire [7:0]  lp_scan_out,       r12_scan_out;
+    wire        lp_req_ready,      base_req_ready;
+    wire        lp_vrd_valid,      base_vrd_valid;
+    wire [55:0] lp_vrd_data,       base_vrd_data;
+    wire        lp_mis_valid,      base_mis_valid;
+    wire [51:0] lp_mis_data,       base_mis_data;
+    wire        lp_mis_link_up,    base_mis_link_up;
+    wire        lp_inv_ready,      base_inv_ready;
+    wire        lp_inv_done,       base_inv_done;
+    wire        lp_ring_out_valid, base_ring_out_valid;
+    wire [47:0] lp_ring_out_data,  base_ring_out_data;
+    wire [7:0]  lp_scan_out,       base_scan_out;
 
     lp_s2tlb #(
         .WAYS (WAYS)
@@ -101,38 +101,38 @@ module s2tlb #(
         .scan_out       (lp_scan_out)
     );
 
-    r12_s2tlb #(
+    base_s2tlb #(
         .WAYS (WAYS)
-    ) u_r12 (
+    ) u_base (
         .clk            (clk),
         .rst_n          (rst_n),
         .req_valid      (req_valid),
-        .req_ready      (r12_req_ready),
+        .req_ready      (base_req_ready),
         .req_data       (req_data),
-        .vrd_valid      (r12_vrd_valid),
+        .vrd_valid      (base_vrd_valid),
         .vrd_ready      (vrd_ready),
-        .vrd_data       (r12_vrd_data),
-        .mis_valid      (r12_mis_valid),
-        .mis_data       (r12_mis_data),
+        .vrd_data       (base_vrd_data),
+        .mis_valid      (base_mis_valid),
+        .mis_data       (base_mis_data),
         .mis_credit     (mis_credit),
-        .mis_link_up    (r12_mis_link_up),
+        .mis_link_up    (base_mis_link_up),
         .fil_valid      (fil_valid),
         .fil_data       (fil_data),
         .inv_valid      (inv_valid),
-        .inv_ready      (r12_inv_ready),
+        .inv_ready      (base_inv_ready),
         .inv_data       (inv_data),
-        .inv_done       (r12_inv_done),
+        .inv_done       (base_inv_done),
         .ring_clk       (ring_clk),
         .ring_rst_n     (ring_rst_n),
         .ring_node      (ring_node),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
-        .ring_out_valid (r12_ring_out_valid),
-        .ring_out_data  (r12_ring_out_data),
+        .ring_out_valid (base_ring_out_valid),
+        .ring_out_data  (base_ring_out_data),
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .scan_in        (scan_in),
-        .scan_out       (r12_scan_out)
+        .scan_out       (base_scan_out)
     );
 
     assign req_ready      = lp_req_ready;
@@ -155,10 +155,10 @@ module s2tlb #(
     wire        lp_write_enable  [MACROS];
     wire [7:0]  lp_address       [MACROS];
     wire [63:0] lp_write_data    [MACROS];
-    wire        r12_chip_enable  [MACROS];
-    wire        r12_write_enable [MACROS];
-    wire [7:0]  r12_address      [MACROS];
-    wire [63:0] r12_write_data   [MACROS];
+    wire        base_chip_enable  [MACROS];
+    wire        base_write_enable [MACROS];
+    wire [7:0]  base_address      [MACROS];
+    wire [63:0] base_write_data   [MACROS];
 
     for (genvar way = 0; way < WAYS; way++) begin : g_way
         assign lp_chip_enable[2*way]    = u_lp.g_way[way].u_way.u_tag.u_macro.ce_in;
@@ -170,14 +170,14 @@ module s2tlb #(
         assign lp_address[2*way+1]      = u_lp.g_way[way].u_way.u_data.u_macro.addr_in;
         assign lp_write_data[2*way+1]   = u_lp.g_way[way].u_way.u_data.u_macro.wd_in;
 
-        assign r12_chip_enable[2*way]    = u_r12.g_way[way].u_way.u_tag.u_macro.ce_in;
-        assign r12_write_enable[2*way]   = u_r12.g_way[way].u_way.u_tag.u_macro.we_in;
-        assign r12_address[2*way]        = u_r12.g_way[way].u_way.u_tag.u_macro.addr_in;
-        assign r12_write_data[2*way]     = u_r12.g_way[way].u_way.u_tag.u_macro.wd_in;
-        assign r12_chip_enable[2*way+1]  = u_r12.g_way[way].u_way.u_data.u_macro.ce_in;
-        assign r12_write_enable[2*way+1] = u_r12.g_way[way].u_way.u_data.u_macro.we_in;
-        assign r12_address[2*way+1]      = u_r12.g_way[way].u_way.u_data.u_macro.addr_in;
-        assign r12_write_data[2*way+1]   = u_r12.g_way[way].u_way.u_data.u_macro.wd_in;
+        assign base_chip_enable[2*way]    = u_base.g_way[way].u_way.u_tag.u_macro.ce_in;
+        assign base_write_enable[2*way]   = u_base.g_way[way].u_way.u_tag.u_macro.we_in;
+        assign base_address[2*way]        = u_base.g_way[way].u_way.u_tag.u_macro.addr_in;
+        assign base_write_data[2*way]     = u_base.g_way[way].u_way.u_tag.u_macro.wd_in;
+        assign base_chip_enable[2*way+1]  = u_base.g_way[way].u_way.u_data.u_macro.ce_in;
+        assign base_write_enable[2*way+1] = u_base.g_way[way].u_way.u_data.u_macro.we_in;
+        assign base_address[2*way+1]      = u_base.g_way[way].u_way.u_data.u_macro.addr_in;
+        assign base_write_data[2*way+1]   = u_base.g_way[way].u_way.u_data.u_macro.wd_in;
     end
 
     // =========================================================================
@@ -196,13 +196,13 @@ module s2tlb #(
         return text;
     endfunction
 
-    function automatic void compare(string name, int width, logic [127:0] lp_value, logic [127:0] r12_value,
+    function automatic void compare(string name, int width, logic [127:0] lp_value, logic [127:0] base_value,
                                     string edge_name, longint edge_count);
-        if (lp_value !== r12_value) begin
+        if (lp_value !== base_value) begin
             differences++;
             if (differences <= SHOW_LIMIT)
-                $display("LOCKSTEP DIFF %s edge %0d at %0.3f ns: %s power layer %s, 1.2 %s", edge_name, edge_count,
-                         $realtime, name, hex(lp_value, width), hex(r12_value, width));
+                $display("LOCKSTEP DIFF %s edge %0d at %0.3f ns: %s power layer %s, base %s", edge_name, edge_count,
+                         $realtime, name, hex(lp_value, width), hex(base_value, width));
         end
     endfunction
 
@@ -222,28 +222,28 @@ module s2tlb #(
     always @(posedge clk) begin
         clk_edges++;
 
-        compare("req_ready",      1,  lp_req_ready,      r12_req_ready,      "clk", clk_edges);
-        compare("vrd_valid",      1,  lp_vrd_valid,      r12_vrd_valid,      "clk", clk_edges);
-        compare("vrd_data",       56, lp_vrd_data,       r12_vrd_data,       "clk", clk_edges);
-        compare("mis_valid",      1,  lp_mis_valid,      r12_mis_valid,      "clk", clk_edges);
-        compare("mis_data",       52, lp_mis_data,       r12_mis_data,       "clk", clk_edges);
-        compare("mis_link_up",    1,  lp_mis_link_up,    r12_mis_link_up,    "clk", clk_edges);
-        compare("inv_ready",      1,  lp_inv_ready,      r12_inv_ready,      "clk", clk_edges);
-        compare("inv_done",       1,  lp_inv_done,       r12_inv_done,       "clk", clk_edges);
-        compare("ring_out_valid", 1,  lp_ring_out_valid, r12_ring_out_valid, "clk", clk_edges);
-        compare("ring_out_data",  48, lp_ring_out_data,  r12_ring_out_data,  "clk", clk_edges);
-        compare("scan_out",       8,  lp_scan_out,       r12_scan_out,       "clk", clk_edges);
+        compare("req_ready",      1,  lp_req_ready,      base_req_ready,      "clk", clk_edges);
+        compare("vrd_valid",      1,  lp_vrd_valid,      base_vrd_valid,      "clk", clk_edges);
+        compare("vrd_data",       56, lp_vrd_data,       base_vrd_data,       "clk", clk_edges);
+        compare("mis_valid",      1,  lp_mis_valid,      base_mis_valid,      "clk", clk_edges);
+        compare("mis_data",       52, lp_mis_data,       base_mis_data,       "clk", clk_edges);
+        compare("mis_link_up",    1,  lp_mis_link_up,    base_mis_link_up,    "clk", clk_edges);
+        compare("inv_ready",      1,  lp_inv_ready,      base_inv_ready,      "clk", clk_edges);
+        compare("inv_done",       1,  lp_inv_done,       base_inv_done,       "clk", clk_edges);
+        compare("ring_out_valid", 1,  lp_ring_out_valid, base_ring_out_valid, "clk", clk_edges);
+        compare("ring_out_data",  48, lp_ring_out_data,  base_ring_out_data,  "clk", clk_edges);
+        compare("scan_out",       8,  lp_scan_out,       base_scan_out,       "clk", clk_edges);
 
         for (int macro = 0; macro < MACROS; macro++) begin
-            compare({macro_name(macro), ".ce_in"}, 1, lp_chip_enable[macro], r12_chip_enable[macro],
+            compare({macro_name(macro), ".ce_in"}, 1, lp_chip_enable[macro], base_chip_enable[macro],
                     "clk", clk_edges);
-            compare({macro_name(macro), ".we_in"}, 1, lp_write_enable[macro], r12_write_enable[macro],
+            compare({macro_name(macro), ".we_in"}, 1, lp_write_enable[macro], base_write_enable[macro],
                     "clk", clk_edges);
-            if (lp_chip_enable[macro] !== 1'b0 || r12_chip_enable[macro] !== 1'b0) begin
+            if (lp_chip_enable[macro] !== 1'b0 || base_chip_enable[macro] !== 1'b0) begin
                 macro_accesses++;
-                compare({macro_name(macro), ".addr_in"}, 8, lp_address[macro], r12_address[macro],
+                compare({macro_name(macro), ".addr_in"}, 8, lp_address[macro], base_address[macro],
                         "clk", clk_edges);
-                compare({macro_name(macro), ".wd_in"}, 64, lp_write_data[macro], r12_write_data[macro],
+                compare({macro_name(macro), ".wd_in"}, 64, lp_write_data[macro], base_write_data[macro],
                         "clk", clk_edges);
             end
         end
@@ -253,8 +253,8 @@ module s2tlb #(
 
     always @(posedge ring_clk) begin
         ring_edges++;
-        compare("ring_out_valid", 1,  lp_ring_out_valid, r12_ring_out_valid, "ring_clk", ring_edges);
-        compare("ring_out_data",  48, lp_ring_out_data,  r12_ring_out_data,  "ring_clk", ring_edges);
+        compare("ring_out_valid", 1,  lp_ring_out_valid, base_ring_out_valid, "ring_clk", ring_edges);
+        compare("ring_out_data",  48, lp_ring_out_data,  base_ring_out_data,  "ring_clk", ring_edges);
         stop_on_difference("ring_clk", ring_edges);
     end
 

@@ -122,7 +122,7 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v d/rtl/s2tlb_slot_arbiter.v
      // -------------------------------------------------------------------------
      // Pass pipeline
      // -------------------------------------------------------------------------
-@@ -218,11 +228,26 @@
+@@ -218,11 +228,28 @@
      always @(posedge clk) begin
          e2_set     <= e1_set;
          e2_slot    <= e1_slot;
@@ -132,12 +132,14 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v d/rtl/s2tlb_slot_arbiter.v
      end
  
 +    // The request words load only behind a pass. An idle pass uses neither.
++    wire e2_request_enable = (e1_kind != KIND_IDLE);
++    wire e3_request_enable = (e2_kind != KIND_IDLE);
 +    wire e2_request_clk;
 +    wire e3_request_clk;
 +
 +    s2tlb_clock_gate u_e2_request_gate (
 +        .clk       (clk),
-+        .enable    (e1_kind != KIND_IDLE),
++        .enable    (e2_request_enable),
 +        .scan_en   (scan_en),
 +        .gated_clk (e2_request_clk)
 +    );
@@ -150,7 +152,7 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v d/rtl/s2tlb_slot_arbiter.v
      assign e1_write     = (e1_kind == KIND_WRITE);
      assign e2_read      = (e2_kind == KIND_LOOKUP) || (e2_kind == KIND_RETRY) || (e2_kind == KIND_SWEEP);
      assign e2_sweep     = (e2_kind == KIND_SWEEP);
-@@ -233,8 +258,31 @@
+@@ -233,8 +260,30 @@
      always @(posedge clk) begin
          e3_set     <= e2_set;
          e3_slot    <= e2_slot;
@@ -160,7 +162,7 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v d/rtl/s2tlb_slot_arbiter.v
  
 +    s2tlb_clock_gate u_e3_request_gate (
 +        .clk       (clk),
-+        .enable    (e2_kind != KIND_IDLE),
++        .enable    (e3_request_enable),
 +        .scan_en   (scan_en),
 +        .gated_clk (e3_request_clk)
 +    );
@@ -173,13 +175,12 @@ diff -ruN a/rtl/s2tlb_slot_arbiter.v d/rtl/s2tlb_slot_arbiter.v
 +    // Checks
 +    // -------------------------------------------------------------------------
 +
-+    // A pass that is not idle uses the request word loaded at its own edge.
-+    // The gated clock is sampled just before the falling edge, while a passed
-+    // pulse is still high.
-+    assert property (@(negedge clk) ((e2_kind != KIND_IDLE) === 1'b1) |-> (e2_request_clk === 1'b1))
++    // A pass that is not idle uses the request word loaded at its own edge,
++    // so the word's gate was enabled at the edge before.
++    assert property (@(posedge clk) ((e2_kind != KIND_IDLE) === 1'b1) |-> $past(e2_request_enable === 1'b1))
 +        else $error("s2tlb_slot_arbiter: a pass at E2 uses a request word that was not loaded with it");
 +
-+    assert property (@(negedge clk) ((e3_kind != KIND_IDLE) === 1'b1) |-> (e3_request_clk === 1'b1))
++    assert property (@(posedge clk) ((e3_kind != KIND_IDLE) === 1'b1) |-> $past(e3_request_enable === 1'b1))
 +        else $error("s2tlb_slot_arbiter: a pass at E3 uses a request word that was not loaded with it");
 +
  endmodule
@@ -220,7 +221,7 @@ diff -ruN a/rtl/s2tlb_sram.v d/rtl/s2tlb_sram.v
          .ce_in   (chip_enable),
          .we_in   (write_enable),
          .addr_in (address),
-@@ -19,4 +33,14 @@
+@@ -19,4 +33,15 @@
          .rd_out  (read_data)
      );
  
@@ -228,17 +229,18 @@ diff -ruN a/rtl/s2tlb_sram.v d/rtl/s2tlb_sram.v
 +    // Checks
 +    // -------------------------------------------------------------------------
 +
-+    // Every edge with chip enable high reaches the macro. The gated clock is
-+    // sampled just before the falling edge, while a passed pulse is still
-+    // high, and chip enable just before the rising edge of that cycle.
-+    assert property (@(negedge clk) $past(chip_enable === 1'b1) |-> (macro_clk === 1'b1))
++    // The gate passes an edge of clk when its enable or scan_en is high
++    // before that edge, so each edge with chip enable reaches the macro.
++    // Both are sampled at the rising edge, and never the gated clock, which
++    // falls in the same time step as clk.
++    assert property (@(posedge clk) (chip_enable === 1'b1) |-> ((clock_enable === 1'b1) || (scan_en === 1'b1)))
 +        else $error("s2tlb_sram: chip enable high at an edge that the clock gate held");
 +
  endmodule
 diff -ruN a/rtl/s2tlb_sweep.v d/rtl/s2tlb_sweep.v
 --- a/rtl/s2tlb_sweep.v
 +++ d/rtl/s2tlb_sweep.v
-@@ -64,11 +64,13 @@
+@@ -64,11 +64,15 @@
      reg  [80:0] command;
      wire        command_clk;
  
@@ -248,14 +250,16 @@ diff -ruN a/rtl/s2tlb_sweep.v d/rtl/s2tlb_sweep.v
 +
 +    // The command register loads only at acceptance, so it holds the
 +    // accepted command for the whole sweep.
++    wire command_enable = accept;
++
      s2tlb_clock_gate u_command_gate (
          .clk       (clk),
 -        .enable    (ready_q),
-+        .enable    (accept),
++        .enable    (command_enable),
          .scan_en   (scan_en),
          .gated_clk (command_clk)
      );
-@@ -77,8 +79,6 @@
+@@ -77,8 +81,6 @@
          command <= inv_data;
      end
  
@@ -264,13 +268,13 @@ diff -ruN a/rtl/s2tlb_sweep.v d/rtl/s2tlb_sweep.v
      reg  [1:0] state;
  
      always @(posedge clk) begin
-@@ -91,6 +91,11 @@
+@@ -91,6 +93,11 @@
          end
      end
  
-+    // The ways load their copies of the command in the cycle after
++    // The ways load their copies of the command at the edge after
 +    // acceptance, from the word that the gate let in at acceptance.
-+    assert property (@(negedge clk) (accept_q === 1'b1) |-> (command_clk === 1'b1))
++    assert property (@(posedge clk) (accept_q === 1'b1) |-> $past(command_enable === 1'b1))
 +        else $error("s2tlb_sweep: an accepted command was not loaded");
 +
      assign inv_ready        = ready_q;
@@ -321,17 +325,18 @@ diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
          .chip_enable  (data_enable),
          .write_enable (data_write),
          .address      (address),
-@@ -105,9 +115,24 @@
+@@ -105,9 +115,25 @@
      reg [6:0]  syndrome_tag_e2;
      reg [6:0]  syndrome_data_e2;
  
 +    // The stored key and data load only behind a read. Every use of them is
 +    // qualified by read_e2, through the search, the hit or the sweep clear.
++    wire        word_enable = read_e1;
 +    wire        word_clk;
 +
 +    s2tlb_clock_gate u_word_gate (
 +        .clk       (clk),
-+        .enable    (read_e1),
++        .enable    (word_enable),
 +        .scan_en   (scan_en),
 +        .gated_clk (word_clk)
 +    );
@@ -348,7 +353,7 @@ diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
          corrected_tag_e2      <= tag_corrected;
          corrected_data_e2     <= data_corrected;
          uncorrectable_tag_e2  <= tag_uncorrectable;
-@@ -116,10 +141,6 @@
+@@ -116,10 +142,6 @@
          syndrome_data_e2      <= data_syndrome;
      end
  
@@ -359,7 +364,7 @@ diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
      // -------------------------------------------------------------------------
      // Compare stage
      // -------------------------------------------------------------------------
-@@ -160,10 +181,23 @@
+@@ -160,10 +182,24 @@
          uncorrectable_data_e3 <= valid_e2 & uncorrectable_data_e2;
          syndrome_tag_e3       <= syndrome_tag_e2;
          syndrome_data_e3      <= syndrome_data_e2;
@@ -370,11 +375,12 @@ diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
 +    end
 +
 +    // The combined word is seen only through hit_e3, which needs a search.
++    wire        combined_enable = search;
 +    wire        combined_clk;
 +
 +    s2tlb_clock_gate u_combined_gate (
 +        .clk       (clk),
-+        .enable    (search),
++        .enable    (combined_enable),
 +        .scan_en   (scan_en),
 +        .gated_clk (combined_clk)
 +    );
@@ -387,7 +393,7 @@ diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
      end
  
      // The hit gates the word after the flops, so that the key compare stays
-@@ -245,4 +279,26 @@
+@@ -245,4 +281,25 @@
          clear_e3 <= read_e2 & valid_e2 & (uncorrectable | (sweep_e2 & command_match));
      end
  
@@ -396,21 +402,20 @@ diff -ruN a/rtl/s2tlb_way.v d/rtl/s2tlb_way.v
 +    // -------------------------------------------------------------------------
 +
 +    // A gated macro or register holds its last value where 1.2 loaded an
-+    // unknown or unused one, so every use must follow its own loads. Gated
-+    // clocks are sampled just before a falling edge, while a passed pulse is
-+    // still high, and enables one falling edge before the rising edge. Each
-+    // SRAM wrapper checks that its enabled edges reach the macro, because a
-+    // gated clock named through the hierarchy is not sampled before the
-+    // falling edge in every simulator.
++    // unknown or unused one, so every use must follow its own loads. A gate
++    // passes an edge when its enable is high before it, so each check
++    // compares a use at one rising edge with the enables sampled at the
++    // edges before. The gated clocks themselves fall in the same time step
++    // as clk and are never sampled.
 +
 +    // word used at E2: both macros enabled at E1, E2 registers loaded at E2
-+    assert property (@(negedge clk) (read_e2 === 1'b1) |->
-+                     (word_clk === 1'b1) &&
++    assert property (@(posedge clk) (read_e2 === 1'b1) |->
++                     $past(word_enable === 1'b1) &&
 +                     $past((tag_enable === 1'b1) && (data_enable === 1'b1), 2))
 +        else $error("s2tlb_way: a pass at E2 uses a word that its macros and registers did not load");
 +
 +    // combined word loaded with its hit
-+    assert property (@(negedge clk) (hit_e3 === 1'b1) |-> (combined_clk === 1'b1))
++    assert property (@(posedge clk) (hit_e3 === 1'b1) |-> $past(combined_enable === 1'b1))
 +        else $error("s2tlb_way: a hit drives a combined word that was not loaded with it");
 +
  endmodule
