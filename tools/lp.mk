@@ -1,13 +1,19 @@
 # ------------------------------------------------------------------------------
 # lp.mk  The low-power layout: sources, gatesyn, laypnr and checks
 # ------------------------------------------------------------------------------
-# The low-power layout is the release 1.2 RTL with the power layer of
-# eco/power/ applied to a copy, synthesized and laid out anew at the 1.125 GHz
-# period with the flow scripts of the other databases. The 1.2 sources come
-# from tools/bound_eco.mk, which the Makefile includes first.
+# The low-power layout is the release 1.2 RTL with the cache-enable fix of
+# eco/cache_enable/ and the power layer of eco/power/ applied to a copy,
+# synthesized and laid out anew at the 1.125 GHz period with the flow scripts
+# of the other databases. The 1.2 sources come from tools/bound_eco.mk, which
+# the Makefile includes first. The base copy, 1.2 with the fix alone, is the
+# reference of the power layer's proof and lockstep run.
 LP_DIR            := $(BUILD)/lp
 LP_SRC            := $(LP_DIR)/src
-LP_SOURCE_PATCHES := eco/power/rtl.patch
+LP_BASE_SRC       := $(LP_DIR)/base_src
+LP_FIX_PATCHES    := eco/cache_enable/rtl.patch
+LP_POWER_PATCHES  := eco/power/rtl.patch
+LP_SOURCE_PATCHES := $(LP_FIX_PATCHES) $(LP_POWER_PATCHES)
+LP_BASE_RTL       := $(addprefix $(LP_BASE_SRC)/,$(RTL))
 LP_NEW_FILES      := rtl/s2tlb_clock_gate_strong.v
 LP_DESIGN         := $(LP_DIR)/design.json
 LP_SIGNOFF        := signoff/s2tlb_lp.toml
@@ -25,10 +31,14 @@ lp: lp-finish
 $(eval $(call content_stamp,lp-sources,$(LP_SOURCE_PATCHES) $(BOUND_DESIGN),))
 
 $(LP_DESIGN): $(STAMPS)/lp-sources.hash $(BOUND_DESIGN)
-	rm -rf $(LP_SRC)
+	rm -rf $(LP_SRC) $(LP_BASE_SRC)
 	mkdir -p $(LP_DIR)
-	cp -r $(BOUND_SRC) $(LP_SRC)
-	for file in $(LP_SOURCE_PATCHES); do \
+	cp -r $(BOUND_SRC) $(LP_BASE_SRC)
+	for file in $(LP_FIX_PATCHES); do \
+	    patch -s -p1 -d $(LP_BASE_SRC) --no-backup-if-mismatch < $$file; \
+	done
+	cp -r $(LP_BASE_SRC) $(LP_SRC)
+	for file in $(LP_POWER_PATCHES); do \
 	    patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $$file; \
 	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# lp_lockstep.mk  Power layer against the 1.2 RTL in Poppy
+# lp_lockstep.mk  Power layer against its base RTL in Poppy
 # ------------------------------------------------------------------------------
 LP_LOCKSTEP_DIR   := $(BUILD)/lp_lockstep
 LP_LOCKSTEP_JOBS  := 3
@@ -31,8 +31,8 @@ endef
 # FOLDER and FOLDER/files.f, the list of every source of a run.
 define lockstep_sources
 	$(call lockstep_copy,$(2),lp_,$(1)/lp)
-	$(call lockstep_copy,$(BOUND_RTL),r12_,$(1)/r12)
-	printf '%s\n' $(MACRO_MODEL) $(1)/lp/*.v $(1)/r12/*.v $(LP_LOCKSTEP_TOP) $(BOUND_BENCH_FILES) > $(1)/files.f
+	$(call lockstep_copy,$(LP_BASE_RTL),base_,$(1)/base)
+	printf '%s\n' $(MACRO_MODEL) $(1)/lp/*.v $(1)/base/*.v $(LP_LOCKSTEP_TOP) $(BOUND_BENCH_FILES) > $(1)/files.f
 endef
 
 # ------------------------------------------------------------------------------
@@ -49,9 +49,9 @@ lp-lockstep: $(LP_DESIGN) $(BOUND_DESIGN) $(LP_LOCKSTEP_TOP) lp-lockstep-cases
 # Failing case
 # ------------------------------------------------------------------------------
 # The power layer with the ECC corrected event counted on every pass, not only
-# on reads. It differs from 1.2 only where a write or idle pass meets a held or
-# unknown word, and the workload run must stop on ring_out_data when the bench
-# reads the counter.
+# on reads. It differs from its base only where a write or idle pass meets a
+# held or unknown word, and the workload run must stop on ring_out_data when
+# the bench reads the counter.
 LP_LOCKSTEP_CASE     := lp_corrected_unqualified
 LP_LOCKSTEP_CASE_DIR := $(LP_LOCKSTEP_DIR)/cases/$(LP_LOCKSTEP_CASE)
 
@@ -65,6 +65,6 @@ lp-lockstep-cases: $(LP_DESIGN) $(BOUND_DESIGN) $(LP_LOCKSTEP_TOP) tests/cases/$
 	    > $(LP_LOCKSTEP_CASE_DIR)/runs.out || status=$$?; cat $(LP_LOCKSTEP_CASE_DIR)/runs.out; test $$status -eq 1
 	grep -q '^difference  workload seed 1: LOCKSTEP DIFF clk edge [0-9]* at .*: ring_out_data power layer' \
 	    $(LP_LOCKSTEP_CASE_DIR)/runs.out
-	@echo "lp-lockstep-cases: the unqualified corrected event differs from 1.2 as expected"
+	@echo "lp-lockstep-cases: the unqualified corrected event differs from its base as expected"
 
 CLEAN_DIRS += $(LP_LOCKSTEP_DIR)

@@ -1,15 +1,15 @@
 # ------------------------------------------------------------------------------
-# lp_proof.mk  Power layer proved equal to the 1.2 RTL
+# lp_proof.mk  Power layer proved equal to its base RTL
 # ------------------------------------------------------------------------------
 # The proof is a chain of RTL copies, each with one more part of the power
 # layer: the macro clock gates, the sweep command register, the ways' words,
 # the request words. Every link is equal at the outputs, at the pins of the
 # register block and at every macro pin but the clock. eqcheck proves the
-# first link against the 1.2 RTL. It ended with exit 2 ("no relation between
-# the registers was found") on the whole layer and on the sweep and ways links
-# alone, also in mode reset and with the untouched units boxed, so the links
-# that change which edges load a register are proved from power-up by sby
-# with abc pdr.
+# first link against the base RTL (1.2 with the cache-enable fix). It ended
+# with exit 2 ("no relation between the registers was found") on the whole
+# layer and on the sweep and ways links alone, also in mode reset and with the
+# untouched units boxed, so the links that change which edges load a register
+# are proved from power-up by sby with abc pdr.
 LP_PROOF_DIR     := $(BUILD)/lp_proof
 LP_PROOF_COPIES  := $(LP_PROOF_DIR)/copies
 LP_PROOF_JOB     := tools/lp_proof.yaml
@@ -62,14 +62,14 @@ $(LP_PROOF_COPIES)/done: $(LP_DESIGN) $(LP_PROOF_CASE)
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Macro clock gates: eqcheck against the 1.2 RTL
+# Macro clock gates: eqcheck against the base RTL
 # ------------------------------------------------------------------------------
 # The candidate is the copy with the macro clock gates alone, as generic gates.
 # The macros' clock pins are tied to clk in both designs, which leaves them out
 # of the comparison and nothing else.
 LP_PROOF_EQ := $(LP_PROOF_DIR)/macros
 
-$(LP_PROOF_EQ)/passed: $(LP_PROOF_COPIES)/done $(BOUND_DESIGN) $(LP_PROOF_JOB) $(LP_PROOF_GATES) tools/drop_ports.py
+$(LP_PROOF_EQ)/passed: $(LP_PROOF_COPIES)/done $(LP_DESIGN) $(LP_PROOF_JOB) $(LP_PROOF_GATES) tools/drop_ports.py
 	rm -rf $(LP_PROOF_EQ)
 	mkdir -p $(LP_PROOF_EQ)/in/lib
 	for lib in $(LP_PROOF_LIBS); do \
@@ -77,7 +77,7 @@ $(LP_PROOF_EQ)/passed: $(LP_PROOF_COPIES)/done $(BOUND_DESIGN) $(LP_PROOF_JOB) $
 	        > $(LP_PROOF_EQ)/in/lib/$$lib; \
 	done
 	gatesyn ref --top s2tlb -G WAYS=$(WAYS) --lib $(LP_PROOF_EQ)/in/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	    --lib $(LP_PROOF_EQ)/in/lib/fakeram_256x64.lib --remove-port scan_out -o $(LP_PROOF_EQ)/in/ref.v $(BOUND_RTL) \
+	    --lib $(LP_PROOF_EQ)/in/lib/fakeram_256x64.lib --remove-port scan_out -o $(LP_PROOF_EQ)/in/ref.v $(LP_BASE_RTL) \
 	    > $(LP_PROOF_EQ)/ref.log 2>&1 || { tail -20 $(LP_PROOF_EQ)/ref.log; exit 1; }
 	gatesyn $(LP_PROOF_GATES) $(LP_PROOF_EQ)/copy.gates.v $(LP_PROOF_EQ)/in/lib $(WAYS) $(LP_PROOF_THREADS) \
 	    $(call lp_proof_files,$(LP_PROOF_COPIES)/macros) \
@@ -140,10 +140,10 @@ LP_PROOF_LINKS := $(LP_PROOF_EQ)/passed $(addprefix $(LP_PROOF_DIR)/,$(addsuffix
 # The links run side by side, one thread each after eqcheck's three.
 lp-power-proof-links: $(LP_PROOF_LINKS)
 
-lp-power-proof: $(LP_DESIGN) $(BOUND_DESIGN)
+lp-power-proof: $(LP_DESIGN)
 	$(MAKE) --no-print-directory $(LP_PROOF_COPIES)/done $(LP_PROOF_EQ)/passed
 	$(MAKE) --no-print-directory -j $(LP_PROOF_THREADS) lp-power-proof-links
-	@echo "lp-power-proof: the power layer equals the 1.2 RTL at every output and macro pin but the macro clocks"
+	@echo "lp-power-proof: the power layer equals its base RTL at every output and macro pin but the macro clocks"
 
 # ------------------------------------------------------------------------------
 # Failing case
