@@ -429,6 +429,64 @@ window-power: $(BOUND_FINAL_DEF) $(LP_FINAL_DEF) $(BOUND_DESIGN) $(LP_DESIGN)
 
 CLEAN_DIRS += $(WINDOW_DIR)
 
+# ------------------------------------------------------------------------------
+# Low-power RTL with its clocks driven from C++
+# ------------------------------------------------------------------------------
+# A SoC team builds the block in Verilator with clk as a top-level input, so the
+# gated clocks settle in the same evaluation as clk. The harness runs a miss,
+# a fill, a hit, an op 0 command and a second miss with every assertion on,
+# at WAYS 10 and 7, and must end in HARNESS PASS with exit status 0.
+HARNESS_DIR    := $(BUILD)/harness
+HARNESS_SOURCE := tests/s2tlb_clock_harness.cpp
+HARNESS_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+HARNESS_CASE   := tests/cases/lp_sram_check_gated_clock.patch
+
+.PHONY: clock-harness clock-harness-cases
+
+# $(call clock_harness,DIR,RTL,WAYS) builds the harness on RTL at WAYS into
+# DIR/WAYS and runs it there, with its exit status in DIR/WAYS/status.
+define clock_harness
+	rm -rf $(1)/$(3)
+	mkdir -p $(1)/$(3)
+	verilator --cc --exe --build --assert --timescale 1ns/1ps --top-module s2tlb -GWAYS=$(3) \
+	    --threads 1 --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --Mdir $(1)/$(3) -o harness $(MACRO_MODEL) $(2) -v $(HARNESS_CELLS) $(HARNESS_SOURCE) \
+	    > $(1)/$(3)/build.log 2>&1 || { tail -20 $(1)/$(3)/build.log; exit 1; }
+	status=0; timeout 300 $(1)/$(3)/harness > $(1)/$(3)/harness.log 2>&1 || status=$$?; \
+	    echo $$status > $(1)/$(3)/status
+	tail -1 $(1)/$(3)/harness.log
+endef
+
+clock-harness: $(LP_DESIGN) $(HARNESS_SOURCE) $(MACRO_MODEL)
+	$(call clock_harness,$(HARNESS_DIR),$(LP_RTL),10)
+	$(call clock_harness,$(HARNESS_DIR),$(LP_RTL),7)
+	for ways in 10 7; do \
+	    test "$$(cat $(HARNESS_DIR)/$$ways/status)" -eq 0 && \
+	    test "$$(tail -1 $(HARNESS_DIR)/$$ways/harness.log)" = "HARNESS PASS" || \
+	    { echo "clock-harness: WAYS=$$ways does not pass"; exit 1; }; \
+	done
+
+# The SRAM wrapper's check in its former form, which samples the gated macro
+# clock at the falling edge of clk, must stop the harness on an assertion at
+# both sizes. A build failure, a crash or a time-out fails the target.
+clock-harness-cases: $(LP_DESIGN) $(HARNESS_SOURCE) $(HARNESS_CASE) $(MACRO_MODEL)
+	rm -rf $(HARNESS_DIR)/case
+	mkdir -p $(HARNESS_DIR)/case/src
+	cp -r $(LP_SRC)/rtl $(HARNESS_DIR)/case/src/
+	patch -s -p1 -d $(HARNESS_DIR)/case/src --no-backup-if-mismatch < $(HARNESS_CASE)
+	$(call clock_harness,$(HARNESS_DIR)/case,$(patsubst $(LP_SRC)/%,$(HARNESS_DIR)/case/src/%,$(LP_RTL)),10)
+	$(call clock_harness,$(HARNESS_DIR)/case,$(patsubst $(LP_SRC)/%,$(HARNESS_DIR)/case/src/%,$(LP_RTL)),7)
+	for ways in 10 7; do \
+	    test "$$(cat $(HARNESS_DIR)/case/$$ways/status)" -eq 1 && \
+	    tail -1 $(HARNESS_DIR)/case/$$ways/harness.log | grep -q '^HARNESS FAIL: assertion failed at cycle ' && \
+	    grep -q 's2tlb_sram: chip enable high at an edge that the clock gate held' \
+	        $(HARNESS_DIR)/case/$$ways/harness.log || \
+	    { echo "clock-harness-cases: WAYS=$$ways does not fail on the SRAM wrapper's check"; exit 1; }; \
+	done
+	@echo "clock-harness-cases: the former SRAM check fails the harness as expected"
+
+CLEAN_DIRS += $(HARNESS_DIR)
+
 ci:
 	bash .ci/run
 
