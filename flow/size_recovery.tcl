@@ -126,6 +126,25 @@ global_route -start_incremental
 
 repair_timing -recover_power 100 -setup_margin $size_recovery_setup_margin -sequence {size vt_swap}
 
+# The repair's finish can add a hold buffer where the flow's timer reads hold a
+# few ps under sign-off's. Hold was settled on sign-off's slack in the stage
+# before, and this stage changes sizes alone, so added buffers are taken out.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        lappend added $inst
+    }
+}
+if {[llength $added] > 0} {
+    foreach inst $added {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            error "size recovery: the repair added [$inst getName], which is not a buffer"
+        }
+    }
+    puts "size recovery: [llength $added] added buffers taken out"
+    remove_buffers {*}[lmap inst $added {$inst getName}]
+}
+
 # The repair estimates the nets of the cells it changed, shorter than their
 # drawn wires. The guards time them with the wires as extracted before, since
 # the new pins touch other nets until the cells are routed again.
