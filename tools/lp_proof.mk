@@ -56,7 +56,7 @@ $(LP_PROOF_COPIES)/done: $(LP_DESIGN) $(LP_PROOF_CASE)
 	$(call lp_proof_edit,sweep,s2tlb_way.v,always @(posedge word_clk) begin,always @(posedge clk) begin)
 	$(call lp_proof_edit,sweep,s2tlb_way.v,always @(posedge combined_clk) begin,always @(posedge clk) begin)
 	cp -r $(LP_PROOF_COPIES)/sweep $(LP_PROOF_COPIES)/macros
-	$(call lp_proof_edit,macros,s2tlb_sweep.v,.enable    (accept),.enable    (ready_q))
+	$(call lp_proof_edit,macros,s2tlb_sweep.v,wire command_enable = accept;,wire command_enable = ready_q;)
 	cp -r $(LP_SRC) $(LP_PROOF_COPIES)/case
 	patch -s -p1 -d $(LP_PROOF_COPIES)/case --no-backup-if-mismatch < $(LP_PROOF_CASE)
 	touch $@
