@@ -66,6 +66,35 @@ foreach inst [$block getInsts] {
         dict set held $name 1
     }
 }
+
+# The scan enable tree is held too. scan_en is a constant in the constraints,
+# so the repair sees no timing on it and would shrink its cells freely.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set tree  {}
+    set nets  [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $tree [$inst getName]] ||
+                ![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set tree [$inst getName] $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict values $tree]
+}
+
+foreach inst [scan_enable_tree] {
+    dict set held [$inst getName] 1
+}
 set released {}
 foreach inst [$block getInsts] {
     if {[dict exists $held [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -221,6 +250,73 @@ if {$undone > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan enable slew
+# ------------------------------------------------------------------------------
+
+# Sign-off checks the slew of every net at SS, the scan enable tree's too, which
+# no repair of the flow sees while scan_en is a constant. With the case
+# analysis lifted, each tree driver whose net is over scan_slew_target gets the
+# next size of its cell, until none is over.
+set scan_slew_target [expr {0.9 * [sta::max_slew_check_limit]}]
+set cell_sizes {
+    INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+    BUF {x2 x3 x4 x5 x6f x8 x10 x12 x16f x24}
+}
+
+proc net_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc next_size {master} {
+    global cell_sizes
+    if {![regexp {^(INV|BUF)(x[0-9]+f?)_(.*)$} $master -> kind size tail]} {
+        return ""
+    }
+    set sizes [dict get $cell_sizes $kind]
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        return ""
+    }
+    return "$kind[lindex $sizes [expr {$index + 1}]]_$tail"
+}
+
+unset_case_analysis [get_ports scan_en]
+for {set round 1} {$round <= 4} {incr round} {
+    set grown 0
+    foreach inst [scan_enable_tree] {
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL" || [net_slew [$out getNet]] <= $scan_slew_target} {
+                continue
+            }
+            set bigger [next_size [[$inst getMaster] getName]]
+            if {$bigger eq ""} {
+                error "size recovery: [$inst getName] drives a slow scan enable net and has no larger size"
+            }
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $bigger]
+            $inst setDoNotTouch $touch
+            incr grown
+        }
+    }
+    puts "size recovery: scan enable round $round, $grown drivers made larger"
+    if {$grown == 0} {
+        break
+    }
+}
+if {$grown > 0} {
+    error "size recovery: the scan enable tree was still over its slew after four rounds"
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
 # Changed cells
 # ------------------------------------------------------------------------------
 
@@ -328,6 +424,22 @@ report_wns -digits 1 > $report/wns.rpt
 report_tns -digits 1 > $report/tns.rpt
 report_worst_slack -min -digits 1 > $report/hold.rpt
 report_design_area > $report/area.rpt
+
+# scan enable slew on the routed wires
+unset_case_analysis [get_ports scan_en]
+set scan_slew [net_slew [[$block findBTerm scan_en] getNet]]
+foreach inst [scan_enable_tree] {
+    foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set scan_slew [expr {max($scan_slew, [net_slew [$out getNet]])}]
+        }
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "size recovery: scan enable slew at most %.1f ps, limit %.1f ps" $scan_slew [sta::max_slew_check_limit]]
+if {$scan_slew > [sta::max_slew_check_limit]} {
+    error "size recovery: the scan enable tree is over its slew limit"
+}
 
 puts "size recovery: $violations router violations, $antennas antenna violations, $opens wiring faults"
 if {$violations || $antennas || $opens} {
