@@ -703,13 +703,17 @@ The findings are listed in the following table.
        end.
      - high
      - The proof covers everything but the named macro pins, and an
-       assertion in the SRAM wrapper states that every read captured at E2
+       assertion in the SRAM wrapper states that the macro's clock gate is
+       enabled, or scan_en high, at every rising edge with chip enable high.
+       The gate passes exactly those edges, so every read captured at E2
        had its clock and enable, over the locked bench and 200 seeds.
      - the proofs of the low-power layout's placed and final netlists
-       against its RTL, the lockstep run against the 1.2 RTL (``make
-       lp-lockstep``), the SRAM wrapper's check over the locked bench and
-       the 200-seed regression (run r29); the RTL-to-RTL proof ended
-       undecided and is listed as open
+       against its RTL, the lockstep run against the base RTL (``make
+       lp-lockstep``), the SRAM wrapper's check over the locked bench, its
+       failing cases in both simulators (``make lp-assertion-cases``), the
+       block driven from C++ in Verilator (``make clock-harness``) and the
+       200-seed regression (runs r29 and r30); the RTL-to-RTL proof of the
+       register gates rests on sby, since eqcheck ended undecided
    * - P4
      - Hold buffers removed by the flow's own timing with scan_en held at 1
        leave gated registers unclocked there, so their scan links look
@@ -822,12 +826,13 @@ difference was found. The findings are listed in the following table.
        power assertion and failed the workload run only through other
        checks.
      - medium
-     - Each gated group is checked at its use: a word used at E2 was read by
-       both macros at E1 and loaded at E2, a hit's combined word was loaded
-       with it, a pass's request word at E2 and E3 was loaded at its edge,
-       and an accepted command was loaded. A lockstep simulation against
-       the 1.2 RTL is added as the evidence that no held value reaches an
-       output.
+     - Each gated group is checked at its use against its gate's enable at
+       the rising edge before: a word used at E2 was read by both macros at
+       E1 and its gate enabled at E2, a hit's combined word had its gate
+       enabled with it, a pass's request word at E2 and E3 had its gate
+       enabled at its edge, and an accepted command had its gate enabled at
+       acceptance. A lockstep simulation against the base RTL is added as
+       the evidence that no held value reaches an output.
      - ``make lp-assertion-cases`` (each check fails on a gate enabled one
        edge off), ``make lp-lockstep`` with its failing case, and the
        200-seed regression
@@ -841,3 +846,51 @@ difference was found. The findings are listed in the following table.
        path has over 200 ps of slack at SS.
      - ``make lp-gate-timing`` (command gate +228 ps on the routed layout,
        run r28) and sign-off's gating slack
+
+Findings after release 1.4
+==========================
+
+Two faults of the release 1.4 RTL were found after its sign-off, one in the
+function of every release since the frozen design and one in the power
+layer's checks. Both are mended in one change of the low-power layout's RTL,
+which was laid out and signed off again (run r30). The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E21
+     - Key K is cached in way w. With CTRL at 2 a lookup of K misses without
+       judging a hit and takes a tracker. CTRL is written to 3 while the walk
+       is out, and the fill is written into another way of the set, because
+       the fill judged cache_enable at its arrival alone. The next lookup of
+       K hits two ways, ERRLOG logs a multi-hit, both ways are cleared and K
+       is walked a third time. No wrong translation leaves the block.
+     - medium
+     - Fixed in the low-power layout (eco/cache_enable/rtl.patch): each
+       tracker keeps cache_enable at its allocation, and its fill is written
+       only when that and cache_enable at the fill are both high. The
+       signed-off, 1.0, 1.1, 1.2 and 1.2 GHz grade databases keep the fault.
+     - ``make cache-enable-test`` at WAYS 10 and 7, with a lookup and with a
+       retry pass taking the tracker, and its failing case on the 1.2 RTL
+       (``make cache-enable-test-cases``)
+   * - Q3
+     - In a Verilator build with clk driven from C++, the first lookup fired
+       the SRAM wrapper's check in every way, and a command fired the sweep's
+       check. The six checks of the power layer sampled a gated clock at the
+       falling edge of clk, which falls in the same time step, so their
+       verdict depended on the simulator's order of events.
+     - medium
+     - Each check compares a use at a rising edge with its gate's enable at
+       the rising edge before, and never samples a gated clock. The gate
+       cases that the project plants change the named enables and still fire
+       their own check alone in both simulators.
+     - ``make clock-harness`` at WAYS 10 and 7 with its failing case (the
+       former SRAM check), and ``make lp-assertion-cases``
+

@@ -370,8 +370,11 @@ Hit against a fill of the same key
    A lookup whose pass reads the set before the fill write misses, finds the
    tracker of the key and waits on it. A lookup that reads after the write
    hits. Either way its verdict carries the fill's result, and the key is
-   walked once and written once. With the cache disabled the tracker closes
-   when its fill arrives, so a later lookup of the key walks again.
+   walked once and written once. The fill is written only if the cache was
+   enabled both when the tracker was taken and when the fill arrives.
+   Otherwise the tracker closes when its fill arrives, so a later lookup of
+   the key walks again, and a key that was already cached stays in its one
+   way.
 
 Two misses of one key
    A key includes the security state. The second miss waits on the tracker
@@ -448,7 +451,8 @@ Ring reset during an access
 Register writes against traffic
    A write to CTRL takes effect at its arrival edge, which the ports do not
    show, so the order of a change of cache_enable or counter_enable against
-   lookups is free. A write that meets an event at a counter, ERRLOG or INJECT
+   lookups is free. Its effect on a walk that is out is given under Hit
+   against a fill of the same key. A write that meets an event at a counter, ERRLOG or INJECT
    follows the rules of the `Register map`_.
 
 

@@ -192,8 +192,9 @@ Misses and the walker link
 Eight walk trackers hold the outstanding misses. A tracker's number (0 to 7) is
 the id in mis_data and fil_data. A tracker holds a key and is free, waiting for
 a credit, walking or filled. It takes waiters while it is open. It closes when
-an invalidation marks it stale, when its fill brings a walk fault or arrives
-with the cache disabled, and two edges after its fill write.
+an invalidation marks it stale, when its fill brings a walk fault or is not
+written because of the cache disable (`Cache disable`_), and two edges after
+its fill write.
 
 A pass that misses compares its key at E3 with every busy tracker and with the
 pass one slot ahead, and at E4 the request does the first of these that
@@ -297,7 +298,8 @@ Tracker marked stale          Its waiters are not in the queue. They get retry
                               passes as before, and one that must wait for a
                               tracker joins the back of the queue.
 Cache disabled (CTRL bit 0)   None. A retry pass misses without judging a hit
-                              and takes the held tracker.
+                              and takes the held tracker, whose fill is then
+                              not written.
 mis_link_up falls             Only at a core reset, below.
 Core reset                    The queue and the reservations are cleared, and
                               every tracker is free.
@@ -432,8 +434,9 @@ Tracker stale            Nothing is written or delivered. Every waiter gets a
                          is released.
 walk_fault not 0         Nothing is written. The tracker closes, and each
                          waiter gets a replay with fault code walk_fault.
-Cache disabled           Nothing is written. The tracker closes, and each
-                         waiter gets a replay with the result.
+Cache disabled at the    Nothing is written. The tracker closes, and each
+fill or when the         waiter gets a replay with the result.
+tracker was taken
 Otherwise                One fill-write pass writes the victim way with the
                          tracker's state in tag bits 50:49. A failed
                          ownership or stream check writes a fault entry. Each
@@ -636,6 +639,16 @@ With cache_enable low (CTRL bit 0), all lookups miss without judging a hit,
 fills are not written, and replays deliver the walk result. ECC status and
 valid parity are still judged, misses still share trackers, and invalidations
 still sweep.
+
+A fill is written only when cache_enable is high both at the edge at which its
+tracker is taken and at the fill's arrival edge. A pass that takes a tracker
+with the cache disabled has not judged hits, so its key may already be cached,
+and writing the fill would put the key in a second way. CTRL may be written at
+any time, also while walks are out. The databases built before the low-power
+layout take cache_enable at the fill alone, so a key that was cached when its
+tracker was taken with the cache disabled is written a second time if the
+cache is enabled at the fill. Its next lookup then reports a multi-hit (ERRLOG
+kind 4), clears both ways and walks the key again.
 
 
 Pipeline
@@ -1209,9 +1222,12 @@ Layout
 The low-power layout (release 1.4) is the function of release 1.2 at
 1.125 GHz in the outline, ports, pins and pin order of the 1.2 database, so
 that it takes the same place at the SoC top. It is built from the 1.2 RTL with
-a power layer (eco/power/rtl.patch), synthesized and laid out anew by the flow
-of the other databases with the settings of flow/lp.tcl. Every port behaves
-cycle for cycle as in release 1.2, and the ID register keeps version 4.
+the cache-enable fix (eco/cache_enable/rtl.patch) and a power layer
+(eco/power/rtl.patch), synthesized and laid out anew by the flow of the other
+databases with the settings of flow/lp.tcl. Every port behaves cycle for cycle
+as in release 1.2, except that the fill of a tracker taken with the cache
+disabled is not written (`Cache disable`_), and the ID register keeps
+version 4.
 
 Power layer
 -----------
@@ -1245,11 +1261,15 @@ Sweep command register               acceptance of a command (inv_valid and
 ===================================  =========================================
 
 Every use of a gated value is qualified by the pass that loaded it, so no held
-word or held register value reaches a port. RTL assertions check each use: a
-macro edge with chip enable high passes its gate, a word used at E2 was read
-by both macros at E1 and loaded at E2, a hit's combined word was loaded with
-it, a pass's request word was loaded at its own edge, and an accepted command
-was loaded. In shift mode scan_en opens every gate, so every flip-flop and
+word or held register value reaches a port. A gate passes an edge of clk when
+its enable or scan_en is high before that edge, so RTL assertions compare each
+use at a rising edge with the gate enables sampled at the rising edges before
+it, never with a gated clock, which falls in the same time step as clk. They
+check that a macro's gate is enabled at every edge with its chip enable high,
+that a word used at E2 was read by both macros at E1 and its gate enabled at
+E2, that a hit's combined word had its gate enabled at the hit's edge, that a
+pass's request word had its gate enabled at its own edge, and that an accepted
+command had its gate enabled at acceptance. In shift mode scan_en opens every gate, so every flip-flop and
 macro is clocked as in release 1.2.
 
 Power
