@@ -121,7 +121,7 @@ lp-survivor-tests: $(LP_DESIGN)
 	$(call lp_survivor_fail,lp_bench_ecc_every_way,ecc_every_way,lp_survivor_7,data word in way 9)
 	$(foreach way,1 2 3 4 5 6 7 8 9,$(call lp_survivor_fail,lp_bench_ecc_every_way,ecc_every_way,lp_survivor_8,data word in way $(way): ERRLOG,+survivor_way=$(way))$(newline))
 	$(call lp_survivor_pass,lp_bench_requeue_every_slot,requeue_every_slot)
-	$(call lp_survivor_fail,lp_bench_requeue_every_slot,requeue_every_slot,lp_survivor_25,slot 9: command accepted)
+	$(call lp_survivor_fail,lp_bench_requeue_every_slot,requeue_every_slot,lp_survivor_24,slot 9: command accepted)
 	$(call lp_survivor_pass,lp_bench_multi_in_every_group,multi_in_every_group)
 	$(call lp_survivor_fail,lp_bench_multi_in_every_group,multi_in_every_group,lp_survivor_107,set 143 after a multi-hit)
 	@echo "lp-survivor-tests: every test passes on the power layer and catches its survivor"
