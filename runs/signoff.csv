@@ -82,16 +82,16 @@ s2tlb_fill_eco,wire_length_um,612481
 s2tlb_lp,bench_hit_latency_max_cycles,5
 s2tlb_lp,bench_lookup_rate_pct,100
 s2tlb_lp,bench_tracker_wait_max_cycles,438
-s2tlb_lp,cell_area_um2,8638.23
+s2tlb_lp,cell_area_um2,8586.51
 s2tlb_lp,core_area_um2,41435.7
 s2tlb_lp,die_area_um2,43319.7
 s2tlb_lp,excepted_endpoints,9090
 s2tlb_lp,exceptions,20
-s2tlb_lp,hold_slack_ns,0.00916
+s2tlb_lp,hold_slack_ns,0.008663
 s2tlb_lp,max_delays_ns,15.8888
 s2tlb_lp,period_ns,0.8888
-s2tlb_lp,power_mw,118.771
-s2tlb_lp,setup_slack_ns,0.021128
-s2tlb_lp,synth_cells,46246
-s2tlb_lp,timed_endpoints,44626
-s2tlb_lp,wire_length_um,566500
+s2tlb_lp,power_mw,118.475
+s2tlb_lp,setup_slack_ns,0.01391
+s2tlb_lp,synth_cells,45916
+s2tlb_lp,timed_endpoints,44658
+s2tlb_lp,wire_length_um,573404

@@ -8,8 +8,8 @@
 # Every port delay is a number against the clock edge at the block's clock
 # port. It is the port's budget moved by the mean arrival of its clock at the
 # block's registers, at TT in this layout:
-#   clk          190.85 ps
-#   ring_clk     134.37 ps
+#   clk          203.76 ps
+#   ring_clk     133.94 ps
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -50,20 +50,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0 -
 # ------------------------------------------------------------------------------
 # clk ports
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 768.57 [get_ports {req_data[*] req_valid vrd_ready}]
-set_input_delay -clock clk -max 590.81 \
+set_input_delay -clock clk -max 781.48 [get_ports {req_data[*] req_valid vrd_ready}]
+set_input_delay -clock clk -max 603.72 \
     [get_ports {fil_data[*] fil_valid mis_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
         scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -max 546.37 [get_ports {inv_data[*] inv_valid}]
-set_input_delay -clock clk -min 190.85 \
+set_input_delay -clock clk -max 559.28 [get_ports {inv_data[*] inv_valid}]
+set_input_delay -clock clk -min 203.76 \
     [get_ports {fil_data[*] fil_valid inv_data[*] inv_valid mis_credit req_data[*] req_valid \
         scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] vrd_ready}]
-set_output_delay -clock clk -max 386.87 [get_ports {req_ready vrd_data[*] vrd_valid}]
-set_output_delay -clock clk -max 209.11 \
+set_output_delay -clock clk -max 373.96 [get_ports {req_ready vrd_data[*] vrd_valid}]
+set_output_delay -clock clk -max 196.20 \
     [get_ports {mis_data[*] mis_link_up mis_valid scan_out[0] scan_out[1] scan_out[2] \
         scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -max 164.67 [get_ports {inv_done inv_ready}]
-set_output_delay -clock clk -min -190.85 \
+set_output_delay -clock clk -max 151.76 [get_ports {inv_done inv_ready}]
+set_output_delay -clock clk -min -203.76 \
     [get_ports {inv_done inv_ready mis_data[*] mis_link_up mis_valid req_ready scan_out[0] \
         scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] vrd_data[*] \
         vrd_valid}]
@@ -71,13 +71,13 @@ set_output_delay -clock clk -min -190.85 \
 # ------------------------------------------------------------------------------
 # ring_clk ports
 # ------------------------------------------------------------------------------
-set_input_delay -clock ring_clk -max 2384.37 \
+set_input_delay -clock ring_clk -max 2383.94 \
     [get_ports {ring_in_data[*] ring_in_valid ring_node[*] scan_in[7]}]
-set_input_delay -clock ring_clk -min 134.37 \
+set_input_delay -clock ring_clk -min 133.94 \
     [get_ports {ring_in_data[*] ring_in_valid ring_node[*] scan_in[7]}]
-set_output_delay -clock ring_clk -max 2115.63 \
+set_output_delay -clock ring_clk -max 2116.06 \
     [get_ports {ring_out_data[*] ring_out_valid scan_out[7]}]
-set_output_delay -clock ring_clk -min -134.37 \
+set_output_delay -clock ring_clk -min -133.94 \
     [get_ports {ring_out_data[*] ring_out_valid scan_out[7]}]
 
 # ------------------------------------------------------------------------------

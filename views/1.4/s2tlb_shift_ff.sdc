@@ -8,8 +8,8 @@
 # Every port delay is a number against the clock edge at the block's clock
 # port. It is the port's budget moved by the mean arrival of its clock at the
 # block's registers, at FF in this layout:
-#   clk          151.13 ps
-#   ring_clk     107.59 ps
+#   clk          163.40 ps
+#   ring_clk     105.77 ps
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -50,20 +50,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin {Y} -input_transition_rise 0 -
 # ------------------------------------------------------------------------------
 # clk ports
 # ------------------------------------------------------------------------------
-set_input_delay -clock clk -max 6651.13 [get_ports {req_data[*] req_valid vrd_ready}]
-set_input_delay -clock clk -max 4651.13 \
+set_input_delay -clock clk -max 6663.40 [get_ports {req_data[*] req_valid vrd_ready}]
+set_input_delay -clock clk -max 4663.40 \
     [get_ports {fil_data[*] fil_valid mis_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] \
         scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -max 4151.13 [get_ports {inv_data[*] inv_valid}]
-set_input_delay -clock clk -min 151.13 \
+set_input_delay -clock clk -max 4163.40 [get_ports {inv_data[*] inv_valid}]
+set_input_delay -clock clk -min 163.40 \
     [get_ports {fil_data[*] fil_valid inv_data[*] inv_valid mis_credit req_data[*] req_valid \
         scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] vrd_ready}]
-set_output_delay -clock clk -max 6348.87 [get_ports {req_ready vrd_data[*] vrd_valid}]
-set_output_delay -clock clk -max 4348.87 \
+set_output_delay -clock clk -max 6336.60 [get_ports {req_ready vrd_data[*] vrd_valid}]
+set_output_delay -clock clk -max 4336.60 \
     [get_ports {mis_data[*] mis_link_up mis_valid scan_out[0] scan_out[1] scan_out[2] \
         scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -max 3848.87 [get_ports {inv_done inv_ready}]
-set_output_delay -clock clk -min -151.13 \
+set_output_delay -clock clk -max 3836.60 [get_ports {inv_done inv_ready}]
+set_output_delay -clock clk -min -163.40 \
     [get_ports {inv_done inv_ready mis_data[*] mis_link_up mis_valid req_ready scan_out[0] \
         scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] vrd_data[*] \
         vrd_valid}]
@@ -71,13 +71,13 @@ set_output_delay -clock clk -min -151.13 \
 # ------------------------------------------------------------------------------
 # ring_clk ports
 # ------------------------------------------------------------------------------
-set_input_delay -clock ring_clk -max 4607.59 \
+set_input_delay -clock ring_clk -max 4605.77 \
     [get_ports {ring_in_data[*] ring_in_valid ring_node[*] scan_in[7]}]
-set_input_delay -clock ring_clk -min 107.59 \
+set_input_delay -clock ring_clk -min 105.77 \
     [get_ports {ring_in_data[*] ring_in_valid ring_node[*] scan_in[7]}]
-set_output_delay -clock ring_clk -max 4392.41 \
+set_output_delay -clock ring_clk -max 4394.23 \
     [get_ports {ring_out_data[*] ring_out_valid scan_out[7]}]
-set_output_delay -clock ring_clk -min -107.59 \
+set_output_delay -clock ring_clk -min -105.77 \
     [get_ports {ring_out_data[*] ring_out_valid scan_out[7]}]
 
 # ------------------------------------------------------------------------------
