@@ -216,6 +216,9 @@ Reset and test
 Each reset is asserted asynchronously at its pin, and the logic of its domain
 takes it at the second rising edge of its clock (specification, section
 Resets). The clients and the command source must be reset with rst_n.
+Several of the block's assertions have no reset term, so a simulation that
+starts in two states from random values must hold them off until the third
+rising edge of clk after rst_n is asserted.
 
 Scan uses eight chains, scan_in[i] to scan_out[i], on the south edge. Seven
 run on clk and one on ring_clk, and no chain mixes clocks. The chains invert,

@@ -18,7 +18,9 @@ interconnect: 10 ways of 256 sets in 20 SRAM macros, one lookup per cycle,
 hit verdicts in 5 cycles, up to 8 walks outstanding, selective invalidation
 and a register ring. Release 1.4 is a low-power layout of the release 1.2
 function at 1.125 GHz, in the outline, ports, pins and pin order of the 1.2
-database, so that it takes the place of the 1.2 block at the SoC top. The
+database, so that it takes the place of the 1.2 block at the SoC top. Its
+RTL carries one fix of the 1.2 function as well: a fill is written only if
+the cache was enabled when its tracker was taken (finding E21). The
 specification is doc/spec.rst (section Low-power layout for the power
 layer), the plan is doc/power_plan.rst, and the ports, registers and
 integration rules are in doc/interface.rst and doc/integration.rst.
@@ -34,22 +36,22 @@ standard cells, the SRAM's own Liberty view and the 3 mW per macro that the
 limits add for the IR drop. The SRAM's view is typical only, so its share is
 an estimate, and the activity comes from a simulation without cell delays,
 so glitch power is left out. The parts are given in the following table,
-in mW, from run r27 for release 1.2 and run r29 for this release.
+in mW, from run r27 for release 1.2 and run r30 for this release.
 
 ===========================  ===========  ===========  ========
 Part                         Release 1.2  Release 1.4  Change
 ===========================  ===========  ===========  ========
 Macros, own view             63.38        46.66        -16.72
 Macros, added for IR drop    60.00        60.00        0
-Clock network                3.14         4.33         +1.19
-Flip-flops                   6.04         4.96         -1.08
-Combinational cells          5.51         2.82         -2.69
-Total                        138.07       118.77       -19.30
+Clock network                3.14         4.05         +0.91
+Flip-flops                   6.04         4.97         -1.07
+Combinational cells          5.51         2.80         -2.71
+Total                        138.07       118.48       -19.59
 Goal                                      124.3
 ===========================  ===========  ===========  ========
 
 Power by group and kind, the hold buffers by class and the duty of every
-clock gate are in run r29 (``make power-breakdown-s2tlb_lp``).
+clock gate are given by ``make power-breakdown-s2tlb_lp`` (run r30).
 
 What changed and why
 ====================
@@ -69,12 +71,19 @@ cycle without a read or write. The other changes are smaller.
   uses them, and the sweep command register loads only when a command is
   accepted. The E1 request registers stay ungated, because their enable
   would sit on the tracker-state paths.
-- Hold repair on routed parasitics: 1,306 of the 3,080 hold
+- Hold repair on routed parasitics: 1,358 of the 2,924 hold
   buffers of the routed layout were taken out, judged on sign-off's slack in
-  both modes at SS and FF with 8 ps kept (1,774 remain, against 5,015 in
+  both modes at SS and FF with 8 ps kept (1,566 remain, against 5,015 in
   1.2).
 - Size and threshold recovery on cells with slack, which took SLVT from 3.1%
-  to 1.7% of cells and the cell area from 8,973 to 8,824 um2.
+  to 1.7% of cells and the cell area from 8,911 to 8,773 um2 (taps
+  included), and kept the scan enable tree under the slew limit.
+- Cache-enable fix (finding E21): each walk tracker keeps the cache enable
+  of the pass that took it, and its fill is written only if that and the
+  cache enable at the fill are both high. A key that is cached when the
+  cache is disabled can no longer be written into a second way when the
+  cache is enabled again while its walk is out, which logged a multi-hit
+  and cost a walk.
 
 The saving depends on the idle share of the workload. In the all-hit window,
 with a lookup on every cycle, every macro is enabled on every edge and the
@@ -89,11 +98,12 @@ the new gates' clock power. A macro cycle that a gate stops saves 2.68 pJ.
 What did not change
 ===================
 
-The function is that of release 1.2: every port behaves cycle for cycle as
-in 1.2, the hit latency is 5 cycles, one lookup is accepted per cycle, the
+The function is that of release 1.2 but for the cache-enable fix: every port
+behaves cycle for cycle as in 1.2 unless CTRL changes cache_enable while a
+walk is out, the hit latency is 5 cycles, one lookup is accepted per cycle, the
 wait bound for a tracker, the register map and the ID register, which reads
-version 4 (0x5332_040A), are unchanged, so software cannot tell the layouts
-apart. The ports, the 479 pins, their places and order, and the outline
+version 4 (0x5332_040A), are unchanged, so software tells the layouts apart
+only by the missing multi-hit of finding E21. The ports, the 479 pins, their places and order, and the outline
 (148.284 x 292.140 um) are those of release 1.2, and sign-off's frozen check
 held the DEF to the 1.2 DEF. The testbench is the locked bench of release
 1.2. The clocks (clk at 888.8 ps, ring_clk at 5 ns, scan shift at 10 ns),
@@ -119,7 +129,7 @@ Databases
 =========
 
 ``make lp`` builds the low-power database into build/lp/pnr from the 1.2
-sources and the power layer, and ``make handoff-lp`` its views into
+sources, the cache-enable fix and the power layer, and ``make handoff-lp`` its views into
 build/handoff/lp: GDS, DEF, netlist, LEF abstract, Liberty and SPEF of each
 corner (SS, TT, FF) and a stand-alone SDC of each mode and corner. The five
 earlier databases are still built by make, to their recorded bytes.
@@ -127,15 +137,13 @@ earlier databases are still built by make, to their recorded bytes.
 Sign-off
 ========
 
-The low-power layout is signed off. Its sign-off with --release from a clean
-checkout of commit 06a7341 ended SIGNOFF PASS with 31 checks passed, among
-them the power goal (118.77 mW, at most 124.3 mW), the frozen check that holds
-its ports, pins, pin order and outline to the 1.2 DEF, and both the gate-level
-and RTL checks of the bench. The project's own checks passed on the same
-layout bytes, and the five earlier databases rebuilt in that checkout to
-their recorded sha256 (run r29). The timing figures are setup +21.1 ps at SS
-and hold +9.2 ps at FF, with 1,442 flops in the longest of 8 scan chains
-and 1.7% SLVT cells.
+The low-power layout is signed off. Its sign-off with --record at commit
+600e1f1 ended SIGNOFF PASS with 30 checks passed. The power goal (118.48 mW, at
+most 124.3 mW), the frozen check that holds its ports, pins, pin order and
+outline to the 1.2 DEF, and both the gate-level and RTL checks of the bench are
+among the checks passed, and the project's own checks passed on the same layout
+(run r30). The timing figures are setup +13.9 ps at SS and hold +8.7 ps at FF,
+with 1,443 flops in the longest of 8 scan chains and 1.7% SLVT cells.
 
 Open items
 ==========
@@ -148,9 +156,14 @@ The items below are open, and each is listed in the README with its run.
   bench does not reach. Their tests wait as bench patches for the next lock.
   A fifth (survivor 11, the sweep's drain search term) has neither a test
   nor a proof, and the draw sits exactly on its bar.
-- The power layer's proof against the 1.2 RTL uses the equivalence checker
-  for the macro clock gates only, and sby for the register gates, where the
-  checker ended undecided.
+- The power layer's proof against its base RTL (1.2 with the cache-enable
+  fix) uses the equivalence checker for the macro clock gates only, and sby
+  for the register gates, where the checker ended undecided.
+- Several assertions of the block, among them the power layer's, have no
+  reset term and can fire in the first two edges of a two-state simulation
+  from a random start, before the reset acts. A bench should hold them off
+  until the third edge of clk after reset, as the project's benches do.
+- The 1.2 database and the 1.2 GHz grade keep finding E21.
 - The timing models differ from the flat layout by up to 18.8 ps at the ring
   inputs' hold at SS, on the model's stricter side, and the resets must be
   timed flat (run r29).

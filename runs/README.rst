@@ -39,6 +39,7 @@ r26    84d7696   1.3 release      +10.2   0        +10.0    0         0    55,64
 r27    84d7696   power breakdown  +13.5   0        +10.7    n/a       0    58,342  8,918
 r28    9001655   lp route         +19.7   0        +9.5     0         n/a  55,656  n/a
 r29    06a7341   1.4 release      +21.1   0        +9.2     0         0    54,350  8,638
+r30    600e1f1   1.4 relayout     +13.9   0        +8.7     0         0    54,101  8,587
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -79,7 +80,9 @@ figures are sign-off's slack check and whose workload power is 119.0 mW.
 r29 added hold and size recovery, signed the low-power layout off with its
 release run from a clean checkout, rebuilt the five earlier databases to
 their recorded bytes, and broke the power down against 1.2, the all-hit
-window included. The area of r22
+window included. r30 laid the low-power layout out again from the RTL with
+the cache-enable fix and the power layer's checks on the rising edge, and
+signed it off. The area of r22
 is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
