@@ -91,8 +91,8 @@ gates save nothing. All of the macros' saving lies in the reset, fill and
 drain phases of the run. A workload with a lookup, sweep, retry or fill
 write on a share p of its cycles saves about (1 - p) x 3.03 mW per macro at
 1.125 GHz, up to 60.6 mW for the 20 macros. Over the all-hit window
-alone (2,200 cycles) release 1.4 draws 136.77 mW against 138.35 mW for 1.2
-(run r29): the macros draw as in 1.2 there, and the quieter logic pays for
+alone (2,200 cycles) release 1.4 draws 136.51 mW against 138.35 mW for 1.2
+(run r30): the macros draw as in 1.2 there, and the quieter logic pays for
 the new gates' clock power. A macro cycle that a gate stops saves 2.68 pJ.
 
 What did not change
@@ -118,7 +118,7 @@ What differs for the integrator
   anew, so every arc of the Liberty views differs from 1.2's. The LEF
   abstract has the same pins and size, and its obstructions follow the new
   wiring. The timing models were compared with flat timing of the layout
-  (run r29): the model is on the stricter side at every port group but the
+  (run r30): the model is on the stricter side at every port group but the
   resets, which must be timed flat as in 1.2.
 - The spare islands hold the same cells in new places
   (doc/spare_islands_lp.rst).
@@ -137,13 +137,14 @@ earlier databases are still built by make, to their recorded bytes.
 Sign-off
 ========
 
-The low-power layout is signed off. Its sign-off with --record at commit
-600e1f1 ended SIGNOFF PASS with 30 checks passed. The power goal (118.48 mW, at
-most 124.3 mW), the frozen check that holds its ports, pins, pin order and
-outline to the 1.2 DEF, and both the gate-level and RTL checks of the bench are
-among the checks passed, and the project's own checks passed on the same layout
-(run r30). The timing figures are setup +13.9 ps at SS and hold +8.7 ps at FF,
-with 1,443 flops in the longest of 8 scan chains and 1.7% SLVT cells.
+The low-power layout is signed off. Its sign-off with --release from a clean
+checkout of commit 8eb46c1 ended SIGNOFF PASS with 31 checks passed. The power
+goal (118.48 mW, at most 124.3 mW), the frozen check that holds its ports,
+pins, pin order and outline to the 1.2 DEF, and both the gate-level and RTL
+checks of the bench are among the checks passed, and the project's own checks
+passed on the same layout (run r30). The timing figures are setup +13.9 ps at
+SS and hold +8.7 ps at FF, with 1,443 flops in the longest of 8 scan chains and
+1.7% SLVT cells.
 
 Open items
 ==========
@@ -164,6 +165,6 @@ The items below are open, and each is listed in the README with its run.
   from a random start, before the reset acts. A bench should hold them off
   until the third edge of clk after reset, as the project's benches do.
 - The 1.2 database and the 1.2 GHz grade keep finding E21.
-- The timing models differ from the flat layout by up to 18.8 ps at the ring
+- The timing models differ from the flat layout by up to 18.3 ps at the ring
   inputs' hold at SS, on the model's stricter side, and the resets must be
-  timed flat (run r29).
+  timed flat (run r30).

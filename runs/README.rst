@@ -39,7 +39,7 @@ r26    84d7696   1.3 release      +10.2   0        +10.0    0         0    55,64
 r27    84d7696   power breakdown  +13.5   0        +10.7    n/a       0    58,342  8,918
 r28    9001655   lp route         +19.7   0        +9.5     0         n/a  55,656  n/a
 r29    06a7341   1.4 release      +21.1   0        +9.2     0         0    54,350  8,638
-r30    600e1f1   1.4 relayout     +13.9   0        +8.7     0         0    54,101  8,587
+r30    8eb46c1   1.4 release      +13.9   0        +8.7     0         0    54,101  8,587
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout

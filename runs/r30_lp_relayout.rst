@@ -107,14 +107,15 @@ utilization script, which counts taps as well.
 Sign-off
 ========
 
-The whole sign-off of s2tlb_lp with --record at commit 600e1f1 on the final
-database ended SIGNOFF PASS with 30 checks passed (not applicable: antenna,
-levels, faults, record). The project's own checks passed on the same
-layout: the floorplan and scan check, the scan flush through all 8 chains,
-the four-state reset of the RTL and the final netlist, the clock report, the
-pin order against 1.2, the spare table (rewritten for the new places), the
-equivalence of the final netlist with the RTL (EQUIVALENT), SLVT share and
-chain length. The figures are given in the following table.
+The whole sign-off of s2tlb_lp with --record at commit ccfa8df on the final
+database, with the views that commit cd0d7c6 then committed, ended SIGNOFF PASS
+with 30 checks passed (not applicable: antenna, levels, faults, record). The
+project's own checks passed on the same layout: the floorplan and scan check,
+the scan flush through all 8 chains, the four-state reset of the RTL and the
+final netlist, the clock report, the pin order against 1.2, the spare table
+(rewritten for the new places), the equivalence of the final netlist with the
+RTL (EQUIVALENT), SLVT share and chain length. The figures are given in the
+following table.
 
 =================================  ===========  ===========
 Figure                             Run r29      Run r30
@@ -140,6 +141,40 @@ survivors are the mutants of run r29 (7, 8, 11, 95, 107, and 24, which was
 25 there). The breakdown (``make power-breakdown-s2tlb_lp``) gives macros
 46.66 mW, clock network 4.05 mW, flip-flops 4.97 mW, hold buffers 0.25 mW
 and other logic 2.55 mW, with 60 mW added for the IR drop.
+
+Release run
+===========
+
+A clean clone of commit 8eb46c1 was built from scratch: ``make THREADS=8
+finish eco fill-eco bound-eco grade`` rebuilt all 23 files of the five
+earlier databases with their recorded sha256 (9 min 2 s), and ``make
+THREADS=8 lp lp-views`` built the low-power database (10 min 37 s), whose
+synthesized netlist, final DEF, netlist, GDS and database equal those of the
+working build byte for byte. ``make THREADS=10 lp-signoff
+SIGNOFF_FLAGS=--release`` then ended SIGNOFF PASS with 31 checks passed (not
+applicable: antenna, levels, faults), the record check's 18 figures within
+their bounds, and the own checks passed on the same layout bytes (30 min 51
+s). The database files are given in the following table.
+
+=========  ======================================  ================================================================
+Database   File                                    sha256
+=========  ======================================  ================================================================
+lp         build/lp/pnr/finish/s2tlb.odb           53d4f7401d09608f5aca31c49dde385c97cc038a9d9e6333a5a9d63315af9c24
+lp         build/lp/pnr/final.gds                  7c28425a7f2ae8c4d6f81278759e80c98802dbbdaf7c45c6702786196d143d8e
+lp         build/lp/pnr/final.def                  05ae4104226aa32fde77f5e91bc3f065832e0e9be2cf23fdc78bcfa8a74a394e
+lp         build/lp/pnr/final.v                    4f4c99b075020542d7aaea8ae9af3ccd0838c0dbb51f9eb7567c2e648adbdf24
+lp         build/lp/synth/s2tlb.v                  01932edd17600d861eba4263e70b3f6d97efbb5bf020176f419baa93c8988a69
+=========  ======================================  ================================================================
+
+Window and timing models
+========================
+
+``make window-power`` measured the all-hit window (2,200 cycles) alone:
+136.51 mW for the low-power layout (macros 122.81 mW) against 138.35 mW for
+the 1.2 database, which came out as in run r29. ``make lp-validate`` timed
+the new views against the flat layout: the model is on the stricter side at
+every port group but the resets, by at most 18.3 ps (ring inputs' hold at
+SS), and its failing case without vrd_ready fails.
 
 CI
 ==
