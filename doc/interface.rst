@@ -421,7 +421,7 @@ Verdict order across tags
    leave before or after any other, including a later request of the same key.
 
 Command against requeued requests
-   From the third edge after the arrival edge of a stale fill, no command is
+   From the fourth edge after the arrival edge of a stale fill, no command is
    taken until every request sent back by that tracker has its verdict in the
    verdict queue. A command may still be taken at each of the three edges
    after the arrival, and the requests are sent back at most once. The
