@@ -68,3 +68,40 @@ lp-lockstep-cases: $(LP_DESIGN) $(BOUND_DESIGN) $(LP_LOCKSTEP_TOP) tests/cases/$
 	@echo "lp-lockstep-cases: the unqualified corrected event differs from its base as expected"
 
 CLEAN_DIRS += $(LP_LOCKSTEP_DIR)
+
+# ------------------------------------------------------------------------------
+# Test of survivor 11 of the second draw
+# ------------------------------------------------------------------------------
+# Survivor 11 holds the E2 search term of the sweep's drain at 1, so inv_done
+# comes 3 edges late when a fill write of set 254 or 255 takes the slot after
+# the sweep's last read. No rule of the specification bounds inv_done there,
+# but the low-power layout must behave at its ports as its base RTL, cycle for
+# cycle. The run sweep_end_fills (tests/cases/lp_bench_sweep_end_fills.patch)
+# reaches that slot order, and tools/lp_sweep_end_test.sh runs it in the
+# lockstep top at WAYS 10 and 7: as released, with the survivor forced, and
+# with its failing case.
+LP_SWEEP_END_DIR   := $(LP_LOCKSTEP_DIR)/sweep_end
+LP_SWEEP_END_WAYS  := 10 7
+LP_SWEEP_END_FILES := tests/cases/lp_bench_sweep_end_fills.patch tests/cases/lp_sweep_end_reach.sv \
+                      tests/cases/lp_survivor_11.sv tools/lp_sweep_end_test.sh
+
+.PHONY: lp-survivor-11-test
+
+lp-survivor-11-test: $(LP_DESIGN) $(BOUND_DESIGN) $(LP_LOCKSTEP_TOP) $(LP_SWEEP_END_FILES)
+	$(call lockstep_sources,$(LP_SWEEP_END_DIR),$(LP_RTL))
+	rm -rf $(LP_SWEEP_END_DIR)/bench
+	mkdir -p $(LP_SWEEP_END_DIR)/bench
+	cp -r $(LP_SRC)/tb $(LP_SWEEP_END_DIR)/bench/
+	patch -s -p1 -d $(LP_SWEEP_END_DIR)/bench --no-backup-if-mismatch < tests/cases/lp_bench_sweep_end_fills.patch
+	status=0; for ways in $(LP_SWEEP_END_WAYS); do \
+	    bench=$(LP_SWEEP_END_DIR)/bench/s2tlb_tb_$$ways.sv; \
+	    sed "s/^    s2tlb dut (/    s2tlb #(.WAYS($$ways)) dut (/" $(LP_SWEEP_END_DIR)/bench/tb/s2tlb_tb.sv > $$bench; \
+	    grep -q "^    s2tlb #(.WAYS($$ways)) dut (" $$bench || exit 1; \
+	    grep -v '/tb/s2tlb_tb\.sv$$' $(LP_SWEEP_END_DIR)/files.f > $(LP_SWEEP_END_DIR)/files_$$ways.f; \
+	    echo $$bench >> $(LP_SWEEP_END_DIR)/files_$$ways.f; \
+	    test $$(wc -l < $(LP_SWEEP_END_DIR)/files_$$ways.f) -eq $$(wc -l < $(LP_SWEEP_END_DIR)/files.f) || exit 1; \
+	    echo "WAYS=$$ways"; \
+	    tools/lp_sweep_end_test.sh $(LP_SWEEP_END_DIR)/ways_$$ways $(LP_SWEEP_END_DIR)/files_$$ways.f \
+	        $(LP_BENCH_PERIOD) $(LP_THREADS) || status=1; \
+	done; exit $$status
+	@echo "lp-survivor-11-test: the run reaches the slot order and catches survivor 11 at every size"
