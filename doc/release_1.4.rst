@@ -155,8 +155,10 @@ The items below are open, and each is listed in the README with its run.
   activity leaves glitch power out.
 - Four survivors of the second mutant draw change outputs that the locked
   bench does not reach. Their tests wait as bench patches for the next lock.
-  A fifth (survivor 11, the sweep's drain search term) has neither a test
-  nor a proof, and the draw sits exactly on its bar.
+  A fifth (survivor 11, the sweep's drain search term) breaks no rule that
+  the bench checks; its test is a run in the lockstep top against the base
+  RTL (``make lp-survivor-11-test``, run r31). The draw sits exactly on its
+  bar.
 - The power layer's proof against its base RTL (1.2 with the cache-enable
   fix) uses the equivalence checker for the macro clock gates only, and sby
   for the register gates, where the checker ended undecided.

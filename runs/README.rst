@@ -40,6 +40,7 @@ r27    84d7696   power breakdown  +13.5   0        +10.7    n/a       0    58,34
 r28    9001655   lp route         +19.7   0        +9.5     0         n/a  55,656  n/a
 r29    06a7341   1.4 release      +21.1   0        +9.2     0         0    54,350  8,638
 r30    8eb46c1   1.4 release      +13.9   0        +8.7     0         0    54,101  8,587
+r31    b579f74   survivor 11      n/a     n/a      n/a      n/a       n/a  n/a     n/a
 =====  ========  ===============  ======  =======  =======  ========  ===  ======  ========
 
 Figures of r01 are for WAYS = 10 (the WNS is synthesis's own layout
@@ -82,7 +83,7 @@ release run from a clean checkout, rebuilt the five earlier databases to
 their recorded bytes, and broke the power down against 1.2, the all-hit
 window included. r30 laid the low-power layout out again from the RTL with
 the cache-enable fix and the power layer's checks on the rising edge, and
-signed it off. The area of r22
+signed it off. r31 added the lockstep test of survivor 11. The area of r22
 is cells and taps as the utilization script counts them.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each
