@@ -1,5 +1,5 @@
 ==================================================================
-Run r31: a test of survivor 11 in the lockstep top
+Run r31: a test of survivor 11 in the lockstep top, and CI's time
 ==================================================================
 
 Survivor 11 of the second mutant draw on the low-power RTL holds the E2
@@ -50,6 +50,36 @@ WAYS 7                     the same three results, at the same edges
 
 The run as released was also run by hand at WAYS 10 with seeds 2 to 5 of the
 bench and the simulator: BENCH PASS and 7 edges with the slot order at each.
+
+CI
+==
+
+Each CI run below ran ``.ci/run`` in a fresh clone with an empty HOME on
+this machine (15 cores), with no other work beside it but where noted, and
+passed 35 of 35 stages.
+
+=========================  ===========  ====================================
+Checkout                   Time         Longest path
+=========================  ===========  ====================================
+c15f0ae                    28 min 6 s   the low-power lane: bench, coverage
+                                        and mutants (854 s), then the
+                                        lockstep run (97 s) and the proof
+                                        (730 s); short simulations of this
+                                        run beside it
+5fb7a12                    21 min 13 s  the 1.1 lane (1,259 s): its
+                                        coverage build compiled from
+                                        17:22:54 to 17:43:08 beside the
+                                        bench build, at 3 threads
+5fb7a12 with the .ci/run   20 min 9 s   the flow group; the 1.1 lane took
+of 606c63f                              606 s
+ec4d482                    18 min 14 s  the flow group, ending with the 1.2
+                                        database's early check (194 s); the
+                                        1.1 lane took 568 s
+=========================  ===========  ====================================
+
+At 5fb7a12 the proof and the lockstep run of the power layer moved to a lane
+of their own from the start, and the own tests of the low-power RTL to the
+end of the 1.2 lane. At 606c63f the 1.1 lane took 5 threads in place of 3.
 
 What it does not show
 =====================
